@@ -1,0 +1,20 @@
+// Seed queue memory, 64 words of 28 bits, read data one cycle after the address.
+module kf_sram_64x28 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [5:0]  address,
+    input  wire [27:0] write_data,
+    output wire [27:0] read_data
+);
+
+    fakeram7_64x28 u_ram (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
