@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, by readers who had no part in it and
+worked concrete cases through it. Every fault found is listed here with its
+failing case, its severity, the fix or the reason for none, and the test or run
+that covers it. Test names are the testbench runs (``+case=NAME``) and the cases
+under tests/cases.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Only the first three hits in the window were kept per station. Own hits 2, 5, 6 and neighbour hit 1 in the window with neighbour 1 best: the neighbour hit streams last and is dropped, so a worse hit is fitted.
+     - high
+     - Each station's 16 hits stream two a cycle when its prediction is ready, and a chi-square unit of six pipelines beside the bank scores every hit in the window.
+     - case ``window16`` (tile and block): all 16 hits of a station in the window, the best one last (a neighbour hit), at every station
+   * - 2
+     - The bridge FIFOs were reset from one side. ``ring_rst_n`` alone reset the write pointer while the read side kept 5, so three old requests ran again, and a 10 ns ``rst_n`` was never seen by the ring side.
+     - high
+     - Each reset is synchronized into the other domain, either reset empties both sides of both FIFOs, requests during a compute reset are answered with an error, and both resets last at least 80 ns.
+     - block bench reset runs: each reset alone in mid-transfer, at 80 ns, swept over the cycles of a ring transfer, then a ring read in the first cycle after release
+   * - 3
+     - Duplicate removal depended on arrival order. T0 and T6 share a hit and T6 and T7 another: one slot order sends T0 only, the other T0 and T7. Equal quality and curvature had no winner.
+     - medium
+     - Total order by quality, curvature and tile number. A track is removed if it shares a hit with any better track, removed or not, over all 28 pairs. The model uses the same rule.
+     - case ``shared_chain`` in both slot orders, case ``identical_seeds``
+   * - 4
+     - The state path, not the covariance path, set the recursion, and two latency rows were off by seven cycles.
+     - medium
+     - Folded gains give one round of bank products per station on the state path, and the schedule generator gives state products first choice. The recursion is computed by the generator (see case 1 of the second review).
+     - ``FIGURE tile_latency_cycles``, ``FIGURE latency_cycles``, ``FIGURE latency_spread_cycles``; placed timing of the tile at SS
+   * - 5
+     - A seed slot's valid bit had no storage, since a 64x28 word holds 28 bits. With five seeds, lane 1 slots 1 to 3 launched stale seeds, or X after reset.
+     - medium
+     - A valid register per slot beside each queue, cleared by reset.
+     - case ``seed_patterns`` (0 to 8 seeds in varied slot patterns after reset); the four-state reset run shows no X on ``trk_valid``
+   * - 6
+     - The tiles need markers exactly 25 cycles apart. A ``bx_start`` after 24 cycles made every tile take its seed a cycle early.
+     - medium
+     - A crossing counter in the top, started by the first ``bx_start``. A disagreeing ``bx_start`` is counted and ignored.
+     - case ``bx_start_faults``: a missing, an early and a late ``bx_start`` in traffic, tracks unchanged, mismatch counter read back
+   * - 7
+     - Ring writes reached seeds in flight, and a change of A switched crossings in the middle of a hit read window.
+     - medium
+     - Table snapshot at every frame marker (second review, case 4), and A latched once per seed frame (second review, case 6).
+     - case ``tile_writes`` (exact cycle rule); case ``table_write_traffic`` (writes and a change of A under traffic, every track checked)
+   * - 8
+     - A ring request could not be stopped once taken, and no field carried the error status.
+     - medium
+     - Done and status bits. A node takes only a word with node field 0 and done clear.
+     - case ``ring_nodes``: read of every node's counters and a write to one tile, the other tiles' tables read back unchanged
+   * - 9
+     - Scan chains could pass 1,000 flops (8 x 149 plus the top's part).
+     - medium
+     - The chain count is set from the flop count for at most 900 flops a chain, 96 compute chains planned.
+     - floorplan and scan check script (chain lengths), scan shift simulation through every chain
+   * - 10
+     - The top's IR share failed with point feeds at 50 um bumps, and six packed 256x32 buffers reached about 3.6 W/mm2.
+     - medium
+     - 0.5% tile and 2.5% top, each bump feeds its pad's strap segment, and the buffers are spread along the band.
+     - ``signoff run`` ir at both levels with the bump sources
+   * - 11
+     - The holding FIFO was sized for a burst of eight, but a 16-cycle read window across ``bx_start`` could see 13 arrivals.
+     - low
+     - Own and neighbour buffers of a station are read together in one eight-cycle window.
+     - case ``hit_burst``: eight hits in consecutive cycles during the read window, across a ``bx_start``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With the plan's figures the covariance path makes the recursion about 80 cycles: the next station's weights come 21 cycles after "hit found", which itself waits for the last hit, and rho needed three serial bank rounds.
+     - high
+     - "Hit found" is taken from the window flags, which need neither rho nor c. The chi-square pipeline takes c and rho late in the pipeline, so the covariance chain overlaps the first hit cycles. The schedule generator computes a cycle-by-cycle schedule and fails if the recursion exceeds 77 cycles.
+     - schedule generator output (recursion R in the schedule header); ``FIGURE tile_latency_cycles`` and ``FIGURE latency_cycles``
+   * - 2
+     - The 540 ps track output delay, counted from the clock pin, leaves 428 ps for insertion, clock-to-output and buffer, less than the planned insertion.
+     - none as stated
+     - Port budgets count from the mean clock arrival at the registers (the chip's distribution delivers the clock to the block's registers), so the track output has about 400 ps to spare. The tree budget still plans 250 ps inside a tile.
+     - ``signoff run`` sdc and slack on the block (the track port's output budget), clock figures of the project's clock script
+   * - 3
+     - With A = 30, or 29, the hits of crossing n + 32 overwrite those of crossing n before station 3 reads them, and a valid-looking track comes out.
+     - high
+     - A is limited to 1 to 28, a write outside is refused with status 1.
+     - case ``a_max`` (A = 28 with full hit traffic); case ``ring_nodes`` (a write of 29 refused)
+   * - 4
+     - Table writes were lost when a tile received no seeds, including the initial load, because the four-entry queue drained only with seeds.
+     - high
+     - No queue: writes are applied at once, and every marker (valid seed or not) takes a snapshot of the tables for its seed slot.
+     - case ``tile_writes`` (writes before the first marker, to a tile without seeds, and at the exact marker boundary)
+   * - 5
+     - The hit score ignored the position-time correlation. With w_p = w_t = 1 and c = 0.5, hit A (r_p 4, r_t 2) has chi-square 16 and hit B (r_p 4, r_t 0) 20, but r_t^2 scoring picks B.
+     - high
+     - The score uses u = r_t - c r_p in all six pipelines and in the model (one more small product per pipeline).
+     - case ``correlation``: the chosen hit differs from the one r_t^2 scoring would pick
+   * - 6
+     - A change of A during traffic built one track from two crossings, since A was applied at the start of a hit read window.
+     - medium
+     - A is latched once per seed frame, in its cycle 0, and the crossing number is used for all three stations.
+     - case ``table_write_traffic`` (a change of A under traffic)

@@ -1,0 +1,461 @@
+Kalman track finder: interface
+==============================
+
+This note gives what is seen at the ports and registers of the block
+(``kf_top``) and of the fitter tile (``kf_tile``), fully enough to verify from.
+The function and the arithmetic are in the specification (Kalman track finder:
+specification).
+
+Block ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - compute clock, 1.002 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - compute reset, active low, at least 80 ns
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 50 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low, at least 80 ns
+   * - ``bx_start``
+     - in
+     - 1
+     - clk
+     - cycle 0 of a crossing
+   * - ``hit_own1_valid`` .. ``hit_own3_valid``, ``hit_nbr1_valid`` .. ``hit_nbr3_valid``
+     - in
+     - 1 each
+     - clk
+     - one hit on the stream this cycle
+   * - ``hit_own1_data`` .. ``hit_nbr3_data``
+     - in
+     - 32 each
+     - clk
+     - hit word
+   * - ``seed0_valid``, ``seed1_valid``
+     - in
+     - 1 each
+     - clk
+     - one seed on the lane this cycle
+   * - ``seed0_data``, ``seed1_data``
+     - in
+     - 28 each
+     - clk
+     - seed word
+   * - ``trk_valid``
+     - out
+     - 1
+     - clk
+     - one track this cycle
+   * - ``trk_data``
+     - out
+     - 107
+     - clk
+     - track word
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ring_clk
+     - ring request, at most one per ``ring_clk`` cycle
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ring_clk
+     - ring response
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable (0 in functional mode)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 97 each
+     - clk / ring_clk
+     - chains 0 to 95 on ``clk``, chain 96 on ``ring_clk``
+
+All outputs are driven from registers. Input budgets are 350 ps (maximum) after
+the mean clock arrival for hits, seeds and ``bx_start``, and the track port
+must be stable 540 ps before the next mean arrival. Ring ports have 8 ns each way
+on ``ring_clk``.
+
+Word formats
+------------
+
+.. list-table:: Seed (28 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:15
+     - position, signed
+   * - 14:4
+     - bend, signed
+   * - 3:0
+     - quality (not used by the fit)
+
+.. list-table:: Hit (32 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:19
+     - position, signed
+   * - 18:10
+     - bend, signed (not used by the fit)
+   * - 9:4
+     - time, signed
+   * - 3:0
+     - quality (not used by the fit)
+
+.. list-table:: Track (107 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 106:99
+     - quality = {number of stations with a hit (2 bits), 63 - min(63, chi2 >> 4)}
+   * - 98:81
+     - curvature q
+   * - 80:63
+     - position p
+   * - 62:45
+     - bend b
+   * - 44:27
+     - slowness v (4096 = 1)
+   * - 26:15
+     - chi-square, unsigned, two fraction bits
+   * - 14:10
+     - station 3 hit reference {found, side (0 own, 1 neighbour), index (3 bits)}
+   * - 9:5
+     - station 2 hit reference
+   * - 4:0
+     - station 1 hit reference
+
+.. list-table:: Ring word (48 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47
+     - operation: 0 write, 1 read
+   * - 46
+     - done
+   * - 45
+     - status: 1 error
+   * - 44:41
+     - node: 0 the top, k + 1 tile k
+   * - 40:32
+     - address
+   * - 31:0
+     - data
+
+Streams
+-------
+
+Frames
+~~~~~~
+
+Frame cycle 0 is the cycle in which ``bx_start`` is at the port. The first
+``bx_start`` after reset starts the crossing counter. After it, every 25th cycle
+is a cycle 0. A ``bx_start`` in another cycle, and a cycle 0 without
+``bx_start``, each add one to the mismatch counter and change nothing else.
+Before the first ``bx_start`` all hits and seeds are ignored. Such hits count as
+received and dropped, and such seeds as ignored, so every valid word at the ports
+is counted exactly once.
+
+Hits
+~~~~
+
+A valid hit in a cycle of frame n belongs to crossing n. The k-th valid hit of a
+stream in a crossing (k from 0) gets index k. Hits with k of 8 or more are
+dropped and counted in that stream's dropped counter. Every hit with k below 8
+is kept, whatever the cycles in which the hits of the six streams arrive, because
+each stream's holding FIFO of eight words covers its buffer's read window. The
+order of the hits within a stream is the order of arrival. Hits of different
+streams never compete for a resource.
+
+Seeds
+~~~~~
+
+A valid seed on lane L in frame cycle k (k = 0 to 3) of frame f is the seed of
+tile 4L + k for crossing f - A, with A the value of the register in cycle 0 of
+frame f. A is sampled once per seed frame, so a change of A takes effect from the
+next seed frame on.
+A valid seed in frame cycles 4 to 24 is ignored and counted. The seed of
+tile j uses the hits of crossing f - A at all three stations.
+
+Tracks
+~~~~~~
+
+The surviving tracks of one seed frame leave on ``trk_valid`` and ``trk_data`` in
+consecutive cycles, best first, at most four. The first leaves a fixed number of
+cycles after the seed frame's cycle 0, the block latency, the same for every
+crossing and every tile slot. A crossing with no surviving track sends nothing.
+
+Ranking and duplicates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Track A ranks above track B when its quality is higher, or the qualities are
+equal and the magnitude of its curvature (18-bit) is smaller, or both are equal
+and its tile number is lower. Two tracks share a hit when for some station both
+found a hit with the same side and index. A track is removed when it shares a hit
+with any track that ranks above it, whether that track is itself removed or
+not. Two identical seeds in one crossing therefore give one track, from the lower
+tile.
+
+Ring
+----
+
+Requests enter at ``ring_in`` and responses leave at ``ring_out``, in request
+order. Each node applies this rule to every word:
+
+* node field 0 and done 0: the node answers, sets done to 1 and status to 0, or
+  to 1 for an error, and for a read puts the value in the data field
+* node field above 0 and done 0: the node field is decremented
+* done 1: the word passes unchanged
+
+A word whose node field is above 8 comes back with done 0. A write is applied in
+the cycle after the node answers it. A write to a read-only or unmapped address,
+or a read of an unmapped address, completes with status 1 and changes nothing.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - reset
+   * - 0x000
+     - A, seeding latency in crossings, 1 to 28 (a write outside the range has status 1 and leaves A unchanged)
+     - read, write
+     - 2
+   * - 0x010 .. 0x015
+     - hits received, streams own1, own2, own3, nbr1, nbr2, nbr3
+     - read
+     - 0
+   * - 0x018 .. 0x01D
+     - hits dropped, same order
+     - read
+     - 0
+   * - 0x020
+     - seeds received
+     - read
+     - 0
+   * - 0x021
+     - seeds ignored (outside the slots)
+     - read
+     - 0
+   * - 0x022
+     - ``bx_start`` mismatches
+     - read
+     - 0
+   * - 0x023
+     - duplicate tracks removed
+     - read
+     - 0
+   * - 0x024
+     - tracks sent
+     - read
+     - 0
+
+Counters are 32 bits and wrap.
+
+Tile registers (node k + 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Station s runs from 0 to 2 for stations 1 to 3, and bin from 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - reset
+   * - 0x000 + 8s + 2 bin
+     - position window win_p
+     - 12, unsigned
+     - 1024
+   * - 0x001 + 8s + 2 bin
+     - time window win_t
+     - 12, unsigned
+     - 64
+   * - 0x020 + 16s + 4 bin
+     - process noise qq
+     - 18, signed
+     - 16
+   * - 0x021 + 16s + 4 bin
+     - process noise pp
+     - 18, signed
+     - 64
+   * - 0x022 + 16s + 4 bin
+     - process noise bb
+     - 18, signed
+     - 32
+   * - 0x023 + 16s + 4 bin
+     - process noise vv
+     - 18, signed
+     - 16
+   * - 0x060 + 2s
+     - position measurement variance Vp
+     - 18, signed
+     - 256
+   * - 0x061 + 2s
+     - time measurement variance Vt
+     - 18, signed
+     - 64
+   * - 0x080
+     - valid seeds taken
+     - 32, read only
+     - 0
+   * - 0x081
+     - hits found in a window, all stations
+     - 32, read only
+     - 0
+   * - 0x082
+     - tracks sent
+     - 32, read only
+     - 0
+
+A write takes the low bits of the data field. A read returns the value now
+applied, 12-bit tables zero-extended and 18-bit tables sign-extended to 32 bits.
+
+Table writes against seeds in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile applies a table write in the cycle after its ring node answers it. At
+every frame marker the tile takes a snapshot of the tables for the new seed slot,
+valid or not, and that seed uses the snapshot at all three stations. A write
+applied before the marker cycle is used by that slot and every later one, and by
+no earlier slot. Writes are never queued, so none is lost, before the first
+marker or later.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - what it clears
+     - during the reset
+   * - ``rst_n``
+     - 80 ns
+     - crossing counter (the next ``bx_start`` restarts it), hit counts, seed valid bits, every pipeline, merge, tables (reset values), A, counters, compute side of both bridge FIFOs
+     - hits, seeds and ``bx_start`` are ignored; every ring request, outstanding ones included, is answered with done 1 and status 1
+   * - ``ring_rst_n``
+     - 80 ns
+     - both sides of both bridge FIFOs, the ring output register
+     - ``ring_in`` is ignored and ``ring_out_valid`` is 0; writes already inside the compute-domain ring complete, and their responses are dropped
+
+After either reset no response to a request made before it appears. The first
+ring request in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is
+accepted. After ``rst_n`` rises, the first ``bx_start`` is accepted in the first
+cycle after the compute reset has passed its synchronizer.
+
+Fitter tile pins
+----------------
+
+Inputs are on the west edge and outputs on the east edge at the same offsets.
+``clk``, ``rst_n`` (synchronous, active low, from the top's synchronizer) and
+``scan_en`` are on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - west (in)
+     - east (out)
+     - width
+     - registers in the tile
+   * - ``hin_frame``
+     - ``hout_frame``
+     - 1
+     - 1
+   * - ``hin_valid``
+     - ``hout_valid``
+     - 6
+     - 1
+   * - ``hin_index``
+     - ``hout_index``
+     - 18
+     - 1
+   * - ``hin_data``
+     - ``hout_data``
+     - 192
+     - 1
+   * - ``sin_valid``, ``sin_data``
+     - ``sout_valid``, ``sout_data``
+     - 1, 28
+     - 2
+   * - ``tin_valid``, ``tin_data``
+     - ``tout_valid``, ``tout_data``
+     - 1, 107
+     - 2
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_out_valid``, ``ring_out_data``
+     - 1, 48
+     - 2
+   * - ``scan_in``
+     - ``scan_out``
+     - 96
+     -
+
+Hit slot j = 2s + side (s = 0 to 2 for stations 1 to 3, side 0 own and 1
+neighbour) uses ``hin_valid[j]``, ``hin_index[3j+2:3j]`` and
+``hin_data[32j+31:32j]``.
+
+Tile timing
+~~~~~~~~~~~
+
+Let M be the cycle in which the tile's hit register holds the frame marker
+(``hout_frame`` is 1). Then:
+
+* the seed taken is the one in the seed input register in cycle M - 1 (on the
+  ``sin`` pins in cycle M - 2)
+* pair k (k = 0 to 7) of station s is in the hit register in cycle M + H_s + k
+* the track is in the track-chain output register (``tout``) in cycle M + R
+
+The offsets are the same in every tile and come from the generated schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - cycles
+   * - H_1
+     - see the schedule header
+   * - H_2
+     - see the schedule header
+   * - H_3
+     - see the schedule header
+   * - R
+     - see the schedule header
+
+The tile latency, from the seed on the west pins to its track on the east pins, is
+R + 2 cycles. Tile j's track enters the chain in cycle M_j + R and tile i's
+track (i < j) passes tile j's output register in cycle M_i + R + 2 (j - i), so the
+two never meet.

@@ -1,0 +1,456 @@
+Kalman track finder: specification
+==================================
+
+The Kalman track finder builds muon tracks for one 30-degree sector of the
+Level-1 muon trigger. Eight identical fitter tiles (``kf_tile``) each take one
+seed per bunch crossing and run a Kalman predict-update recursion over the three
+outer stations. The top (``kf_top``) buffers the hits and seeds, feeds the tiles
+over chains that pass from tile to tile, removes duplicate tracks, ranks the rest
+and sends the best four tracks of every crossing. The design is hardened on ASAP7
+at 1.002 GHz (SS, 0.63 V, 100 C), and twelve chips make the full trigger, one per
+sector.
+
+A bunch crossing lasts 25 cycles of the 1.002 GHz compute clock (40.08 MHz times
+25). Every stream is valid-only: nothing is ever stalled, and the latency from a
+seed to its track is fixed. Ports, registers and the exact cycle rules are in the
+interface document (Kalman track finder: interface).
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - size estimate
+     - clocks
+   * - ``kf_tile``
+     - 8, ``u_tile0`` (west) to ``u_tile7`` (east)
+     - 27,000 cells
+     - ``clk``
+   * - ``kf_top``
+     - 1
+     - 15,000 cells of its own, 8 SRAMs
+     - ``clk``, ``ring_clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - uncertainty (setup / hold)
+   * - ``clk``
+     - 0.998 ns (1.002 GHz)
+     - 10 ns
+     - 30 ps / 8 ps
+   * - ``ring_clk``
+     - 20 ns, asynchronous to ``clk``
+     - 10 ns
+     - 3% of the period, both
+
+The ring passes through the tiles on ``clk``, so a tile has one clock and no
+crossing. The only clock-domain crossing is the ring bridge in the top. Timing is
+signed off with 5% on-chip variation, setup at SS and hold at SS and FF. The SRAM
+views are typical only and carry a 10% derate, so SRAM figures are estimates.
+
+Data flow
+---------
+
+Crossing frames
+~~~~~~~~~~~~~~~
+
+``bx_start`` marks cycle 0 of every crossing. The top runs its own crossing
+counter, started by the first ``bx_start`` after reset. Before that pulse it takes
+no seed, ignores every hit and sends no frame marker. A later ``bx_start`` off
+cycle 0, or a cycle 0 without ``bx_start``, is counted and otherwise ignored, so
+the tiles always see frame markers exactly 25 cycles apart.
+
+The hits of crossing n arrive during frame n, in any cycles, up to eight on each
+of the six streams (own and neighbour sector for stations 1 to 3). The seeds of
+crossing n arrive in frame n + A, where A (1 to 28 crossings, a ring register) is
+the latency of the seeding block. Seeds use fixed slots: lanes 0 and 1 each carry
+up to four seeds in frame cycles 0 to 3. Lane 0 slot k goes to tile k and lane 1
+slot k to tile 4 + k.
+
+A is latched once for every seed frame, in its cycle 0, and the crossing
+number f - A is used for all three stations of that seed group. A change of A
+therefore never mixes two crossings in one track.
+
+The upper bound of A keeps the last hit read of a crossing ahead of the overwrite
+of its buffer words. The buffers hold 32 crossings, so the hits of crossing n + 32
+start to overwrite those of crossing n in seed frame cycle (32 - A) x 25. The last
+station 3 read of the seed group ends before seed frame cycle 96 (the tile
+latency table below), so A may be at most 28 (100 > 96), while A = 29 would give
+75.
+
+Hit buffers and the hit bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hit is registered at the port and written to its stream's buffer, a
+``fakeram7_256x32`` addressed by crossing modulo 32 and hit index. The k-th valid
+hit of a stream in a crossing gets index k. A ninth hit is dropped and counted. A
+valid count per stream and crossing is kept in registers and cleared when the
+crossing starts.
+
+The own and neighbour buffers of a station are read together in one eight-cycle
+window per crossing, index k in window cycle k, so each buffer port is busy eight
+cycles in 25. A hit that arrives while its buffer is being read waits in a
+holding FIFO of eight words. At most eight hits of one stream can arrive during a
+window, so none is lost, even for a burst across ``bx_start``.
+
+The hit bus carries three station lanes, each two hits wide (own and neighbour
+side by side), each hit with a valid bit and its index, plus the frame marker.
+It has one register per tile. For station s the top streams the eight pairs of
+the seed group's crossing so that pair k reaches each tile H_s + k cycles after
+that tile's frame marker, where H_s is the cycle in which the tile's prediction
+for station s is ready.
+
+Seed queues and the reverse launch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each seed lane is written to a ``fakeram7_64x28`` queue addressed by crossing
+modulo 16 and slot. The SRAM word has no room for a valid bit, so each slot's
+valid bit is a register beside its queue, cleared by reset. An empty slot
+launches as an invalid seed.
+
+The seed chain and the track chain have two registers per tile (an input register
+at the west edge and an output register at the east edge), the hit bus one. The
+top launches a crossing's seeds in reverse tile order, tile 7's first, so that the
+seed for tile k reaches it k cycles after tile 0's reaches tile 0, exactly as the
+frame marker does on the hit bus. Each tile therefore takes the seed that is in
+its seed input register one cycle before the marker is in its hit register, and
+needs no tile number. Every marker takes a seed slot, valid or not.
+
+Tile recursion
+~~~~~~~~~~~~~~
+
+The state has four terms: curvature q, position p, bend angle b and slowness v
+(1/beta), with a symmetric 4x4 covariance P (ten entries). Station by station the
+tile predicts, scores every hit of the station against the prediction, picks the
+hit with the lowest chi-square inside the window, and applies the position and
+time measurements as two sequential scalar updates. A station with no hit in its
+window is skipped. The arithmetic is given exactly in the section Arithmetic.
+
+The chi-square of a hit follows the sequential update. After the position update
+the time residual left is u = r_t - c r_p, with c = L K_p,v, so the score is
+r_p^2 + rho u^2 with rho = w_t / w_p. Scoring with r_t^2 alone would rank hits
+wrongly whenever position and slowness are correlated (c not zero).
+
+The window check needs neither rho nor c, so "hit found" is known from the window
+flags as soon as the last pair has been checked, several cycles before the
+chosen hit. The covariance path does not depend on any hit value, so it runs
+ahead and computes both the updated and the predicted covariance. The state path
+then needs one round of bank products per station once the hit is chosen.
+
+Shared multiplier bank and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile has one bank of ``NUM_MULT`` 18x18 signed multipliers (7 to 9, planned
+8), each with a registered operand selection and two pipeline stages. The bank
+carries every product of two variables. Products by the fixed constants of the
+propagation and of the time measurement are shifts and adds outside it.
+
+.. list-table:: Bank products
+   :header-rows: 1
+
+   * - group
+     - per station
+   * - position gain K_p
+     - 4
+   * - covariance after the position update
+     - 10
+   * - time gain K_t
+     - 4
+   * - covariance after the time update
+     - 10
+   * - weight ratio rho
+     - 1
+   * - folded gain G = K_p - c K_t
+     - 4
+   * - state update (G r_p, K_t r_t)
+     - 8
+   * - chosen chi-square
+     - 1
+   * - per station / per seed
+     - 42 / 126
+
+A static modulo schedule with a period of 25 cycles, one seed per crossing,
+issues the products of up to four seeds in flight. It is generated for the
+chosen ``NUM_MULT`` by the schedule generator in the model folder and committed
+with it. State-path products get first choice of the slots. At 7, 8 and 9
+multipliers a crossing has 175, 200 and 225 slots, of which 126 are used (72, 63
+and 56%).
+
+Table snapshot
+~~~~~~~~~~~~~~
+
+The window, process-noise and measurement-variance tables are written over the
+ring and applied at once. At every frame marker the tile takes a snapshot of the
+values of the new seed's curvature bin for all three stations, and the seed uses
+only that snapshot. A write therefore reaches the seed slot of the next marker
+and every later one, at every station, and never a seed already in flight. No
+write waits in a queue, so the initial table load before the first marker and
+writes to a tile without seeds are never lost.
+
+Track chain and merge
+~~~~~~~~~~~~~~~~~~~~~
+
+Each tile puts its track on the track chain at a fixed offset R from its frame
+marker. The track chain is twice as slow per hop as the hit bus, so no two tracks
+meet in one chain word, and the eight tracks of a crossing leave tile 7 in eight
+consecutive cycles, tile 7's first and tile 0's last. A tile sends a track when
+its seed was valid and at least two stations found a hit.
+
+Tracks are ranked by quality (higher first), then by curvature magnitude (smaller
+first, higher transverse momentum), then by tile number (lower first), which is a
+total order. The merge unit removes every track that shares a hit (same station,
+same side and index) with any better track, removed or not, deciding all 28 pairs
+after the eighth track arrives, and sends the best four of the rest in four
+consecutive cycles. The reference model uses the same rule, so the result never
+depends on the arrival order.
+
+Ring
+~~~~
+
+A daisy-chained register ring loads the tables and A and reads back counters. It
+starts and ends in the ``ring_clk`` domain at the top's west edge. The top's node
+is 0 and tile k is node k + 1. A node answers a word whose node field is 0 and
+whose done bit is clear, sets done and the status bit, and passes it on. It
+decrements the node field of every other word that is not done. Identical tiles
+therefore need no address strap, and a request stops at its node.
+
+Arithmetic
+----------
+
+All values are integers, 18-bit signed unless stated. The following functions
+define the arithmetic exactly, and the reference model and the RTL compute the
+same bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - definition
+   * - S18(x)
+     - x clamped to [-131072, 131071]
+   * - asr(x, k)
+     - floor(x / 2^k)
+   * - mulr(a, b, k)
+     - S18(floor((a b + 2^(k-1)) / 2^k)), a bank product rounded half up
+   * - recip(x)
+     - x' = max(x, 128); e = position of the leading one of x' (7 to 16);
+       m = x' >> (e - 7); T(m) = floor((2^17 + m) / (2m));
+       r = T(m) << (15 - e) for e up to 15, else T(m) >> 1; result min(r, 131071)
+
+Every sum or difference is saturated with S18 once, after all its terms. Only the
+bank products round. Shifts by constants truncate. recip(x) approximates 2^24 / x
+with 8 bits of mantissa.
+
+Seed and bin
+~~~~~~~~~~~~
+
+From the seed word: p = pos x 16, b = bend x 4, q = bend x 4, v = 4096 (v is in
+units of 1/4096). The initial covariance is diagonal with qq = 4096, pp = 1024,
+bb = 4096 and vv = 2048. The curvature bin is min(3, |q| >> 10), fixed for the
+seed at all stations.
+
+Prediction
+~~~~~~~~~~
+
+The same propagation F applies before every station:
+
+* q' = q, v' = v
+* p' = S18(p + b + asr(q, 1))
+* b' = S18(b + asr(q, 2))
+
+The covariance is propagated in two passes. First M = F P (all 16 entries, from
+the symmetric P), column by column: M_qj = P_qj, M_pj = S18(P_pj + P_bj +
+asr(P_qj, 1)), M_bj = S18(P_bj + asr(P_qj, 2)), M_vj = P_vj. Then each upper entry
+(i before j in the order q, p, b, v) is taken from row i of M: P'_iq = M_iq,
+P'_ip = S18(M_ip + M_ib + asr(M_iq, 1)), P'_ib = S18(M_ib + asr(M_iq, 2)),
+P'_iv = M_iv. Finally the process noise of the station and bin is added to the
+four diagonal entries (S18 each).
+
+Update
+~~~~~~
+
+With the measurement variances Vp and Vt of the station:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - position weight
+     - Sp = S18(P'_pp + Vp), wp = recip(Sp)
+   * - position gain
+     - K_p,i = mulr(P'_ip, wp, 12) for i = q, p, b, v
+   * - covariance after position
+     - P''_ij = S18(P'_ij - mulr(K_p,i, P'_pj, 12))
+   * - time weight
+     - St = S18(asr(P''_vv, 8) + Vt), wt = recip(St), wtl = asr(wt, 4)
+   * - time gain
+     - K_t,i = mulr(P''_iv, wtl, 12)
+   * - covariance after time
+     - P'''_ij = S18(P''_ij - mulr(K_t,i, asr(P''_vj, 4), 12))
+   * - correlation and weight ratio
+     - c = asr(K_p,v, 4), rho = mulr(wt, Sp, 12)
+   * - folded gain
+     - G_i = S18(K_p,i - mulr(c, K_t,i, 12))
+   * - predicted time
+     - t = S18(asr(v' - 4096, 4))
+
+Each valid hit of the station is scored:
+
+* r_p = S18(16 pos - p') and r_t = S18(4 time - t)
+* in the window when |r_p| <= win_p and |r_t| <= win_t (station and bin)
+* u = S18(r_t - mulr(c, r_p, 12))
+* s_p = min(65535, (r_p r_p) >> 6) and s_u = min(65535, (u u) >> 6)
+* score = s_p + min(65535, (rho s_u + 2048) >> 12)
+
+The chosen hit is the in-window hit with the lowest score, ties to the lower hit
+reference (own hits 0 to 7 before neighbour hits 8 to 15). If a hit is chosen,
+x_i = S18(x'_i + mulr(G_i, r_p, 12) + mulr(K_t,i, r_t, 12)), P = P''', and the
+station's chi-square is min(4095, mulr(min(score, 131071), wp, 16)). Otherwise
+x = x', P = P' and the chi-square is 0.
+
+Track
+~~~~~
+
+After station 3 the track holds q, p, b and v, the sum of the station chi-squares
+(at most 4095), the hit reference of each station and the quality
+{n_hits, 63 - min(63, chi2 >> 4)}, where n_hits counts the stations with a hit.
+
+Latency
+-------
+
+.. list-table:: Block latency, cycles from the seed frame's cycle 0
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - last seed slot (cycle 3), input register, queue write and read, launch
+     - see interface
+   * - tile 0's frame marker in its hit register (M_0)
+     - see interface
+   * - recursion, frame marker to track in the track-chain output register (R)
+     - see interface
+   * - tile 0's track, the last, through seven two-register hops
+     - M_0 + R + 14
+   * - return to the merge unit, merge, output register
+     - see interface
+
+The block latency limit is 114 cycles and the tile latency limit 90 cycles, both
+the same for every tile. The figures measured by the testbenches are in the
+README.
+
+Resets
+------
+
+``rst_n`` (compute) and ``ring_rst_n`` (ring) are active low and asynchronous at
+the block's pins. Each is synchronized in its own domain and distributed as a
+synchronous reset through registered stages, because no ASAP7 scan flop has an
+asynchronous reset. A tile's ``rst_n`` pin takes the synchronized compute reset.
+Each reset is also synchronized into the other domain, and either one empties
+both sides of both bridge FIFOs. While the compute side is in reset, the ring
+side answers every request, outstanding ones included, with an error status.
+
+Both resets must last at least 80 ns: four ``ring_clk`` periods, so that each
+domain sees the other's reset through its synchronizer, and 80 ``clk`` cycles,
+longer than the compute-domain ring (about 30 cycles), so that every word in
+flight has drained before the reset ends.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 1:2 (width to height) rectangle at 58% utilization. Hit, seed,
+track-chain, ring and scan pins are on M4 on the west (inputs) and east
+(outputs) edges at identical offsets, so that each tile's east edge meets its
+neighbour's west edge straight across the channel. Every output comes from a
+register. The clock pin is at the middle of the north edge. Signals use M1 to M5,
+and the power grid ends in M5 straps, which are the tile's supply pins.
+
+Block
+~~~~~
+
+The block is an L with a 3:1 bounding box, notched at the northeast corner (35%
+of the width by 30% of the height) for the link receiver.
+
+* The tile row runs along the south edge, tile 0 at the west and tile 7 at the
+  east, all R0, with channels of 8 um (limit 10 um). The row sets the width and
+  the height is a third of it.
+* Hit pins are on the notch's west inner edge and seed pins on its south inner
+  edge. The seed queues stand next to the notch and the six hit buffers are
+  spread along the band north of the tile row, one per bump pitch, pins toward
+  the feeder. The feed runs west along the band to a column west of tile 0.
+* The track chain leaves tile 7 into the merge unit east of the tile row, below
+  the notch, and ``trk_*`` pins are on the south edge under it.
+* ``ring_*``, ``ring_clk``, ``ring_rst_n`` and ``scan_*`` are on the west edge,
+  next to the ring bridge. The ring return from tile 7 runs west along the band
+  through four registers.
+* Signals use M1 to M7, over the tiles on M6 and M7. M8 and M9 carry the power
+  mesh, fed at bump positions on M9.
+
+Clocking
+--------
+
+``clk`` enters at the south edge between tiles 3 and 4. The top's tree drives the
+eight tile clock pins at equal delay from a trunk along the row's north side and
+balances its own registers and the SRAMs to the arrival at the tile registers
+(tile pin plus the tile's insertion delay, as its views give it).
+
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - item
+     - limit
+     - planned
+   * - tile insertion delay from its clock pin
+     - 350 ps
+     - 250 ps
+   * - skew inside a tile
+     - 80 ps
+     - 50 ps
+   * - root to any flop of the block
+     - 595 ps
+     - 450 ps
+   * - skew over the block
+     - 100 ps
+     - 80 ps
+
+Port budgets count from the mean clock arrival at the registers, as the chip's
+clock distribution delivers the clock to the block's registers. The 540 ps output
+delay of the track port is therefore met by a registered output with about 400 ps
+to spare, whatever the insertion delay, as long as the track registers stay near
+the mean arrival.
+
+Tile boundary budgets: outputs reach the pin within 400 ps of the tile's mean
+clock arrival, and inputs get the rest of the period less setup and uncertainty.
+Hold across a channel must cover the skew between two tiles' registers (up to
+100 ps), so every tile input path carries that margin at FF.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Chain c enters tile 0 at ``scan_in[c]``, leaves each tile at
+``scan_out[c]`` into the next, then runs through the top's own segment back to
+the west edge. The number of chains is set from the flop count so that eight
+tile segments plus the top's part stay under 900 flops (10% under the 1,000
+limit). The ring domain has a chain of its own. Clock gates are the kit's ICG
+behind the project's wrapper, with the test enable tied to ``scan_en``. The tile's
+per-station work registers, the table snapshots, the ring tables and the top's
+hit counts are gated.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared as 0.5% inside a tile and 2.5%
+in the top, because the drops of the two levels add. The SRAM power is taken as
+2.0 mW per ``fakeram7_256x32`` and 0.8 mW per ``fakeram7_64x28``. Each bump feeds
+the M9 strap segment under its pad. SLVT cells are at most 25% of the cells of
+each tile and of the top.
