@@ -1,0 +1,66 @@
+# MODE
+# The mode files set kf_mode before they source this file. Read alone, it leaves
+# scan_en free at the functional clock, so that the layout flow repairs the
+# functional and the shift paths together.
+if {![info exists kf_mode]} {
+    set kf_mode flow
+}
+
+# CLOCK
+if {$kf_mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 998
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SCAN ENABLE
+if {$kf_mode eq "func"} {
+    # Functional mode: scan enable held low, so the flops capture their data inputs.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$kf_mode eq "shift"} {
+    # Shift mode: scan enable held high, so the flops form the chains.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+# The tile's timing views are written with ::abstract_views set to 1, because
+# the model would otherwise count the clock pin's driver into every arc.
+if {![info exists ::abstract_views] || !$::abstract_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 2 [all_outputs]
+
+# CHAIN PINS
+# Each chain output comes straight from a register and reaches its pin within
+# 400 ps of the tile's mean clock arrival. The neighbour's input register gets
+# the rest of the period. Input hold carries 100 ps for the skew between the
+# clocks of two tiles.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set chain_budget 400
+set tile_skew 100
+
+set chain_inputs [get_ports {hin_* sin_* tin_* ring_in_* scan_in*}]
+set_input_delay {*}$outside -max $chain_budget $chain_inputs
+set_input_delay {*}$outside -min [expr {-$tile_skew}] $chain_inputs
+
+set chain_outputs [get_ports {hout_* sout_* tout_* ring_out_* scan_out*}]
+set_output_delay {*}$outside -max [expr {$clk_period - $chain_budget}] $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
+
+# RESET
+# rst_n comes from a reset distribution register of the top, so it takes the
+# budget of a chain input.
+set_input_delay {*}$outside -max $chain_budget [get_ports rst_n]
+set_input_delay {*}$outside -min [expr {-$tile_skew}] [get_ports rst_n]

@@ -1,0 +1,2 @@
+set kf_mode func
+source [file join [file dirname [info script]] kf_tile.sdc]

@@ -1,0 +1,2 @@
+set kf_mode shift
+source [file join [file dirname [info script]] kf_tile.sdc]

@@ -1,0 +1,112 @@
+# MODE
+# The mode files set kf_mode before they source this file. Read alone, it leaves
+# scan_en free at the functional clocks, so that the layout flow repairs the
+# functional and the shift paths together.
+if {![info exists kf_mode]} {
+    set kf_mode flow
+}
+
+# COMPUTE CLOCK
+if {$kf_mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 998
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# RING CLOCK
+if {$kf_mode eq "shift"} {
+    set ring_period 10000
+} else {
+    set ring_period 20000
+}
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty [expr {0.03 * $ring_period}] [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so their delays take 10%.
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# SCAN ENABLE
+if {$kf_mode eq "func"} {
+    # Functional mode: scan enable held low, so the flops capture their data inputs.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$kf_mode eq "shift"} {
+    # Shift mode: scan enable held high, so the flops form the chains.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# HITS, SEEDS AND CROSSING START
+source /opt/signoff/sdc.tcl
+set compute [at_mean_arrival clk]
+set front_inputs [get_ports {hit_* seed* bx_start}]
+set_input_delay {*}$compute -max 350 $front_inputs
+set_input_delay {*}$compute -min 0 $front_inputs
+
+# TRACKS
+set_output_delay {*}$compute -max 540 [get_ports trk_*]
+set_output_delay {*}$compute -min 0 [get_ports trk_*]
+
+# RING PORTS
+set ring [at_mean_arrival ring_clk]
+set ring_budget [expr {0.4 * $ring_period}]
+set_input_delay {*}$ring -max $ring_budget [get_ports ring_in*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring -max $ring_budget [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# SCAN PORTS
+# Chains 0 to 95 run on clk and chain 96 on ring_clk. The tester takes 40% of
+# the period on either side, as on the ring ports.
+set compute_scan_in {}
+set compute_scan_out {}
+for {set chain 0} {$chain < 96} {incr chain} {
+    lappend compute_scan_in "scan_in\[$chain\]"
+    lappend compute_scan_out "scan_out\[$chain\]"
+}
+set scan_budget [expr {0.4 * $clk_period}]
+set_input_delay {*}$compute -max $scan_budget [get_ports $compute_scan_in]
+set_input_delay {*}$compute -min 0 [get_ports $compute_scan_in]
+set_output_delay {*}$compute -max $scan_budget [get_ports $compute_scan_out]
+set_output_delay {*}$compute -min 0 [get_ports $compute_scan_out]
+
+set_input_delay {*}$ring -max $ring_budget [get_ports {scan_in[96]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[96]}]
+set_output_delay {*}$ring -max $ring_budget [get_ports {scan_out[96]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[96]}]
+
+# RESETS
+# rst_n and ring_rst_n are asynchronous at the pins and go straight into
+# two-flop synchronizers: each is bounded to one compute period from its pin.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $clk_period
+# The synchronizers decide which edge takes a reset, so the pins have no hold check.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# The ring bridge passes Gray-coded pointers, the FIFO words behind them and
+# the reset echoes between clk and ring_clk, all into synchronizers or words
+# that a synchronized pointer qualifies. Each path is bounded to one compute
+# period without the clock trees, so a pointer's bits arrive in the order in
+# which they change.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
+# The same bound from ring_clk to clk.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+# The two clocks have no fixed phase, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same from ring_clk to clk.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
