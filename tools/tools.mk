@@ -3,3 +3,88 @@ SYNTH_TOOL = gatesyn
 PNR_TOOL = laypnr
 SIM_TOOL = poppy
 EQUIV_TOOL = eqcheck
+
+# LIBRARIES
+# Synthesis maps to the slow corner in all three Vt flavours. The gzipped
+# Liberty files are unpacked into the build folder, where the equivalence
+# job finds them too.
+ASAP7_NLDM = $(PLATFORM_DIR)/lib/NLDM
+LIB_BUILD = $(BUILD)/lib
+VT_FLAVOURS = LVT RVT SLVT
+
+slow_libs = $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_BUILD)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+    $(LIB_BUILD)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+    $(LIB_BUILD)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+    $(LIB_BUILD)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+    $(LIB_BUILD)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_LIBS = $(strip $(slow_libs))
+SRAM_LIBS = $(ASAP7_NLDM)/fakeram7_256x32.lib $(ASAP7_NLDM)/fakeram7_64x28.lib
+
+$(LIB_BUILD)/%.lib: $(ASAP7_NLDM)/%.lib.gz
+	mkdir -p $(@D)
+	gunzip -c $< > $@.tmp
+	mv $@.tmp $@
+
+$(LIB_BUILD)/%.lib: $(ASAP7_NLDM)/%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# SYNTHESIS
+# Flops without a scan twin of the same output polarity are barred (DFFHQx4,
+# DFFLQx4, the set-reset flop, latches), beside the kit's own bars.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+SYNTH_THREADS = $(THREADS)
+SYNTH_LEAK_PRICE = 0.3
+SYNTH_SLVT_MAX_PCT = 25
+
+RTL_FILES = $(filter-out rtl/models/%,$(wildcard rtl/*.v))
+RTL_HEADERS = $(wildcard rtl/*.vh)
+
+KF_TILE_NETLIST = $(BUILD)/kf_tile/synth/kf_tile.v
+KF_TOP_NETLIST = $(BUILD)/kf_top/synth/kf_top.v
+
+# The top takes the tile's slow timing view once the tile has been laid out,
+# and times the tile as a black box with guessed pin times until then.
+KF_TILE_VIEWS = $(BUILD)/kf_tile/views
+KF_TILE_SLOW_LIB = $(wildcard $(KF_TILE_VIEWS)/kf_tile_slow.lib)
+
+synth_env = SYNTH_OUT=$(@D) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+    SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT)
+
+run_synth = $(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+.PHONY: synth-tile synth-top
+synth-tile: $(KF_TILE_NETLIST)
+synth-top: $(KF_TOP_NETLIST)
+
+$(KF_TILE_NETLIST): tools/synth.tcl constraints/kf_tile.sdc $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_LIBS)
+	mkdir -p $(@D)
+	$(synth_env) SYNTH_TOP=kf_tile SYNTH_SDC=constraints/kf_tile.sdc $(run_synth)
+
+$(KF_TOP_NETLIST): tools/synth.tcl constraints/kf_top.sdc $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_LIBS) $(KF_TILE_SLOW_LIB)
+	mkdir -p $(@D)
+	$(synth_env) SYNTH_TOP=kf_top SYNTH_SDC=constraints/kf_top.sdc SYNTH_BLACKBOXES=kf_tile \
+	    SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(KF_TILE_SLOW_LIB)" $(run_synth)
+
+# EQUIVALENCE
+# The tile's last netlist of the CI flow (after scan stitching and global
+# placement) is proved against the RTL with scan_en held at 0. The layout flow
+# sets KF_TILE_EQUIV_NETLIST to that netlist and adds it to the prerequisites
+# of equiv-tile; until then the synthesized netlist stands in.
+# The checker refuses paths through links and inputs in its working folder, so
+# it runs in the real tile folder with its inputs one folder below.
+KF_TILE_EQUIV_NETLIST ?= $(KF_TILE_NETLIST)
+
+tile_real = $(realpath $(BUILD))/kf_tile
+
+.PHONY: equiv-tile
+equiv-tile: $(KF_TILE_NETLIST) tools/eqcheck/kf_tile.yaml tools/remove_ports.py
+	test -f $(KF_TILE_EQUIV_NETLIST)
+	rm -rf $(tile_real)/equiv
+	mkdir -p $(tile_real)/equiv
+	$(SYNTH_TOOL) ref --top kf_tile -I rtl $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings $(tile_real)/equiv/ref.findings -o $(tile_real)/equiv/ref.v $(RTL_FILES)
+	$(PYTHON) tools/remove_ports.py scan_out < $(KF_TILE_EQUIV_NETLIST) > $(tile_real)/equiv/net.v
+	cd $(tile_real) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_tile.yaml
