@@ -1,0 +1,119 @@
+# LAYOUT
+OPENROAD ?= openroad
+
+TILE_NETLIST ?= $(BUILD)/kf_tile/synth/kf_tile.v
+TOP_NETLIST  ?= $(BUILD)/kf_top/synth/kf_top.v
+TILE_SDC     ?= constraints/kf_tile.sdc
+TOP_SDC      ?= constraints/kf_top.sdc
+TILE_LAYOUT  ?= $(BUILD)/kf_tile
+TOP_LAYOUT   ?= $(BUILD)/kf_top
+TILE_VIEWS    = $(TILE_LAYOUT)/views
+
+LAYOUT_COMMON = flow/common/setup.tcl flow/common/netlist.tcl flow/common/floorplan.tcl flow/common/scan.tcl
+VIEW_CORNERS  = slow typical fast
+
+# design, results, netlist, constraints
+layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	DESIGN=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) BLOCK_VIEWS=$(TILE_VIEWS) TILE_CHAINS=$(TILE_LAYOUT)/scan_chains.txt
+
+# results, stage, command; the log and the stage's run time go to results/logs
+define run_logged
+	@mkdir -p $(1)/logs
+	@echo "layout $(2)"
+	@start=$$(date +%s); \
+	if $(3) > $(1)/logs/$(2).log 2>&1; then \
+		echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/logs/stage_times; \
+	else \
+		tail -n 30 $(1)/logs/$(2).log; exit 1; \
+	fi
+endef
+
+tile_stage = $(call run_logged,$(TILE_LAYOUT),$(1),$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) $(PNR_TOOL) -no_init -exit $(2))
+top_stage  = $(call run_logged,$(TOP_LAYOUT),$(1),$(call layout_env,kf_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC)) $(PNR_TOOL) -no_init -exit $(2))
+
+# TILE
+$(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.tcl flow/tile/settings.tcl $(LAYOUT_COMMON)
+	$(call tile_stage,1_floorplan,flow/tile/floorplan.tcl)
+
+$(TILE_LAYOUT)/2_power.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/tile/power.tcl
+	$(call tile_stage,2_power,flow/tile/power.tcl)
+
+$(TILE_LAYOUT)/3_scan_swap.odb: $(TILE_LAYOUT)/2_power.odb flow/common/scan_swap.tcl
+	$(call tile_stage,3_scan_swap,flow/common/scan_swap.tcl)
+
+$(TILE_LAYOUT)/4_global_place.odb: $(TILE_LAYOUT)/3_scan_swap.odb flow/common/global_place.tcl
+	$(call tile_stage,4_global_place,flow/common/global_place.tcl)
+
+$(TILE_LAYOUT)/5_scan_stitch.odb: $(TILE_LAYOUT)/4_global_place.odb flow/tile/scan_stitch.tcl
+	$(call tile_stage,5_scan_stitch,flow/tile/scan_stitch.tcl)
+
+# The stitched netlist is the last one of the flow that CI runs; it is the
+# one proved against the RTL.
+KF_TILE_EQUIV_NETLIST = $(TILE_LAYOUT)/5_scan_stitch.v
+equiv-tile: $(TILE_LAYOUT)/5_scan_stitch.odb
+
+$(TILE_LAYOUT)/6_detail_place.odb: $(TILE_LAYOUT)/5_scan_stitch.odb flow/common/detail_place.tcl
+	$(call tile_stage,6_detail_place,flow/common/detail_place.tcl)
+
+# Each corner's timing view is written in a session of its own, so that no
+# corner takes another's delays.
+$(TILE_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/6_detail_place.odb flow/tile/views.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,$(TILE_LAYOUT),views_$*,$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) VIEW_CORNER=$* $(PNR_TOOL) -no_init -exit flow/tile/views.tcl)
+
+$(TILE_VIEWS)/kf_tile.lef: $(TILE_VIEWS)/kf_tile_slow.lib
+	@test -f $@
+
+TILE_VIEW_FILES = $(TILE_VIEWS)/kf_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib)
+
+# TOP
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) flow/top/floorplan.tcl flow/top/settings.tcl flow/top/query.tcl $(LAYOUT_COMMON)
+	$(call top_stage,1_floorplan,flow/top/floorplan.tcl)
+
+$(TOP_LAYOUT)/2_power.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/top/power.tcl
+	$(call top_stage,2_power,flow/top/power.tcl)
+
+$(TOP_LAYOUT)/3_scan_swap.odb: $(TOP_LAYOUT)/2_power.odb flow/common/scan_swap.tcl
+	$(call top_stage,3_scan_swap,flow/common/scan_swap.tcl)
+
+$(TOP_LAYOUT)/4_global_place.odb: $(TOP_LAYOUT)/3_scan_swap.odb flow/common/global_place.tcl
+	$(call top_stage,4_global_place,flow/common/global_place.tcl)
+
+$(TOP_LAYOUT)/5_scan_stitch.odb: $(TOP_LAYOUT)/4_global_place.odb flow/top/scan_stitch.tcl $(TILE_LAYOUT)/scan_chains.txt
+	$(call top_stage,5_scan_stitch,flow/top/scan_stitch.tcl)
+
+$(TOP_LAYOUT)/6_detail_place.odb: $(TOP_LAYOUT)/5_scan_stitch.odb flow/common/detail_place.tcl
+	$(call top_stage,6_detail_place,flow/common/detail_place.tcl)
+
+# PICTURES AND CHECKS
+# The router's own database format is not read by the open tools, so they
+# take the DEF of each stage.
+%/6_detail_place.png: %/6_detail_place.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen $(call layout_env,$(notdir $*),$*,,) \
+		DEF=$*/6_detail_place.def IMAGE=$@ $(OPENROAD) -no_init -exit flow/common/image.tcl > $*/logs/image.log 2>&1
+
+# Constraints that leave endpoints untimed, supplies that are cut off and
+# macros out of place fail the flow.
+$(TILE_LAYOUT)/6_detail_place.checks: $(TILE_LAYOUT)/6_detail_place.odb flow/common/flow_checks.tcl
+	$(call tile_stage,flow_checks,flow/common/flow_checks.tcl)
+	@touch $@
+
+$(TOP_LAYOUT)/6_detail_place.checks: $(TOP_LAYOUT)/6_detail_place.odb flow/common/flow_checks.tcl
+	$(call top_stage,flow_checks,flow/common/flow_checks.tcl)
+	@touch $@
+
+check_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BLOCK_VIEWS=$(TILE_VIEWS) CHECK_DIR=$(TILE_LAYOUT)
+
+.PHONY: tile-place tile-views top-place layout layout-images layout-flow-checks floorplan-check layout-check
+tile-place: $(TILE_LAYOUT)/6_detail_place.odb
+tile-views: $(TILE_VIEW_FILES)
+top-place: $(TOP_LAYOUT)/6_detail_place.odb
+layout: tile-place top-place
+layout-images: $(TILE_LAYOUT)/6_detail_place.png $(TOP_LAYOUT)/6_detail_place.png
+layout-flow-checks: $(TILE_LAYOUT)/6_detail_place.checks $(TOP_LAYOUT)/6_detail_place.checks
+layout-check: layout-flow-checks floorplan-check
+
+# The tile's run writes the traced chain lengths that the top's run reads.
+floorplan-check: $(TILE_LAYOUT)/6_detail_place.odb $(TOP_LAYOUT)/6_detail_place.odb
+	$(check_env) DESIGN=kf_tile RESULTS=$(TILE_LAYOUT) DEF=$(TILE_LAYOUT)/6_detail_place.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+	$(check_env) DESIGN=kf_top RESULTS=$(TOP_LAYOUT) DEF=$(TOP_LAYOUT)/6_detail_place.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl

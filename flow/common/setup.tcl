@@ -1,0 +1,124 @@
+set flow_dir     $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set design       $::env(DESIGN)
+set results      $::env(RESULTS)
+
+set_thread_count $::env(THREADS)
+
+set level        [string map {kf_ ""} $design]
+
+source $flow_dir/$level/settings.tcl
+source $flow_dir/common/netlist.tcl
+
+# LIBRARIES
+# Cells of all three threshold flavours are read, so that the netlist and the
+# repair steps may mix them. The SLVT share is reported after placement.
+set cell_flavours {L R SL}
+set corner_names {slow SS typical TT fast FF}
+
+proc liberty_files {corner} {
+    set lib_dir $::platform_dir/lib/NLDM
+    set files {}
+    foreach flavour $::cell_flavours {
+        set vt ${flavour}VT
+        lappend files \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    foreach macro $::macro_masters {
+        lappend files $lib_dir/$macro.lib
+    }
+    foreach block $::block_masters {
+        lappend files $::env(BLOCK_VIEWS)/${block}_[dict get {SS slow TT typical FF fast} $corner].lib
+    }
+    return $files
+}
+
+proc lef_files {} {
+    set lef_dir $::platform_dir/lef
+    set files [list $lef_dir/asap7_tech_1x_201209.lef]
+    foreach flavour $::cell_flavours {
+        lappend files $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach macro $::macro_masters {
+        lappend files $lef_dir/$macro.lef
+    }
+    foreach block $::block_masters {
+        lappend files $::env(BLOCK_VIEWS)/$block.lef
+    }
+    return $files
+}
+
+proc read_libraries {{corner SS}} {
+    foreach file [liberty_files $corner] {
+        read_liberty $file
+    }
+}
+
+# Filler, tap and the weakest cells stay out of repair. The
+# scan flops are placed by the scan swap alone.
+proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* TAPCELL* FILLER* DECAP*}
+}
+
+# STAGES
+proc open_design {} {
+    foreach file [lef_files] {
+        read_lef $file
+    }
+    read_libraries
+    read_verilog $::env(NETLIST)
+    link_design $::design
+    read_sdc $::env(SDC)
+    source $::platform_dir/setRC.tcl
+    set_flow_dont_use
+}
+
+proc open_stage {stage} {
+    read_libraries
+    read_db $::results/$stage.odb
+    read_sdc $::env(SDC)
+    source $::platform_dir/setRC.tcl
+    set_flow_dont_use
+}
+
+# The stage's netlist leaves out taps and other cells without logic, so that
+# it can be proved against the RTL.
+proc save_stage {stage} {
+    write_db $::results/$stage.odb
+    write_def $::results/$stage.def
+    set physical_only {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            lappend physical_only [$master getName]
+        }
+    }
+    write_verilog -remove_cells [lsort -unique $physical_only] $::results/$stage.v
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+}
+
+# Corners of the die in dbu. Depending on the build, the polygon's points
+# come as a list of pairs or as a vector object.
+proc die_outline {} {
+    set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+    if {[llength [lindex $points 0]] == 2} {
+        return $points
+    }
+    set outline {}
+    for {set index 0} {$index < [$points size]} {incr index} {
+        set point [$points get $index]
+        lappend outline [list [$point getX] [$point getY]]
+    }
+    return $outline
+}

@@ -1,0 +1,47 @@
+set macro_masters {}
+set block_masters {}
+
+# FLOORPLAN
+set target_utilization 58.0     ;# percent of the core at the end of the flow
+set repair_allowance   0.10     ;# share of the scan netlist area kept for the clock tree and repair
+set height_over_width  2.0
+set core_margin        1.08     ;# four rows
+set outline_step       0.54     ;# die width step, ten sites
+set tap_distance       25.0     ;# the kit asks for a tap within 30 um
+
+# Chain pins, west inputs and east outputs at the same offsets, listed from north to south.
+set pin_pairs {
+    ring_in_  ring_out_
+    hin_      hout_
+    sin_      sout_
+    scan_in   scan_out
+    tin_      tout_
+}
+set side_pin_layer  M4
+set north_pin_layer M5
+set north_pins      {rst_n clk scan_en}   ;# west to east, clk in the middle
+set north_pin_step  2.0
+set pin_corner_space 2.0
+set edge_register_strip 8.0     ;# width of the input and output register regions
+
+# POWER
+set supply_layer       M5
+set supply_strap_width 0.12
+set supply_strap_space 0.072
+set supply_strap_pitch 5.4
+
+# SCAN
+set scan_chain_count 96
+set scan_chain_limit 900        ;# flops, tiles and top together
+set scan_top_reserve 100        ;# flops a chain may hold in the top's own segment
+set scan_slice_flops 8           ;# flops of one chain in each slice along x
+set scan_in_pattern  {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+
+# PLACEMENT
+set place_overflow 0.10
+set place_density 0.70
+
+# ROUTING
+set signal_layers {M2 M5}
+set clock_layers  {M4 M5}

@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+open_stage 1_floorplan
+
+# CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# MESH
+# M5 to M8 carry the supply down to the rails, the tiles and the memories.
+# The M9 straps stand under the bump columns and are the block's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+foreach {layer width spacing pitch} $straps {
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+}
+set m9_width 1.6
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $m9_width}] \
+    -offset [expr {$bump_offset - $core_margin - $m9_width / 2}] -starts_with POWER
+
+# Cut pitches keep the V6 and V8 arrays within the deck's spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The tiles' M5 straps are their supply pins and meet the M6 straps above.
+define_pdn_grid -name tiles -macro -cells kf_tile -voltage_domains CORE -halo 0
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+# MEMORIES
+# The grid's halo stays inside the rows' cut, so that the rails beside a
+# memory still meet the core straps.
+define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+save_stage 2_power

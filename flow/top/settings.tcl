@@ -1,0 +1,66 @@
+set macro_masters {fakeram7_256x32 fakeram7_64x28}
+set block_masters {kf_tile}
+
+# FLOORPLAN
+set width_over_height  3.0
+set notch_width_share  0.35     ;# northeast corner kept for the link receiver
+set notch_height_share 0.30
+set core_margin        2.16
+set outline_step       6.48     ;# width step that keeps the height on the 2.16 um grid
+set tile_channel       8.0
+set tile_channel_limit 10.0
+set tile_step_grid     0.432    ;# tiles on the site and M1 to M5 track grids
+set west_column        25.0     ;# feeder output registers, ring bridge, west pins
+set east_column        40.0     ;# merge unit, track pins
+set macro_halo         2.16
+set band_gap           10.8     ;# tile row to the hit buffers, for the clock trunk
+set hit_buffer_master  fakeram7_256x32
+set seed_queue_master  fakeram7_64x28
+set macro_orientation  R0       ;# fakeram pins are on the west edge: toward the feeder
+set tap_distance       25.0
+set row_min_width      14.0     ;# shorter rows beside macros would get no tap
+set pin_corner_space   4.0
+set side_pin_layer     M4
+set edge_pin_layer     M5
+
+# Pins of each edge, first group at the low end of the edge.
+set west_pins  {scan_in* scan_out* scan_en rst_n ring_in* ring_out* ring_rst_n ring_clk}
+set hit_pins   {bx_start hit_*}
+set seed_pins  {seed*}
+set track_pins {trk_*}
+set clock_pin  clk
+
+# Tile 0 pins fed by the feeder's output registers, tile 7 pins read by the merge unit.
+set feeder_pins {hin_* sin_*}
+set chain_outputs {tout_*}
+set asynchronous_inputs {rst_n ring_rst_n}
+
+# POWER
+# Bumps of each rail stand 50 um apart, VDD and VSS interleaved. Every M9
+# strap runs under one column of bumps.
+set bump_pitch  50.0
+set bump_offset 25.0            ;# first VDD column from the west edge
+set straps {
+    M5 0.12  0.072 10.8
+    M6 0.288 0.096 5.4
+    M7 0.544 0.544 21.6
+    M8 1.6   1.6   21.6
+}
+set macro_strap_pitch 2.16      ;# M5 over the fakeram M4 supply pins
+
+# SCAN
+set scan_chain_count 96
+set scan_chain_limit 900
+set ring_chain       96
+set ring_clock       ring_clk
+set scan_slice_flops 8           ;# flops of one chain in each slice along x
+set scan_in_pattern  {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+
+# PLACEMENT
+set place_overflow 0.03     ;# cells left over the tiles at a higher overflow are moved far by legalization
+set place_density 0.60
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers  {M4 M7}
