@@ -276,7 +276,12 @@ four diagonal entries (S18 each).
 Update
 ~~~~~~
 
-With the measurement variances Vp and Vt of the station:
+The position measurement reads p. The time measurement reads the time of flight
+t = (v - 1) L + q L', where the path length L (1/16 in these units) and its
+curvature term L' (1/64) are constants, so the time row of the measurement
+matrix is (1/64, 0, 0, 1/16) and the two measurements are correlated through
+the covariance of q with p. With the measurement variances Vp and Vt of the
+station:
 
 .. list-table::
    :header-rows: 1
@@ -289,18 +294,20 @@ With the measurement variances Vp and Vt of the station:
      - K_p,i = mulr(P'_ip, wp, 12) for i = q, p, b, v
    * - covariance after position
      - P''_ij = S18(P'_ij - mulr(K_p,i, P'_pj, 12))
+   * - time measurement row
+     - h_i = S18(asr(P''_iv, 4) + asr(P''_iq, 6)) for i = q, p, b, v
    * - time weight
-     - St = S18(asr(P''_vv, 8) + Vt), wt = recip(St), wtl = asr(wt, 4)
+     - St = S18(asr(P''_vv, 8) + asr(P''_qv, 9) + asr(P''_qq, 12) + Vt), wt = recip(St)
    * - time gain
-     - K_t,i = mulr(P''_iv, wtl, 12)
+     - K_t,i = mulr(h_i, wt, 12)
    * - covariance after time
-     - P'''_ij = S18(P''_ij - mulr(K_t,i, asr(P''_vj, 4), 12))
+     - P'''_ij = S18(P''_ij - mulr(K_t,i, h_j, 12))
    * - correlation and weight ratio
-     - c = asr(K_p,v, 4), rho = mulr(wt, Sp, 12)
+     - c = S18(asr(K_p,v, 4) + asr(K_p,q, 6)), rho = mulr(wt, Sp, 12)
    * - folded gain
      - G_i = S18(K_p,i - mulr(c, K_t,i, 12))
    * - predicted time
-     - t = S18(asr(v' - 4096, 4))
+     - t = S18(asr(v' - 4096, 4) + asr(q', 6))
 
 Each valid hit of the station is scored:
 
@@ -308,7 +315,7 @@ Each valid hit of the station is scored:
 * in the window when |r_p| <= win_p and |r_t| <= win_t (station and bin)
 * u = S18(r_t - mulr(c, r_p, 12))
 * s_p = min(65535, (r_p r_p) >> 6) and s_u = min(65535, (u u) >> 6)
-* score = s_p + min(65535, (rho s_u + 2048) >> 12)
+* score = s_p + min(65535, max(0, (rho s_u + 2048) >> 12))
 
 The chosen hit is the in-window hit with the lowest score, ties to the lower hit
 reference (own hits 0 to 7 before neighbour hits 8 to 15). If a hit is chosen,

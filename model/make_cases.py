@@ -1,0 +1,1087 @@
+#!/usr/bin/env python3
+import argparse
+import copy
+import os
+import random
+import sys
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import kf_model as km
+
+FRAME = km.FRAME_CYCLES
+
+# TRUTH MODEL
+# Positions and bends are in state units (p = pos << 4, b = bend << 2), slowness in Q12.
+
+SEED_POS_NOISE = 1.5         # hit position units
+SEED_BEND_NOISE = 10.0       # seed bend units
+CURVATURE_SPREAD = 40.0      # q - b at the seed, state units
+SCATTER = (4.0, 8.0, 5.7)    # per station kick of q, p, b (state units)
+VELOCITY_SPREAD = 40.0       # v - 4096, Q12
+SLOW_FRACTION = 0.03
+HIT_POS_NOISE = 1.0          # hit position units
+HIT_TIME_NOISE = 4.0         # hit time units
+HIT_EFFICIENCY = 0.97
+NEIGHBOUR_FRACTION = 0.25
+BACKGROUND_NEAR = 0.4        # background hits placed near a track
+
+# tables loaded at the start of every block case and tile case
+VT_LOAD = 256
+WIN_P_LOAD = (640, 512, 512)
+
+
+class Truth:
+    def __init__(self, p, b, q, v):
+        self.start = (p, b, q, v)
+        self.points = []
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def make_truth(rng):
+    p = rng.uniform(-2600, 2600) * 16
+    bend = rng.uniform(-1000, 1000)
+    b = bend * 4
+    q = b + rng.gauss(0, CURVATURE_SPREAD)
+    v = 4096 + rng.gauss(0, VELOCITY_SPREAD)
+    if rng.random() < SLOW_FRACTION:
+        v += rng.uniform(100, 700)
+    truth = Truth(p, b, q, v)
+    for _ in range(km.NUM_STATIONS):
+        p = p + b + q / 2
+        b = b + q / 4
+        q += rng.gauss(0, SCATTER[0])
+        p += rng.gauss(0, SCATTER[1])
+        b += rng.gauss(0, SCATTER[2])
+        truth.points.append((p, b, q, v))
+    return truth
+
+
+def seed_word(rng, truth):
+    p, b, _, _ = truth.start
+    pos = clamp(round(p / 16 + rng.gauss(0, SEED_POS_NOISE)), -4096, 4095)
+    bend = clamp(round(b / 4 + rng.gauss(0, SEED_BEND_NOISE)), -1024, 1023)
+    return km.make_seed(pos, bend, rng.randrange(1, 16))
+
+
+def truth_hit(rng, truth, station):
+    if rng.random() > HIT_EFFICIENCY:
+        return None
+    p, b, q, v = truth.points[station]
+    pos = round(p / 16 + rng.gauss(0, HIT_POS_NOISE))
+    if not -4096 <= pos <= 4095:
+        return None
+    time = clamp(round((v - 4096) / 64 + q / 256 + rng.gauss(0, HIT_TIME_NOISE)), -32, 31)
+    bend = clamp(round(b / 8), -256, 255)
+    return km.make_hit(pos, bend, time, rng.randrange(16))
+
+
+def background_hit(rng, tracks, station):
+    if tracks and rng.random() < BACKGROUND_NEAR:
+        p, _, _, _ = rng.choice(tracks).points[station]
+        pos = clamp(round(p / 16 + rng.uniform(-60, 60)), -4096, 4095)
+    else:
+        pos = rng.randrange(-4096, 4096)
+    return km.make_hit(pos, rng.randrange(-256, 256), rng.randrange(-24, 25), rng.randrange(16))
+
+
+# CROSSING CONTENT
+
+class Crossing:
+    def __init__(self):
+        self.tracks = []
+        self.streams = [[] for _ in range(6)]
+        self.truth_refs = {}      # (track number, station) -> (stream, position in stream)
+
+
+def fill_crossing(rng, tracks, hits_per_stream=(8, 8), extra=0):
+    crossing = Crossing()
+    crossing.tracks = tracks
+    for s in range(km.NUM_STATIONS):
+        true_hits = [[], []]
+        for number, truth in enumerate(tracks):
+            word = truth_hit(rng, truth, s)
+            if word is None:
+                continue
+            side = 1 if rng.random() < NEIGHBOUR_FRACTION else 0
+            true_hits[side].append((number, word))
+        for side in range(2):
+            stream = s + 3 * side
+            target = rng.randint(*hits_per_stream) + extra
+            limit = target if extra else 8
+            entries = true_hits[side][:limit]
+            while len(entries) < target:
+                entries.append((None, background_hit(rng, tracks, s)))
+            rng.shuffle(entries)
+            for position, (number, word) in enumerate(entries):
+                crossing.streams[stream].append(word)
+                if number is not None:
+                    crossing.truth_refs[(number, s)] = (stream, position)
+    return crossing
+
+
+def truth_ref(crossing, number, station):
+    location = crossing.truth_refs.get((number, station))
+    if location is None or location[1] >= 8:
+        return 0
+    stream, position = location
+    return 16 | (8 if stream >= 3 else 0) | position
+
+
+def crossing_seeds(rng, crossing, count, duplicates=0.1):
+    """Returns a list of (track number, seed word) of the given length."""
+    seeds = []
+    for number in range(count):
+        if number and rng.random() < duplicates:
+            source = rng.randrange(len(crossing.tracks))
+        else:
+            source = number % len(crossing.tracks)
+        seeds.append((source, seed_word(rng, crossing.tracks[source])))
+    return seeds
+
+
+# STATISTICS
+
+class Statistics:
+    def __init__(self):
+        self.seeds = 0
+        self.tracks = 0
+        self.sent = 0
+        self.n_hits = [0, 0, 0, 0]
+        self.truth_stations = 0
+        self.truth_found = 0
+        self.removed = 0
+        self.c_nonzero = 0
+        self.rho_saturated = 0
+        self.stations = 0
+
+    def add_fit(self, result, refs):
+        self.seeds += 1
+        if result.track is not None:
+            self.tracks += 1
+        found = 0
+        for s, trace in enumerate(result.stations):
+            self.stations += 1
+            if trace["gains"]["c"] != 0:
+                self.c_nonzero += 1
+            if trace["gains"]["rho"] == km.S18_MAX:
+                self.rho_saturated += 1
+            chosen = 16 | trace["best"][1] if trace["best"] else 0
+            if chosen:
+                found += 1
+            if refs is not None and refs[s]:
+                self.truth_stations += 1
+                if chosen == refs[s]:
+                    self.truth_found += 1
+        self.n_hits[found] += 1
+
+
+TOTALS = Statistics()
+
+
+def hexline(value, digits):
+    if value < 0 or value >> (4 * digits):
+        raise ValueError("value does not fit in %d digits" % digits)
+    return "%0*x\n" % (digits, value)
+
+
+def write_file(folder, name, lines):
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.writelines(lines)
+
+
+# TILE CASES
+
+class TileCase:
+    def __init__(self, name):
+        self.name = name
+        self.slots = []           # (seed valid, seed word, hits[3][16], truth refs or None)
+        self.writes = []          # (slot, address, data)
+        self.stats = Statistics()
+        self.physical = True
+
+    def add_slot(self, valid, word, hits, refs=None):
+        self.slots.append((valid, word, hits, refs))
+
+    def write(self, slot, address, data):
+        self.writes.append((slot, address, km.unsigned(data, 32)))
+
+    def finish(self, root):
+        tile = km.Tile()
+        expect = []
+        pending = sorted(self.writes, key=lambda w: w[0])
+        for number, (valid, word, hits, refs) in enumerate(self.slots):
+            while pending and pending[0][0] <= number:
+                _, address, data = pending.pop(0)
+                tile.write(address, data)
+            result = tile.take_seed(valid, word, hits)
+            if valid:
+                self.stats.add_fit(result, refs)
+                if self.physical:
+                    TOTALS.add_fit(result, refs)
+            track = result.track
+            expect.append(hexline(((1 << 107) | track) if track is not None else 0, 27))
+        if pending:
+            raise ValueError("writes after the last slot")
+
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        slot_lines = []
+        for valid, word, hits, _ in self.slots:
+            value = (valid << 28) | word
+            for s in range(km.NUM_STATIONS):
+                for hit_valid, hit_word in hits[s]:
+                    value = (value << 33) | (hit_valid << 32) | hit_word
+            slot_lines.append(hexline(value, 404))
+        write_file(folder, "tile_slots.hex", slot_lines)
+        write_file(folder, "tile_writes.hex",
+                   [hexline((slot << 41) | (address << 32) | data, 15)
+                    for slot, address, data in self.writes])
+        write_file(folder, "tile_expect.hex", expect)
+        write_file(folder, "tile_count.hex",
+                   [hexline(len(self.slots), 8), hexline(len(self.writes), 8)])
+        return folder
+
+
+def tile_hits_from_crossing(rng, crossing, holes=0.0):
+    hits = []
+    for s in range(km.NUM_STATIONS):
+        station = []
+        for stream in (s, s + 3):
+            words = crossing.streams[stream][:8]
+            for position in range(8):
+                if position < len(words) and rng.random() >= holes:
+                    station.append((1, words[position]))
+                else:
+                    station.append((0, rng.getrandbits(32) if rng.random() < 0.5 else 0))
+        hits.append(station)
+    return hits
+
+
+def station_list(crossing, s):
+    own = crossing.streams[s][:8]
+    neighbour = crossing.streams[s + 3][:8]
+    return ([(1, w) for w in own] + [(0, 0)] * (8 - len(own))
+            + [(1, w) for w in neighbour] + [(0, 0)] * (8 - len(neighbour)))
+
+
+# BLOCK CASES
+
+def table_loads(requests, tiles=range(km.NUM_TILES)):
+    for tile in tiles:
+        for s in range(km.NUM_STATIONS):
+            requests.append((0, km.ring_word(0, tile + 1, 0x061 + 2 * s, VT_LOAD)))
+            for bin in range(4):
+                requests.append((0, km.ring_word(0, tile + 1, 8 * s + 2 * bin, WIN_P_LOAD[s])))
+
+
+def tile_loads(case):
+    for s in range(km.NUM_STATIONS):
+        case.write(0, 0x061 + 2 * s, VT_LOAD)
+        for bin in range(4):
+            case.write(0, 8 * s + 2 * bin, WIN_P_LOAD[s])
+
+
+def loaded_snapshot(bin):
+    tile = km.Tile()
+    for s in range(km.NUM_STATIONS):
+        tile.write(0x061 + 2 * s, VT_LOAD)
+        for b in range(4):
+            tile.write(8 * s + 2 * b, WIN_P_LOAD[s])
+    return tile.snapshot(bin)
+
+
+ALL_TOP_COUNTERS = sorted(km.TOP_COUNTERS)
+
+
+class BlockCase:
+    def __init__(self, name, rng, a_value=2, first_bx=0):
+        self.name = name
+        self.rng = rng
+        self.a_value = a_value
+        self.first_bx = first_bx
+        self.lines = []
+        self.requests = []
+        self.bx_changes = {}
+        self.garbage = False
+        self.seed_truth = {}      # (frame, tile) -> truth refs
+        self.last_seed_frame = 0
+        self.stats = Statistics()
+        self.top_counter_reads = ALL_TOP_COUNTERS
+        self.tile_counter_reads = True
+        self.requests.append((0, km.ring_word(0, 0, 0x000, a_value)))
+        table_loads(self.requests)
+        self.requests.append((0, km.ring_word(1, 0, 0x000, 0)))
+        self.requests.append((0, km.ring_word(1, 1, 0x061, 0)))
+        self.requests.append((0, km.ring_word(1, 8, 0x010, 0)))
+
+    def line(self, cycle):
+        while len(self.lines) <= cycle:
+            self.lines.append(km.StimLine())
+        return self.lines[cycle]
+
+    def frame_start(self, frame):
+        return self.first_bx + FRAME * frame
+
+    def place_hits(self, crossing_number, crossing, cycles=None):
+        start = self.frame_start(crossing_number)
+        for stream, words in enumerate(crossing.streams):
+            if cycles is None:
+                offsets = sorted(self.rng.sample(range(FRAME), len(words)))
+            else:
+                offsets = cycles[stream]
+            for offset, word in zip(offsets, words):
+                line = self.line(start + offset)
+                hits = list(line.hits)
+                if hits[stream][0]:
+                    raise ValueError("two hits in one cycle on stream %d" % stream)
+                hits[stream] = (1, word)
+                line.hits = hits
+
+    def place_seeds(self, frame, seeds, crossing=None):
+        """seeds: list of (tile, word, track number or None)."""
+        start = self.frame_start(frame)
+        self.line(start + 3)
+        for tile, word, number in seeds:
+            lane, slot = divmod(tile, 4)
+            line = self.line(start + slot)
+            if line.seeds[lane][0]:
+                raise ValueError("slot used twice")
+            pair = list(line.seeds)
+            pair[lane] = (1, word)
+            line.seeds = pair
+            refs = None
+            if crossing is not None and number is not None:
+                refs = [truth_ref(crossing, number, s) for s in range(km.NUM_STATIONS)]
+            self.seed_truth[(frame, tile)] = refs
+        self.last_seed_frame = max(self.last_seed_frame, frame)
+
+    def request(self, cycle, word):
+        self.requests.append((cycle, word))
+
+    def counter_reads(self, cycle):
+        for address in self.top_counter_reads:
+            self.request(cycle, km.ring_word(1, 0, address, 0))
+        if self.tile_counter_reads:
+            for tile in range(km.NUM_TILES):
+                for address in sorted(km.TILE_COUNTERS):
+                    self.request(cycle, km.ring_word(1, tile + 1, address, 0))
+
+    def finish(self, root):
+        read_cycle = self.frame_start(self.last_seed_frame) + 400
+        self.counter_reads(read_cycle)
+        late = sum(1 for cycle, _ in self.requests if cycle > 0)
+        end = read_cycle + 20 * late + 1000
+        end = self.frame_start((end - self.first_bx) // FRAME + 1)
+        self.line(end - 1)
+        for cycle in range(self.first_bx, len(self.lines)):
+            self.lines[cycle].bx_start = 1 if (cycle - self.first_bx) % FRAME == 0 else 0
+        for cycle, value in self.bx_changes.items():
+            self.line(cycle).bx_start = value
+        if self.garbage:
+            for line in self.lines:
+                line.hits = [(v, d) if v or self.rng.random() < 0.7 else (0, self.rng.getrandbits(32))
+                             for v, d in line.hits]
+                line.seeds = [(v, d) if v or self.rng.random() < 0.7 else (0, self.rng.getrandbits(28))
+                              for v, d in line.seeds]
+
+        block = km.Block()
+        responses = block.run(self.lines, self.requests)
+        for frame, info in sorted(block.frame_results.items()):
+            for tile, result in enumerate(info["results"]):
+                if info["slots"][tile][0]:
+                    refs = self.seed_truth.get((frame, tile))
+                    self.stats.add_fit(result, refs)
+                    TOTALS.add_fit(result, refs)
+            self.stats.removed += info["removed"]
+            self.stats.sent += len(info["sent"])
+        self.block = block
+
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        stim = []
+        for line in self.lines:
+            value = line.bx_start
+            for valid, word in reversed(line.seeds):
+                value = (value << 29) | (valid << 28) | word
+            for stream in (5, 4, 3, 2, 1, 0):
+                valid, word = line.hits[stream]
+                value = (value << 33) | (valid << 32) | word
+            stim.append(hexline(value, 65))
+        write_file(folder, "top_stim.hex", stim)
+        write_file(folder, "top_ring.hex",
+                   [hexline((cycle << 48) | word, 20) for cycle, word in self.requests])
+        write_file(folder, "top_ring_expect.hex", [hexline(word, 12) for word in responses])
+        write_file(folder, "top_expect.hex",
+                   [hexline((t.frame_cycle << 111) | (t.rank << 107) | t.track, 36)
+                    for t in block.tracks])
+        write_file(folder, "top_count.hex",
+                   [hexline(len(self.lines), 8), hexline(len(block.tracks), 8),
+                    hexline(len(self.requests), 8)])
+        self.responses = responses
+        return folder
+
+
+def random_crossing(rng, tracks=8, hits=(8, 8), extra=0):
+    return fill_crossing(rng, [make_truth(rng) for _ in range(tracks)], hits, extra)
+
+
+def seeds_for_tiles(rng, crossing, tiles):
+    seeds = crossing_seeds(rng, crossing, len(tiles))
+    return [(tile, word, number) for tile, (number, word) in zip(tiles, seeds)]
+
+
+# CASES: WORKLOAD AND SLOTS
+
+def case_workload(rng):
+    case = BlockCase("workload", rng, a_value=2)
+    case.garbage = True
+    crossings = 200
+    for n in range(crossings):
+        crossing = random_crossing(rng, 8, (8, 8))
+        case.place_hits(n, crossing)
+        tiles = list(range(8))
+        rng.shuffle(tiles)
+        case.place_seeds(n + 2, seeds_for_tiles(rng, crossing, tiles), crossing)
+    return case
+
+
+def case_slots(rng):
+    case = BlockCase("slots", rng, a_value=2)
+    for n in range(64):
+        crossing = random_crossing(rng, 1, (2, 6))
+        case.place_hits(n, crossing)
+        case.place_seeds(n + 2, seeds_for_tiles(rng, crossing, [n % 8]), crossing)
+    return case
+
+
+def case_seed_delay_28(rng):
+    case = BlockCase("seed_delay_28", rng, a_value=28)
+    for n in range(120):
+        crossing = random_crossing(rng, 8, (8, 8))
+        case.place_hits(n, crossing)
+        if n + 28 < 140:
+            tiles = list(range(8))
+            case.place_seeds(n + 28, seeds_for_tiles(rng, crossing, tiles), crossing)
+    for n in range(120, 140):
+        case.place_hits(n, random_crossing(rng, 8, (8, 8)))
+    return case
+
+
+def case_seed_patterns(rng):
+    case = BlockCase("seed_patterns", rng, a_value=2)
+    case.garbage = True
+    patterns = list(range(1, 256))
+    rng.shuffle(patterns)
+    patterns = [0, 0x1F, 0] + patterns + [0xFF, 0x80, 0x01]
+    for n, pattern in enumerate(patterns):
+        crossing = random_crossing(rng, max(1, bin(pattern).count("1")), (4, 8))
+        case.place_hits(n, crossing)
+        tiles = [t for t in range(8) if pattern >> t & 1]
+        case.place_seeds(n + 2, seeds_for_tiles(rng, crossing, tiles), crossing)
+    case.patterns = patterns
+    return case
+
+
+# CASES: HIT TIMING
+
+def case_hit_burst(rng):
+    case = BlockCase("hit_burst", rng, a_value=2)
+    crossings = 72
+    for n in range(crossings):
+        crossing = random_crossing(rng, 8, (8, 8))
+        # Bursts of eight in eight cycles sweep every offset of the frame, and
+        # odd crossings end at cycle 24 so that the next burst runs on across bx_start.
+        cycles = []
+        for stream in range(6):
+            if n % 2:
+                start = FRAME - 8
+            elif n % 4 == 0:
+                start = 0
+            else:
+                start = (n // 4 + 3 * stream) % (FRAME - 7)
+            cycles.append(list(range(start, start + len(crossing.streams[stream]))))
+        case.place_hits(n, crossing, cycles)
+        case.place_seeds(n + 2, seeds_for_tiles(rng, crossing, list(range(8))), crossing)
+    return case
+
+
+def case_extra_hits(rng):
+    case = BlockCase("extra_hits", rng, a_value=2)
+    for n in range(48):
+        crossing = random_crossing(rng, 8, (8, 8), extra=rng.choice((0, 1, 2, 4)))
+        case.place_hits(n, crossing)
+        case.place_seeds(n + 2, seeds_for_tiles(rng, crossing, list(range(8))), crossing)
+    return case
+
+
+def case_bx_start(rng):
+    case = BlockCase("bx_start", rng, a_value=2, first_bx=37)
+    # The rule for traffic ahead of the first bx_start is left out of the counter reads.
+    case.top_counter_reads = [0x022, 0x023, 0x024]
+    for cycle in range(0, 37, 3):
+        line = case.line(cycle)
+        line.hits = [(1, rng.getrandbits(32))] * 6
+        line.seeds = [(1, rng.getrandbits(28)), (1, rng.getrandbits(28))]
+    for n in range(60):
+        crossing = random_crossing(rng, 4, (4, 8))
+        case.place_hits(n, crossing)
+        tiles = rng.sample(range(8), 4)
+        case.place_seeds(n + 2, seeds_for_tiles(rng, crossing, tiles), crossing)
+    start = case.frame_start
+    case.bx_changes = {
+        start(10): 0,                      # missing
+        start(20) - 1: 1, start(20): 0,    # early by one cycle
+        start(30): 0, start(30) + 1: 1,    # late by one cycle
+        start(40) + 12: 1,                 # extra pulse
+        start(45) + 1: 1,                  # double pulse
+        start(50) + 24: 1, start(51): 0, start(52): 0, start(53) + 5: 1,
+    }
+    case.expected_mismatches = 1 + 2 + 2 + 1 + 1 + 4
+    return case
+
+
+# CASES: RING UNDER TRAFFIC
+
+def case_table_writes(rng):
+    case = BlockCase("table_writes", rng, a_value=2)
+    start = case.frame_start
+    quiet = []
+
+    def window(cycle):
+        first = (cycle - km.QUIET_BEFORE - case.first_bx) // FRAME
+        last = (cycle + km.QUIET_AFTER - case.first_bx) // FRAME + 1
+        quiet.append((first, last))
+
+    event_frames = (30, 70, 110, 150)
+    events = {}
+    events[event_frames[0]] = [
+        km.ring_word(0, 4, 0x000 + 2 * 0, 160),          # tile 3 win_p station 1 bin 0
+        km.ring_word(0, 4, 0x002, 160),
+        km.ring_word(0, 6, 0x063, 900),                  # tile 5 Vt station 2
+        km.ring_word(0, 2, 0x025, 4000),                 # tile 1 Qn_pp station 1 bin 1
+        km.ring_word(1, 4, 0x000, 0),
+        km.ring_word(1, 6, 0x063, 0),
+    ]
+    events[event_frames[1]] = [
+        km.ring_word(0, 0, 0x000, 5),
+        km.ring_word(0, 0, 0x000, 0),                    # out of range
+        km.ring_word(0, 0, 0x000, 29),                   # out of range
+        km.ring_word(1, 0, 0x000, 0),
+    ]
+    events[event_frames[2]] = [
+        km.ring_word(0, 0, 0x024, 7),                    # read-only counter
+        km.ring_word(0, 3, 0x081, 7),                    # read-only tile counter
+        km.ring_word(0, 3, 0x070, 7),                    # unmapped
+        km.ring_word(0, 0, 0x100, 7),                    # unmapped
+        km.ring_word(1, 12, 0x000, 0),                   # no such node
+        km.ring_word(0, 8, 0x02F, -5),                   # tile 7 Qn_vv station 1 bin 3
+        km.ring_word(1, 8, 0x02F, 0),
+        km.ring_word(0, 8, 0x017, 40),                   # tile 7 win_t station 3 bin 3
+        km.ring_word(1, 8, 0x017, 0),
+    ]
+    events[event_frames[3]] = [
+        km.ring_word(0, 0, 0x000, 1),
+        km.ring_word(1, 0, 0x000, 0),
+        km.ring_word(0, 1, 0x010, 8),                    # tile 0 win_p station 3 bin 0
+    ]
+    a_after = {event_frames[1]: 5, event_frames[3]: 1}
+    for frame, words in events.items():
+        cycle = start(frame) + 7
+        for word in words:
+            case.request(cycle, word)
+        window(cycle)
+
+    frames = 190
+    crossings = {}
+    for n in range(frames):
+        crossing = random_crossing(rng, 8, (8, 8))
+        crossings[n] = crossing
+        case.place_hits(n, crossing)
+    a_value = 2
+    for f in range(frames):
+        if f in a_after:
+            a_value = a_after[f]
+        if any(first <= f <= last for first, last in quiet):
+            continue
+        n = f - a_value
+        if n < 0 or n >= frames:
+            continue
+        tiles = rng.sample(range(8), rng.randint(4, 8))
+        case.place_seeds(f, seeds_for_tiles(rng, crossings[n], tiles), crossings[n])
+    return case
+
+
+# CASES: CONSTRUCTED HITS
+
+def prediction(x, matrix, snapshot, s):
+    win_p, win_t, noise, vp, vt = snapshot[s]
+    x_pred, p_pred = km.predict(x, matrix, noise)
+    gains = km.update(p_pred, vp, vt, x_pred)
+    gains["P1"] = p_pred
+    return x_pred, gains, win_p, win_t
+
+
+def hit_at(rp, rt, x_pred, gains):
+    """Hit word whose residuals are close to (rp, rt); returns the word and its exact residuals."""
+    pos = clamp(round((x_pred[km.P] + rp) / 16), -4096, 4095)
+    time = clamp(round((gains["tpred"] + rt) / 4), -32, 31)
+    word = km.make_hit(pos, 0, time, 0)
+    return word, km.residuals(word, x_pred, gains)
+
+
+def window16_station(rng, x_pred, gains, win_p, win_t):
+    best = None
+    while best is None:
+        word, (rp, rt) = hit_at(rng.uniform(-0.3, 0.3) * win_p, rng.uniform(-0.2, 0.2) * win_t,
+                                x_pred, gains)
+        if km.in_window(rp, rt, win_p, win_t):
+            best = (word, km.score(rp, rt, gains))
+    others = []
+    while len(others) < 15:
+        word, (rp, rt) = hit_at(rng.uniform(-1, 1) * win_p, rng.uniform(-1, 1) * win_t,
+                                x_pred, gains)
+        if km.in_window(rp, rt, win_p, win_t) and km.score(rp, rt, gains) > best[1]:
+            others.append(word)
+    station = [(1, w) for w in others] + [(1, best[0])]
+    chosen, count = km.choose_hit(station, x_pred, gains, win_p, win_t)
+    assert chosen[1] == 15 and count == 16
+    return station, chosen
+
+
+def window16_seed(rng):
+    truth = make_truth(rng)
+    word = seed_word(rng, truth)
+    snapshot = loaded_snapshot(km.curvature_bin(word))
+    x, matrix = km.seed_start(word)
+    hits = []
+    for s in range(km.NUM_STATIONS):
+        x_pred, gains, win_p, win_t = prediction(x, matrix, snapshot, s)
+        station, (value, ref, rp, rt) = window16_station(rng, x_pred, gains, win_p, win_t)
+        hits.append(station)
+        x = km.update_state(x_pred, gains, rp, rt)
+        matrix = gains["P3"]
+    return word, hits
+
+
+def crossing_from_station_lists(hits):
+    crossing = Crossing()
+    for s in range(km.NUM_STATIONS):
+        crossing.streams[s] = [w for v, w in hits[s][:8] if v]
+        crossing.streams[s + 3] = [w for v, w in hits[s][8:] if v]
+    return crossing
+
+
+def case_window16(rng):
+    case = BlockCase("window16", rng, a_value=2)
+    for n in range(24):
+        word, hits = window16_seed(rng)
+        crossing = crossing_from_station_lists(hits)
+        case.place_hits(n, crossing)
+        case.place_seeds(n + 2, [((n * 3) % 8, word, None)])
+        case.seed_truth[(n + 2, (n * 3) % 8)] = [31, 31, 31]
+    return case
+
+
+def time_weight_station(rng, x_pred, gains, win_p, win_t):
+    """Two hits in the window: the one nearer in position comes first and loses on time."""
+    while True:
+        near, (rp_a, rt_a) = hit_at(rng.uniform(-40, 40), rng.choice((-1, 1)) * rng.uniform(12, 40),
+                                    x_pred, gains)
+        far, (rp_b, rt_b) = hit_at(rng.choice((-1, 1)) * rng.uniform(48, 300), rng.uniform(-3, 3),
+                                   x_pred, gains)
+        if not (km.in_window(rp_a, rt_a, win_p, win_t) and km.in_window(rp_b, rt_b, win_p, win_t)):
+            continue
+        plain = [(rp * rp >> 6) + (rt * rt >> 6) for rp, rt in ((rp_a, rt_a), (rp_b, rt_b))]
+        weighted = [km.score(rp_a, rt_a, gains), km.score(rp_b, rt_b, gains)]
+        if rp_a * rp_a < rp_b * rp_b and plain[0] < plain[1] and weighted[1] < weighted[0]:
+            return [(1, near), (1, far)], (weighted[1], 1, rp_b, rt_b)
+
+
+def case_time_weight(rng):
+    return pair_case(rng, "time_weight", time_weight_station)
+
+
+def correlation_station(rng, x_pred, gains, win_p, win_t):
+    """Two hits in the window whose order flips when the score leaves out the c * rp term."""
+    plain_gains = dict(gains)
+    plain_gains["c"] = 0
+    while True:
+        first, (rp_a, rt_a) = hit_at(rng.uniform(-1, 1) * win_p, rng.uniform(-20, 20), x_pred, gains)
+        second, (rp_b, rt_b) = hit_at(rng.uniform(-1, 1) * win_p, rng.uniform(-20, 20), x_pred, gains)
+        if not (km.in_window(rp_a, rt_a, win_p, win_t) and km.in_window(rp_b, rt_b, win_p, win_t)):
+            continue
+        weighted = [km.score(rp_a, rt_a, gains), km.score(rp_b, rt_b, gains)]
+        plain = [km.score(rp_a, rt_a, plain_gains), km.score(rp_b, rt_b, plain_gains)]
+        if weighted[1] < weighted[0] and plain[0] < plain[1]:
+            return [(1, first), (1, second)], (weighted[1], 1, rp_b, rt_b)
+
+
+def case_correlation(rng):
+    return pair_case(rng, "correlation", correlation_station)
+
+
+def pair_case(rng, name, station_maker):
+    case = BlockCase(name, rng, a_value=2)
+    for n in range(24):
+        word = seed_word(rng, make_truth(rng))
+        snapshot = loaded_snapshot(km.curvature_bin(word))
+        x, matrix = km.seed_start(word)
+        hits = []
+        for s in range(km.NUM_STATIONS):
+            x_pred, gains, win_p, win_t = prediction(x, matrix, snapshot, s)
+            pair, (value, ref, rp, rt) = station_maker(rng, x_pred, gains, win_p, win_t)
+            side = (n + s) % 2
+            station = [(0, 0)] * 16
+            station[8 * side + 2] = pair[0]
+            station[8 * side + 5] = pair[1]
+            chosen, _ = km.choose_hit(station, x_pred, gains, win_p, win_t)
+            assert chosen[1] == 8 * side + 5
+            hits.append(station)
+            x = km.update_state(x_pred, gains, chosen[2], chosen[3])
+            matrix = gains["P3"]
+        crossing = Crossing()
+        for s in range(km.NUM_STATIONS):
+            for side in range(2):
+                entries = hits[s][8 * side:8 * side + 8]
+                last = max([k for k, (v, _) in enumerate(entries) if v] + [-1])
+                # The feeder numbers hits by arrival, so empty positions get background hits far away.
+                crossing.streams[s + 3 * side] = [
+                    w if v else km.make_hit(-4000 if x[km.P] > 0 else 4000, 0, 0, 0)
+                    for v, w in entries[:last + 1]]
+        case.place_hits(n, crossing)
+        tile = (5 * n) % 8
+        case.place_seeds(n + 2, [(tile, word, None)])
+    return case
+
+
+# CASE: SHARED HITS
+
+def chain_crossing(rng):
+    """Seeds A, B, C whose paths cross: A and B at station 2, B and C at station 3."""
+    pos_b = rng.randrange(-1500, 1500)
+    bend_b = rng.randrange(-300, 300)
+    delta_a = rng.randrange(160, 240)
+    delta_c = rng.randrange(160, 240)
+    # On a path with hits on its prediction, p at station s is 16 pos + k bend, k = 6, 13, 21.
+    words = [km.make_seed(pos_b + round(13 * delta_a / 16), bend_b - delta_a, 7),
+             km.make_seed(pos_b, bend_b, 7),
+             km.make_seed(pos_b - round(21 * delta_c / 16), bend_b + delta_c, 7)]
+    snapshots = [loaded_snapshot(km.curvature_bin(w)) for w in words]
+    states = [km.seed_start(w) for w in words]
+    streams = [[] for _ in range(6)]
+    for s in range(km.NUM_STATIONS):
+        predictions = [prediction(x, m, snap, s) for (x, m), snap in zip(states, snapshots)]
+        a, b, c = (p[0][km.P] / 16 for p in predictions)
+        times = [round(p[1]["tpred"] / 4) for p in predictions]
+        jitter = [rng.uniform(-8, 8) for _ in range(3)]
+        if s == 0:
+            places = [(a + jitter[0], times[0]), (b + jitter[1], times[1]), (c + jitter[2], times[2])]
+        elif s == 1:
+            places = [((a + b) / 2 + jitter[0], times[1]), (c + jitter[2], times[2])]
+        else:
+            places = [(a + jitter[0], times[0]), ((b + c) / 2 + jitter[1], times[1])]
+        station_words = [km.make_hit(round(p), 0, t, 0) for p, t in places]
+        streams[s] = station_words
+        hits = [(1, w) for w in station_words] + [(0, 0)] * (16 - len(station_words))
+        new_states = []
+        for x_pred, gains, win_p, win_t in predictions:
+            chosen, _ = km.choose_hit(hits, x_pred, gains, win_p, win_t)
+            if chosen is None:
+                return None
+            new_states.append((km.update_state(x_pred, gains, chosen[2], chosen[3]), gains["P3"]))
+        states = new_states
+    crossing = Crossing()
+    crossing.streams = streams
+    return words, crossing
+
+
+def chain_outcome(words, crossing, tiles):
+    hits = [station_list(crossing, s) for s in range(km.NUM_STATIONS)]
+    tracks = []
+    for tile, word in zip(tiles, words):
+        result = km.fit_seed(1, word, loaded_snapshot(km.curvature_bin(word)), hits)
+        if result.track is None:
+            return None
+        tracks.append((tile, result.track))
+    share = [km.shares_hit(tracks[a][1], tracks[b][1]) for a, b in ((0, 1), (1, 2), (0, 2))]
+    if share != [True, True, False]:
+        return None
+    order = [tracks.index(c) for c in sorted(tracks, key=km.rank_key)]
+    return order
+
+
+def case_shared_hits(rng):
+    case = BlockCase("shared_hits", rng, a_value=2)
+    # every rank order of A, B, C
+    wanted = [(0, 1, 2), (0, 2, 1), (1, 0, 2), (1, 2, 0), (2, 0, 1), (2, 1, 0)]
+    found = {}
+    for _ in range(5000):
+        built = chain_crossing(rng)
+        if built is None:
+            continue
+        order = chain_outcome(built[0], built[1], (0, 6, 7))
+        if order is not None and tuple(order) not in found:
+            found[tuple(order)] = built
+        if all(order in found for order in wanted):
+            break
+    missing = [order for order in wanted if order not in found]
+    if missing:
+        raise SystemExit("shared_hits: no chain found with rank order %s" % missing)
+    n = 0
+    for order in wanted:
+        words, crossing = found[order]
+        for tiles in ((0, 6, 7), (7, 6, 0)):
+            case.place_hits(n, crossing)
+            case.place_seeds(n + 2, [(t, w, None) for t, w in zip(tiles, words)])
+            n += 1
+
+    # identical seeds: equal rank up to the tile number
+    for pairs in (((2, 5),), ((0, 1), (4, 7)), ((3, 6),)):
+        tracks = [make_truth(rng) for _ in pairs]
+        crossing = fill_crossing(rng, tracks, (3, 6))
+        seeds = []
+        for number, pair in enumerate(pairs):
+            word = seed_word(rng, tracks[number])
+            seeds += [(tile, word, number) for tile in pair]
+        case.place_hits(n, crossing)
+        case.place_seeds(n + 2, seeds, crossing)
+        n += 1
+    return case
+
+
+# TILE-LEVEL CASES
+
+def random_tile_slot(rng, case, holes=0.1, invalid=0.05):
+    crossing = random_crossing(rng, rng.randint(1, 6), (3, 8))
+    number = 0
+    word = seed_word(rng, crossing.tracks[number])
+    hits = tile_hits_from_crossing(rng, crossing, holes)
+    refs = []
+    for s in range(km.NUM_STATIONS):
+        ref = truth_ref(crossing, number, s)
+        if ref and not hits[s][ref & 15][0]:
+            ref = 0
+        refs.append(ref)
+    valid = 0 if rng.random() < invalid else 1
+    if not valid:
+        word = rng.getrandbits(28) if rng.random() < 0.5 else word
+    case.add_slot(valid, word, hits, refs)
+
+
+def case_tile_workload(rng):
+    case = TileCase("tile_workload")
+    tile_loads(case)
+    for _ in range(300):
+        random_tile_slot(rng, case)
+    return case
+
+
+def random_write(rng, slot):
+    kind = rng.randrange(5)
+    s = rng.randrange(3)
+    bin = rng.randrange(4)
+    if kind == 0:
+        return slot, 8 * s + 2 * bin, rng.choice((96, 200, 400, 900, 2000))
+    if kind == 1:
+        return slot, 8 * s + 2 * bin + 1, rng.choice((8, 24, 48, 128, 400))
+    if kind == 2:
+        return slot, 0x020 + 16 * s + 4 * bin + rng.randrange(4), rng.choice((0, 8, 300, 2000, 20000, -4))
+    if kind == 3:
+        return slot, 0x060 + 2 * s, rng.choice((64, 128, 1024, 6000))
+    return slot, 0x061 + 2 * s, rng.choice((128, 256, 600, 3000))
+
+
+def fit_track(tile, slot):
+    valid, word, hits, _ = slot
+    return km.fit_seed(valid, word, tile.snapshot(km.curvature_bin(word)), hits).track
+
+
+def case_tile_writes(rng):
+    case = TileCase("tile_writes")
+    tile_loads(case)
+    slots = 240
+    writes = []
+    for slot in range(8, slots, 6):
+        writes.append(random_write(rng, slot))
+        if slot % 30 == 2:
+            writes.append((slot, rng.choice((0x018, 0x050, 0x066, 0x080, 0x081, 0x082, 0x1FF)),
+                           rng.getrandbits(18)))
+    # back-to-back slots and one slot with two writes to one entry
+    writes += [(100, 0x000, 64), (101, 0x000, 4000), (102, 0x000, 300),
+               (150, 0x021, 50000), (150, 0x021, 16)]
+    writes.sort(key=lambda w: w[0])
+    for slot, address, data in writes:
+        case.write(slot, address, data)
+
+    # A slot that gets a write takes a seed whose track changes with it, so
+    # a write applied one slot late or early shows in the tracks.
+    tile = km.Tile()
+    pending = list(case.writes)
+    sensitive = 0
+    for number in range(slots):
+        before = tile
+        if pending and pending[0][0] <= number:
+            tile = copy.deepcopy(tile)
+            while pending and pending[0][0] <= number:
+                _, address, data = pending.pop(0)
+                tile.write(address, data)
+        for attempt in range(300):
+            slot_case = TileCase("scratch")
+            random_tile_slot(rng, slot_case, holes=0.0, invalid=0.02)
+            candidate = slot_case.slots[0]
+            if number == 0 or before is tile or fit_track(before, candidate) != fit_track(tile, candidate):
+                break
+        else:
+            candidate = slot_case.slots[0]
+        if number and before is not tile and fit_track(before, candidate) != fit_track(tile, candidate):
+            sensitive += 1
+        case.slots.append(candidate)
+    case.sensitive = sensitive
+    return case
+
+
+def case_tile_limits(rng):
+    case = TileCase("tile_limits")
+    case.physical = False
+    # Variances stay non-negative, because the score is undefined for a negative rho.
+    extremes = {
+        "win_p": (0, 512, 1024, 2047, 4095, 4095),
+        "win_t": (0, 64, 200, 2047, 4095, 4095),
+        "noise": (0, 16, 64, 4000, 65535, 100000, 131071),
+        "vp": (0, 1, 127, 256, 256, 20000, 131071),
+        "vt": (0, 1, 127, 256, 256, 20000, 131071),
+    }
+    slots = 200
+    for slot in range(0, slots, 5):
+        for _ in range(rng.randint(1, 6)):
+            table = rng.choice(sorted(extremes))
+            s = rng.randrange(3)
+            bin = rng.randrange(4)
+            if table == "win_p":
+                address = 8 * s + 2 * bin
+            elif table == "win_t":
+                address = 8 * s + 2 * bin + 1
+            elif table == "noise":
+                address = 0x020 + 16 * s + 4 * bin + rng.randrange(4)
+            else:
+                address = 0x060 + 2 * s + (table == "vt")
+            case.write(slot, address, rng.choice(extremes[table]))
+
+    tile = km.Tile()
+    pending = list(case.writes)
+    for number in range(slots):
+        while pending and pending[0][0] <= number:
+            _, address, data = pending.pop(0)
+            tile.write(address, data)
+        while True:
+            scratch = TileCase("scratch")
+            random_tile_slot(rng, scratch, holes=0.2, invalid=0.02)
+            valid, word, hits, refs = scratch.slots[0]
+            for s in range(km.NUM_STATIONS):
+                for j in range(16):
+                    if rng.random() < 0.3:
+                        hits[s][j] = (1, rng.getrandbits(32))
+            try:
+                fit_track(tile, scratch.slots[0])
+            except km.UndefinedArithmetic:
+                continue
+            break
+        case.slots.append(scratch.slots[0])
+    return case
+
+
+def case_tile_window16(rng):
+    case = TileCase("tile_window16")
+    tile_loads(case)
+    for _ in range(64):
+        word, hits = window16_seed(rng)
+        case.add_slot(1, word, hits, [31, 31, 31])
+    return case
+
+
+# MAIN
+
+BLOCK_CASES = [case_workload, case_slots, case_window16, case_shared_hits, case_seed_patterns,
+               case_bx_start, case_table_writes, case_hit_burst, case_extra_hits,
+               case_seed_delay_28, case_time_weight, case_correlation]
+TILE_CASES = [case_tile_workload, case_tile_writes, case_tile_window16, case_tile_limits]
+
+
+def folder_size(folder):
+    return sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+
+
+def report(case, folder):
+    s = case.stats
+    line = "%-16s %7d bytes  seeds %5d  tracks %5d" % (case.name, folder_size(folder), s.seeds, s.tracks)
+    if isinstance(case, BlockCase):
+        line += "  sent %5d  removed %4d  cycles %6d  requests %4d" % (
+            s.sent, s.removed, len(case.lines), len(case.requests))
+    else:
+        line += "  slots %4d  writes %3d" % (len(case.slots), len(case.writes))
+    if s.truth_stations:
+        line += "  true hit chosen %.1f%%" % (100.0 * s.truth_found / s.truth_stations)
+    print(line)
+
+
+ARITHMETIC_TOTALS = {}
+
+
+def reset_arithmetic_counts():
+    km.saturations.clear()
+    for counts in (km.recip_clamps, km.score_clamps):
+        for key in counts:
+            counts[key] = 0
+
+
+def add_arithmetic_counts():
+    for prefix, counts in (("S18 ", km.saturations), ("recip ", km.recip_clamps),
+                           ("score ", km.score_clamps)):
+        for key, value in counts.items():
+            ARITHMETIC_TOTALS[prefix + key] = ARITHMETIC_TOTALS.get(prefix + key, 0) + value
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", default=os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+
+    for builder in BLOCK_CASES + TILE_CASES:
+        name = builder.__name__[len("case_"):]
+        if args.only and name not in args.only:
+            continue
+        rng = random.Random(zlib.crc32(name.encode()))
+        case = builder(rng)
+        reset_arithmetic_counts()
+        folder = case.finish(args.output)
+        if name == "tile_limits":
+            print("%-16s saturations %s, recip %s, score %s" % (
+                "", dict(km.saturations), dict(km.recip_clamps), dict(km.score_clamps)))
+        else:
+            add_arithmetic_counts()
+        report(case, folder)
+        if name == "tile_writes":
+            print("%-16s %d slots after a write see a changed track" % ("", case.sensitive))
+        if name == "bx_start":
+            mismatches = case.block.counters["bx_mismatches"]
+            if mismatches != case.expected_mismatches:
+                raise SystemExit("bx_start: %d mismatches, %d intended"
+                                 % (mismatches, case.expected_mismatches))
+
+    t = TOTALS
+    print("valid seeds %d, tracks %d (%.1f%%), stations found per seed 0/1/2/3: %s"
+          % (t.seeds, t.tracks, 100.0 * t.tracks / max(1, t.seeds), t.n_hits))
+    print("true hit chosen at %.1f%% of stations with a true hit" % (
+        100.0 * t.truth_found / max(1, t.truth_stations)))
+    print("stations %d, rho saturated %d, c non-zero %d" % (t.stations, t.rho_saturated, t.c_nonzero))
+    print("saturations and clamps in the expected values: %s" % dict(sorted(ARITHMETIC_TOTALS.items())))
+
+
+if __name__ == "__main__":
+    main()
