@@ -88,3 +88,12 @@ equiv-tile: $(KF_TILE_NETLIST) tools/eqcheck/kf_tile.yaml tools/remove_ports.py
 	    --findings $(tile_real)/equiv/ref.findings -o $(tile_real)/equiv/ref.v $(RTL_FILES)
 	$(PYTHON) tools/remove_ports.py scan_out < $(KF_TILE_EQUIV_NETLIST) > $(tile_real)/equiv/net.v
 	cd $(tile_real) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_tile.yaml
+
+# LAYOUT CHECKS
+# In strict mode the router stops with an error at any message of something
+# dropped or guessed, such as an SDC command whose object list matches nothing
+# (STA-0366 and the like, which are warnings otherwise).
+PNR_STRICT = --no-guess
+
+# FOUR-STATE RESET CHECK
+SIM_X_RUN = $(SIM_TOOL) sim -f $(BUILD)/sim/kf_reset_x.f --top kf_reset_x_tb --seed 1
