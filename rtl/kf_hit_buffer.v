@@ -31,7 +31,7 @@ module kf_hit_buffer (
             if (active) begin
                 count <= index + {3'd0, take};
             end
-            received <= take;
+            received <= hit_valid;
             dropped <= hit_valid & ~take;
         end
     end
