@@ -348,10 +348,11 @@ Table writes against seeds in flight
 
 A tile applies a table write in the cycle after its ring node answers it. At
 every frame marker the tile takes a snapshot of the tables for the new seed slot,
-valid or not, and that seed uses the snapshot at all three stations. A write
-applied before the marker cycle is used by that slot and every later one, and by
-no earlier slot. Writes are never queued, so none is lost, before the first
-marker or later.
+valid or not, and that seed uses the snapshot at all three stations. Counted at
+the tile's pins, a write whose word is on ``ring_in`` in cycle M - 2 or earlier is
+used by the slot of marker M and every later one, and a write on ``ring_in`` in
+cycle M - 1 or later is not used by that slot. Writes are never queued, so none
+is lost, before the first marker or later.
 
 Resets
 ------
