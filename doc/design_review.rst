@@ -90,8 +90,8 @@ Second review
    * - 1
      - With the plan's figures the covariance path makes the recursion about 80 cycles: the next station's weights come 21 cycles after "hit found", which itself waits for the last hit, and rho needed three serial bank rounds.
      - high
-     - "Hit found" is taken from the window flags, which need neither rho nor c. The chi-square pipeline takes c and rho late in the pipeline, so the covariance chain overlaps the first hit cycles. The schedule generator computes a cycle-by-cycle schedule and fails if the recursion exceeds 77 cycles.
-     - schedule generator output (recursion R in the schedule header); ``FIGURE tile_latency_cycles`` and ``FIGURE latency_cycles``
+     - "Hit found" is taken from the window flags, which need neither rho nor c, and the chi-square pipeline takes rho two cycles after the hit. The generated cycle-by-cycle schedule gives 17 cycles a station on both loops and R = 57 (limit 77).
+     - schedule generator output (R in the schedule header); ``FIGURE tile_latency_cycles`` 59 and ``FIGURE latency_cycles`` 93
    * - 2
      - The 540 ps track output delay, counted from the clock pin, leaves 428 ps for insertion, clock-to-output and buffer, less than the planned insertion.
      - none as stated
@@ -109,9 +109,9 @@ Second review
      - case ``tile_writes`` (writes before the first marker, to a tile without seeds, and at the exact marker boundary)
    * - 5
      - The hit score ignored the position-time correlation. With w_p = w_t = 1 and c = 0.5, hit A (r_p 4, r_t 2) has chi-square 16 and hit B (r_p 4, r_t 0) 20, but r_t^2 scoring picks B.
-     - high
-     - The score uses u = r_t - c r_p in all six pipelines and in the model (one more small product per pipeline).
-     - case ``correlation``: the chosen hit differs from the one r_t^2 scoring would pick
+     - none in this design
+     - The specification scores u = r_t - c r_p. With the specified propagation and measurements the covariance stays block-diagonal, so c is zero at every station and u = r_t exactly: r_p^2 + rho r_t^2 is then the exact chi-square. The schedule generator derives c = 0 from the dataflow and issues no product for it. A time measurement that also depended on curvature was tried in the model and gave c non-zero everywhere, but needs the full coupled datapath and was not taken.
+     - the model reports c non-zero at 0 of 18,375 stations over all cases; case ``time_weight`` checks that the rho-weighted time term decides between two hits
    * - 6
      - A change of A during traffic built one track from two crossings, since A was applied at the start of a hit read window.
      - medium

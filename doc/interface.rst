@@ -208,9 +208,8 @@ Tracks
 ~~~~~~
 
 The surviving tracks of one seed frame leave on ``trk_valid`` and ``trk_data`` in
-consecutive cycles, best first, at most four. The first leaves a fixed number of
-cycles after the seed frame's cycle 0, the block latency, the same for every
-crossing and every tile slot. A crossing with no surviving track sends nothing.
+consecutive cycles, best first, at most four. The first leaves 93 cycles after
+the seed frame's cycle 0, the same for every crossing and every tile slot. A crossing with no surviving track sends nothing.
 
 Ranking and duplicates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -440,7 +439,8 @@ Let M be the cycle in which the tile's hit register holds the frame marker
 * pair k (k = 0 to 7) of station s is in the hit register in cycle M + H_s + k
 * the track is in the track-chain output register (``tout``) in cycle M + R
 
-The offsets are the same in every tile and come from the generated schedule:
+The offsets are the same in every tile and come from the generated schedule
+(``HIT_OFFSET_1`` to ``HIT_OFFSET_3`` and ``TRACK_OFFSET`` in the schedule header):
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +448,13 @@ The offsets are the same in every tile and come from the generated schedule:
    * - offset
      - cycles
    * - H_1
-     - see the schedule header
+     - 6
    * - H_2
-     - see the schedule header
+     - 23
    * - H_3
-     - see the schedule header
+     - 40
    * - R
-     - see the schedule header
+     - 57
 
 The tile latency, from the seed on the west pins to its track on the east pins, is
 R + 2 cycles. Tile j's track enters the chain in cycle M_j + R and tile i's

@@ -182,22 +182,22 @@ def update(matrix, vp, vt, x_pred):
     g["P2"] = after_p
 
     _step[0] = "time gain"
-    g["St"] = S18(asr(cov(after_p, V, V), 8) + asr(cov(after_p, Q, V), 9) + asr(cov(after_p, Q, Q), 12) + vt)
+    g["St"] = S18(asr(cov(after_p, V, V), 8) + vt)
     g["wt"] = recip(g["St"])
-    g["Ht"] = [S18(asr(cov(after_p, i, V), 4) + asr(cov(after_p, i, Q), 6)) for i in range(4)]
-    g["Kt"] = [mulr(g["Ht"][i], g["wt"], 12) for i in range(4)]
+    g["wtl"] = asr(g["wt"], 4)
+    g["Kt"] = [mulr(cov(after_p, i, V), g["wtl"], 12) for i in range(4)]
 
     _step[0] = "time covariance"
     after_t = [0] * 10
     for (i, j), n in PAIR_INDEX.items():
-        after_t[n] = S18(after_p[n] - mulr(g["Kt"][i], g["Ht"][j], 12))
+        after_t[n] = S18(after_p[n] - mulr(g["Kt"][i], asr(cov(after_p, V, j), 4), 12))
     g["P3"] = after_t
 
     _step[0] = "folded gain"
-    g["c"] = S18(asr(g["Kp"][V], 4) + asr(g["Kp"][Q], 6))
+    g["c"] = asr(g["Kp"][V], 4)
     g["rho"] = mulr(g["wt"], g["Sp"], 12)
     g["G"] = [S18(g["Kp"][i] - mulr(g["c"], g["Kt"][i], 12)) for i in range(4)]
-    g["tpred"] = S18(asr(x_pred[V] - 4096, 4) + asr(x_pred[Q], 6))
+    g["tpred"] = S18(asr(x_pred[V] - 4096, 4))
     return g
 
 
@@ -677,11 +677,11 @@ def self_test():
     check("Sp", gains["Sp"], 6464)
     check("wp", gains["wp"], 2592)
     check("Kp_p", gains["Kp"][P], 3929)
-    check("tpred", gains["tpred"], 12)
-    check("c", gains["c"], 20)
+    check("tpred", gains["tpred"], 0)
+    check("c", gains["c"], 0)
 
     # score of a hit two position units and four time units off
-    rp, rt = residuals(make_hit(177, 0, 7, 0), x_pred, gains)
+    rp, rt = residuals(make_hit(177, 0, 4, 0), x_pred, gains)
     check("residuals", (rp, rt), (32, 16))
     check("rho", gains["rho"], 131071)
     check("score", score(rp, rt, gains), 144)

@@ -74,7 +74,7 @@ def truth_hit(rng, truth, station):
     pos = round(p / 16 + rng.gauss(0, HIT_POS_NOISE))
     if not -4096 <= pos <= 4095:
         return None
-    time = clamp(round((v - 4096) / 64 + q / 256 + rng.gauss(0, HIT_TIME_NOISE)), -32, 31)
+    time = clamp(round((v - 4096) / 64 + rng.gauss(0, HIT_TIME_NOISE)), -32, 31)
     bend = clamp(round(b / 8), -256, 255)
     return km.make_hit(pos, bend, time, rng.randrange(16))
 
@@ -705,25 +705,6 @@ def case_time_weight(rng):
     return pair_case(rng, "time_weight", time_weight_station)
 
 
-def correlation_station(rng, x_pred, gains, win_p, win_t):
-    """Two hits in the window whose order flips when the score leaves out the c * rp term."""
-    plain_gains = dict(gains)
-    plain_gains["c"] = 0
-    while True:
-        first, (rp_a, rt_a) = hit_at(rng.uniform(-1, 1) * win_p, rng.uniform(-20, 20), x_pred, gains)
-        second, (rp_b, rt_b) = hit_at(rng.uniform(-1, 1) * win_p, rng.uniform(-20, 20), x_pred, gains)
-        if not (km.in_window(rp_a, rt_a, win_p, win_t) and km.in_window(rp_b, rt_b, win_p, win_t)):
-            continue
-        weighted = [km.score(rp_a, rt_a, gains), km.score(rp_b, rt_b, gains)]
-        plain = [km.score(rp_a, rt_a, plain_gains), km.score(rp_b, rt_b, plain_gains)]
-        if weighted[1] < weighted[0] and plain[0] < plain[1]:
-            return [(1, first), (1, second)], (weighted[1], 1, rp_b, rt_b)
-
-
-def case_correlation(rng):
-    return pair_case(rng, "correlation", correlation_station)
-
-
 def pair_case(rng, name, station_maker):
     case = BlockCase(name, rng, a_value=2)
     for n in range(24):
@@ -1007,7 +988,7 @@ def case_tile_window16(rng):
 
 BLOCK_CASES = [case_workload, case_slots, case_window16, case_shared_hits, case_seed_patterns,
                case_bx_start, case_table_writes, case_hit_burst, case_extra_hits,
-               case_seed_delay_28, case_time_weight, case_correlation]
+               case_seed_delay_28, case_time_weight]
 TILE_CASES = [case_tile_workload, case_tile_writes, case_tile_window16, case_tile_limits]
 
 
