@@ -27,7 +27,7 @@ First review
    * - 2
      - The bridge FIFOs were reset from one side. ``ring_rst_n`` alone reset the write pointer while the read side kept 5, so three old requests ran again, and a 10 ns ``rst_n`` was never seen by the ring side.
      - high
-     - Each reset is synchronized into the other domain, either reset empties both sides of both FIFOs, requests during a compute reset are answered with an error, and both resets last at least 80 ns.
+     - The ring reset is synchronized into the compute clock and empties both sides of the bridge. The bridge's compute side runs through a compute reset and answers every request, outstanding ones included, with an error in request order. Both resets last at least 80 ns.
      - block bench reset runs: each reset alone in mid-transfer, at 80 ns, swept over the cycles of a ring transfer, then a ring read in the first cycle after release
    * - 3
      - Duplicate removal depended on arrival order. T0 and T6 share a hit and T6 and T7 another: one slot order sends T0 only, the other T0 and T7. Equal quality and curvature had no winner.

@@ -237,6 +237,11 @@ A word whose node field is above 8 comes back with done 0. A write is applied in
 the cycle after the node answers it. A write to a read-only or unmapped address,
 or a read of an unmapped address, completes with status 1 and changes nothing.
 
+The bridge takes a request at every rising edge of ``ring_clk`` with
+``ring_in_valid`` high. The answer is in the ``ring_out`` register four
+``ring_clk`` cycles after that edge, or sooner when the bridge answers for the
+compute domain during its reset (see Resets), and always in request order.
+
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -365,17 +370,35 @@ Resets
      - during the reset
    * - ``rst_n``
      - 80 ns
-     - crossing counter (the next ``bx_start`` restarts it), hit counts, seed valid bits, every pipeline, merge, tables (reset values), A, counters, compute side of both bridge FIFOs
-     - hits, seeds and ``bx_start`` are ignored; every ring request, outstanding ones included, is answered with done 1 and status 1
+     - crossing counter (the next ``bx_start`` restarts it), hit counts, seed valid bits, every pipeline, merge, tables (reset values), A, counters
+     - hits, seeds and ``bx_start`` are ignored; the bridge answers every ring request itself, as below
    * - ``ring_rst_n``
      - 80 ns
-     - both sides of both bridge FIFOs, the ring output register
-     - ``ring_in`` is ignored and ``ring_out_valid`` is 0; writes already inside the compute-domain ring complete, and their responses are dropped
+     - the bridge: its requests in flight, its response queue and the ring output register
+     - ``ring_in`` is ignored and ``ring_out_valid`` is 0; requests already inside the compute-domain ring complete, and their responses are dropped
 
-After either reset no response to a request made before it appears. The first
-ring request in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is
-accepted. After ``rst_n`` rises, the first ``bx_start`` is accepted in the first
-cycle after the compute reset has passed its synchronizer.
+The compute side of the bridge keeps running through ``rst_n`` and answers for
+the compute domain, in request order:
+
+* a request sampled during the reset comes back as its own word with done 1 and
+  status 1
+* a request that was inside the compute-domain ring when the reset began is lost
+  there, and is answered by a word whose done and status bits are 1 and whose
+  other fields are 0 (``0x6000_0000_0000``)
+* an answer that had already left the compute-domain ring is sent unchanged
+
+An answer is never later than in normal operation, so every request made before
+``rst_n`` falls is answered before the reset ends, and none is run twice. A
+request sampled after ``rst_n`` rises goes to the compute domain.
+
+The bridge judges ``ring_rst_n`` on the compute side, from its own synchronizer.
+A word on ``ring_in`` is taken when ``ring_rst_n`` is high from 5 ns before to
+2 ns after the ``ring_clk`` edge that samples it, and a word sampled while
+``ring_rst_n`` is low is ignored. The first ring request in the first
+``ring_clk`` cycle after ``ring_rst_n`` rises is therefore accepted. No response
+to a request made before a ring reset appears after it. After ``rst_n`` rises,
+the first ``bx_start`` is accepted in the first cycle after the compute reset has
+passed its synchronizer.
 
 Fitter tile pins
 ----------------

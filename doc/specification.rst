@@ -414,14 +414,21 @@ Resets
 the block's pins. Each is synchronized in its own domain and distributed as a
 synchronous reset through registered stages, because no ASAP7 scan flop has an
 asynchronous reset. A tile's ``rst_n`` pin takes the synchronized compute reset.
-Each reset is also synchronized into the other domain, and either one empties
-both sides of both bridge FIFOs. While the compute side is in reset, the ring
-side answers every request, outstanding ones included, with an error status.
+The ring bridge keeps only its input register, the response FIFO's read side
+and the output register on ``ring_clk`` (113 flops), because the 600 ps hold
+uncertainty of that clock makes every ring-domain register costly. Its compute
+side is reset by the ring reset alone, synchronized into ``clk``, and keeps
+running through ``rst_n``. So it still sees every request while the tiles are in
+reset: it answers a new request with its own word, done and status set, and a
+request lost in the compute-domain ring with done and status set and every other
+field 0, always in request order. A ring reset empties both sides of the bridge,
+and the response FIFO's write pointer is cleared only after the ring side has
+seen the reset, so no stale word leaves after it.
 
-Both resets must last at least 80 ns: four ``ring_clk`` periods, so that each
-domain sees the other's reset through its synchronizer, and 80 ``clk`` cycles,
-longer than the compute-domain ring (about 30 cycles), so that every word in
-flight has drained before the reset ends.
+Both resets must last at least 80 ns: four ``ring_clk`` periods, so that the
+compute side sees the ring reset through its synchronizer, and 80 ``clk``
+cycles, longer than the compute-domain ring (about 30 cycles), so that every word
+in flight has drained before the reset ends.
 
 Floorplan
 ---------

@@ -1,4 +1,4 @@
-// Asynchronous FIFO with Gray-coded pointers passed through two-flop synchronizers.
+// Asynchronous FIFO with its storage on the write side and Gray-coded pointers through two-flop synchronizers.
 module kf_async_fifo #(
     parameter WIDTH = 48,
     parameter ADDRESS_BITS = 3
@@ -19,31 +19,49 @@ module kf_async_fifo #(
     localparam DEPTH = 1 << ADDRESS_BITS;
     localparam POINTER_BITS = ADDRESS_BITS + 1;
 
+    // POINTER CODES
+    // Only the Gray pointers are registers, so each side holds the fewest flops.
+    function [POINTER_BITS-1:0] gray_to_binary;
+        input [POINTER_BITS-1:0] gray;
+        integer i;
+        begin
+            gray_to_binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
+            for (i = POINTER_BITS - 2; i >= 0; i = i - 1) begin
+                gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
+            end
+        end
+    endfunction
+
+    function [POINTER_BITS-1:0] next_gray;
+        input [POINTER_BITS-1:0] gray;
+        reg   [POINTER_BITS-1:0] binary;
+        begin
+            binary = gray_to_binary(gray) + 1'b1;
+            next_gray = binary ^ (binary >> 1);
+        end
+    endfunction
+
     reg  [WIDTH-1:0]        memory [0:DEPTH-1];
-
-    reg  [POINTER_BITS-1:0] write_binary;
     reg  [POINTER_BITS-1:0] write_gray;
-    wire [POINTER_BITS-1:0] write_gray_synced;
-
-    reg  [POINTER_BITS-1:0] read_binary;
     reg  [POINTER_BITS-1:0] read_gray;
+    wire [POINTER_BITS-1:0] write_gray_synced;
     wire [POINTER_BITS-1:0] read_gray_synced;
 
     // WRITE SIDE
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [POINTER_BITS-1:0] write_binary;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire                    write_push;
-    wire [POINTER_BITS-1:0] write_binary_next;
 
+    assign write_binary = gray_to_binary(write_gray);
     assign write_full = (write_gray == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2], read_gray_synced[POINTER_BITS-3:0]});
     assign write_push = write_rst_n & write_enable & ~write_full;
-    assign write_binary_next = write_binary + {{(POINTER_BITS-1){1'b0}}, write_push};
 
     always @(posedge write_clk) begin
         if (!write_rst_n) begin
-            write_binary <= {POINTER_BITS{1'b0}};
             write_gray <= {POINTER_BITS{1'b0}};
-        end else begin
-            write_binary <= write_binary_next;
-            write_gray <= write_binary_next ^ (write_binary_next >> 1);
+        end else if (write_push) begin
+            write_gray <= next_gray(write_gray);
         end
     end
 
@@ -54,21 +72,23 @@ module kf_async_fifo #(
     end
 
     // READ SIDE
+    // The word is read straight from the write side's storage. It was written
+    // before the synchronized write pointer passed it, so it is stable here.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [POINTER_BITS-1:0] read_binary;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire                    read_pop;
-    wire [POINTER_BITS-1:0] read_binary_next;
 
+    assign read_binary = gray_to_binary(read_gray);
     assign read_empty = (read_gray == write_gray_synced);
     assign read_pop = read_rst_n & read_enable & ~read_empty;
-    assign read_binary_next = read_binary + {{(POINTER_BITS-1){1'b0}}, read_pop};
     assign read_data = memory[read_binary[ADDRESS_BITS-1:0]];
 
     always @(posedge read_clk) begin
         if (!read_rst_n) begin
-            read_binary <= {POINTER_BITS{1'b0}};
             read_gray <= {POINTER_BITS{1'b0}};
-        end else begin
-            read_binary <= read_binary_next;
-            read_gray <= read_binary_next ^ (read_binary_next >> 1);
+        end else if (read_pop) begin
+            read_gray <= next_gray(read_gray);
         end
     end
 

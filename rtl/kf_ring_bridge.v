@@ -3,7 +3,6 @@ module kf_ring_bridge (
     // ring_clk domain
     input  wire        ring_clk,
     input  wire        ring_rst_n,           // ring reset, synchronized in ring_clk
-    input  wire        compute_rst_n_ring,   // compute reset, synchronized in ring_clk
     input  wire        ring_in_valid,
     input  wire [47:0] ring_in_data,
     output reg         ring_out_valid,
@@ -13,222 +12,187 @@ module kf_ring_bridge (
     input  wire        clk,
     input  wire        compute_rst_n,        // compute reset, synchronized in clk
     input  wire        ring_rst_n_clk,       // ring reset, synchronized in clk
-    output wire        request_valid,
+    output reg         request_valid,
     output wire [47:0] request_data,
     input  wire        response_valid,
     input  wire [47:0] response_data
 );
 
-    localparam COPY_BITS = 3;
-    localparam COPY_DEPTH = 1 << COPY_BITS;
+    localparam [47:0] LOST_WORD = {1'b0, 1'b1, 1'b1, 45'd0};
 
-    // RING SIDE STATE
-    // Both FIFOs' ring-side pointers are held empty during either reset.
-    // While the compute side is down every word is answered here with an error.
-    wire ring_side_rst_n;
-    wire compute_down;
-
-    assign ring_side_rst_n = ring_rst_n & compute_rst_n_ring;
-    assign compute_down = ~compute_rst_n_ring;
-
-    // RING INPUT PIPELINE
-    // Each word waits two cycles, as long as ring_rst_n takes through its
-    // synchronizer, so a word is taken exactly when the pin was high at the edge
-    // that sampled it. The first word after the pin rises is not lost.
-    reg  [1:0]           input_valid;
-    reg  [47:0]          input_word [0:1];
+    // RING INPUT REGISTER
+    // Every word on ring_in is loaded and flips the toggle, in reset too. The
+    // compute side decides which words are taken, because ring_rst_n reaches
+    // this side two cycles late and the word after it rises would be lost.
+    // With no word in reset the toggle is cleared to a known value, and the
+    // cleared loaded bit tells the compute side that this flip brought no word.
+    reg  [47:0] input_word;
+    reg         input_loaded;
+    reg         input_toggle;
 
     always @(posedge ring_clk) begin
-        input_valid <= {input_valid[0], ring_in_valid};
-        input_word[0] <= ring_in_data;
-        input_word[1] <= input_word[0];
-    end
-
-    // REQUEST COPIES
-    // Every accepted word keeps a copy until it is answered. A copy marked pending
-    // waits for its response from the compute side, the others are answered from
-    // the copy with done and status set.
-    reg  [47:0]          copy_word [0:COPY_DEPTH-1];
-    reg  [COPY_DEPTH-1:0] copy_pending;
-    reg  [COPY_BITS:0]   copy_head;
-    reg  [COPY_BITS:0]   copy_tail;
-
-    wire                 copy_empty;
-    wire                 copy_full;
-    wire [47:0]          head_word;
-    wire                 head_pending;
-    wire                 accept;
-    wire                 request_push;
-    wire                 request_full;
-    wire                 response_empty;
-    wire [47:0]          response_word;
-    wire                 answer_error;
-    wire                 answer_response;
-    wire [47:0]          error_word;
-
-    assign copy_empty = (copy_head == copy_tail);
-    assign copy_full = (copy_head[COPY_BITS-1:0] == copy_tail[COPY_BITS-1:0]) & (copy_head[COPY_BITS] != copy_tail[COPY_BITS]);
-    assign head_word = copy_word[copy_head[COPY_BITS-1:0]];
-    assign head_pending = copy_pending[copy_head[COPY_BITS-1:0]] & ~compute_down;
-
-    assign accept = ring_rst_n & input_valid[1] & ~copy_full;
-    assign request_push = accept & ~compute_down & ~request_full;
-
-    assign answer_error = ~copy_empty & ~head_pending;
-    assign answer_response = ~copy_empty & head_pending & ~response_empty;
-
-    // a word that is already done passes unchanged
-    assign error_word = {head_word[47], 1'b1, head_word[45] | ~head_word[46], head_word[44:0]};
-
-    always @(posedge ring_clk) begin
-        if (!ring_rst_n) begin
-            copy_head <= {(COPY_BITS+1){1'b0}};
-            copy_tail <= {(COPY_BITS+1){1'b0}};
-        end else begin
-            if (accept) begin
-                copy_tail <= copy_tail + 1'b1;
-            end
-            if (answer_error | answer_response) begin
-                copy_head <= copy_head + 1'b1;
-            end
+        if (ring_in_valid) begin
+            input_word <= ring_in_data;
         end
     end
 
     always @(posedge ring_clk) begin
-        if (accept) begin
-            copy_word[copy_tail[COPY_BITS-1:0]] <= input_word[1];
+        if (ring_in_valid) begin
+            input_toggle <= ~input_toggle;
+            input_loaded <= 1'b1;
+        end else if (!ring_rst_n) begin
+            input_toggle <= 1'b0;
+            input_loaded <= 1'b0;
         end
     end
 
-    genvar k;
-    generate
-        for (k = 0; k < COPY_DEPTH; k = k + 1) begin : pending
-            always @(posedge ring_clk) begin
-                if (compute_down) begin
-                    copy_pending[k] <= 1'b0;
-                end else if (accept && copy_tail[COPY_BITS-1:0] == k) begin
-                    copy_pending[k] <= request_push;
-                end
-            end
-        end
-    endgenerate
+    // RING RESET ON THE COMPUTE SIDE
+    // A word is taken only when ring_rst_n was high both five and two cycles
+    // before its toggle is seen here, which brackets the ring_clk edge that
+    // sampled it. The write pointer of the response queue is cleared from the
+    // later of the two only, at least five cycles after ring_rst_n falls, so
+    // that the ring side's reset synchronizer has always taken the fall before
+    // the pointer's jump can reach the ring side's logic.
+    reg  [2:0]  ring_reset_history;
+    wire        ring_open;
 
-    // RING OUTPUT REGISTER
-    always @(posedge ring_clk) begin
-        if (!ring_rst_n) begin
-            ring_out_valid <= 1'b0;
-        end else begin
-            ring_out_valid <= answer_error | answer_response;
-        end
+    always @(posedge clk) begin
+        ring_reset_history <= {ring_reset_history[1:0], ring_rst_n_clk};
     end
 
-    always @(posedge ring_clk) begin
-        if (answer_response) begin
-            ring_out_data <= response_word;
-        end else if (answer_error) begin
-            ring_out_data <= error_word;
-        end
-    end
+    assign ring_open = ring_rst_n_clk & ring_reset_history[2];
 
-    // CLK SIDE HOLD
-    // The clk side stops at once on either reset, seen through its own
-    // synchronizers, and resumes only after the ring side has flushed and released
-    // its pointers for that same reset, as the echo of the ring side's reset shows.
-    // So the clk side never reads a pointer of the ring side that jumps back to zero,
-    // whichever domain sees a reset first.
-    wire ring_rst_n_echo;
-    wire compute_rst_n_echo;
-    wire clk_side_rst_n;
-    wire freeze;
-    reg  ring_hold;
-    reg  ring_echo_seen;
-    reg  compute_hold;
-    reg  compute_echo_seen;
+    // REQUEST CAPTURE
+    // Only the toggle passes a synchronizer. The word behind it is read two to
+    // four cycles after the toggle flipped, and it stays in the input register
+    // for a whole ring_clk period (20 compute cycles), so it is stable here and
+    // needs no synchronizer of its own.
+    wire        toggle_synced;
+    reg         toggle_seen;
+    wire        word_arrived;
+    reg  [47:0] request_word;
+    reg         request_loaded;
+    reg         request_taken;
+    wire        request_new;
 
-    kf_sync u_ring_reset_echo (
+    kf_sync u_request_sync (
         .clk (clk),
-        .d   (ring_rst_n),
-        .q   (ring_rst_n_echo)
+        .d   (input_toggle),
+        .q   (toggle_synced)
     );
-
-    kf_sync u_compute_reset_echo (
-        .clk (clk),
-        .d   (compute_rst_n_ring),
-        .q   (compute_rst_n_echo)
-    );
-
-    assign clk_side_rst_n = ring_rst_n_echo & compute_rst_n_echo;
-    assign freeze = ~compute_rst_n | ~ring_rst_n_clk | ring_hold | compute_hold;
 
     always @(posedge clk) begin
-        if (!ring_rst_n_clk) begin
-            ring_hold <= 1'b1;
-        end else if (ring_echo_seen & ring_rst_n_echo) begin
-            ring_hold <= 1'b0;
+        toggle_seen <= toggle_synced;
+    end
+
+    assign word_arrived = toggle_synced ^ toggle_seen;
+
+    always @(posedge clk) begin
+        if (word_arrived) begin
+            request_word <= input_word;
+            request_loaded <= input_loaded;
         end
     end
 
     always @(posedge clk) begin
-        ring_echo_seen <= ring_hold & (ring_echo_seen | ~ring_rst_n_echo);
+        if (!ring_open) begin
+            request_taken <= 1'b0;
+        end else begin
+            request_taken <= word_arrived;
+        end
     end
 
+    assign request_new = request_taken & request_loaded;
+    assign request_data = request_word;
+
+    // FORWARD OR REFUSE
+    // The compute side of the bridge runs through rst_n and answers for the
+    // compute domain: a new word comes back with done and status set, and a
+    // request lost in the compute ring gets the lost word in its place.
+    wire        forward;
+    reg  [1:0]  outstanding;                 // requests in the compute ring, at most two
+    reg         refusal_pending;
+    wire        write_response;
+    wire        write_lost;
+    wire        write_refusal;
+    wire        queue_write;
+    wire [47:0] queue_word;
+
+    assign forward = request_new & compute_rst_n;
+    assign write_response = ring_open & compute_rst_n & response_valid;
+    assign write_lost = ring_open & ~compute_rst_n & (outstanding != 2'd0);
+    assign write_refusal = refusal_pending & ~write_lost;
+
     always @(posedge clk) begin
-        if (!compute_rst_n) begin
-            compute_hold <= 1'b1;
-        end else if (compute_echo_seen & compute_rst_n_echo) begin
-            compute_hold <= 1'b0;
+        if (!ring_open) begin
+            request_valid <= 1'b0;
+        end else begin
+            request_valid <= forward;
         end
     end
 
     always @(posedge clk) begin
-        compute_echo_seen <= compute_hold & (compute_echo_seen | ~compute_rst_n_echo);
+        if (!ring_open) begin
+            outstanding <= 2'd0;
+        end else if (forward & ~write_response) begin
+            outstanding <= outstanding + 2'd1;
+        end else if (~forward & (write_response | write_lost)) begin
+            outstanding <= outstanding - 2'd1;
+        end
     end
 
-    // REQUEST FIFO (ring_clk to clk)
-    // The FIFO carries the index of the copy, and the clk side reads the word from
-    // the copy itself. A pending copy stays unchanged until its response is back,
-    // so it is stable whenever its index can be read.
-    wire                 request_empty;
-    wire [COPY_BITS-1:0] request_index;
+    always @(posedge clk) begin
+        if (!ring_open) begin
+            refusal_pending <= 1'b0;
+        end else if (request_new & ~compute_rst_n) begin
+            refusal_pending <= 1'b1;
+        end else if (write_refusal) begin
+            refusal_pending <= 1'b0;
+        end
+    end
 
-    kf_async_fifo #(
-        .WIDTH        (COPY_BITS),
-        .ADDRESS_BITS (3)
-    ) u_request_fifo (
-        .write_clk    (ring_clk),
-        .write_rst_n  (ring_side_rst_n),
-        .write_enable (request_push),
-        .write_data   (copy_tail[COPY_BITS-1:0]),
-        .write_full   (request_full),
-        .read_clk     (clk),
-        .read_rst_n   (clk_side_rst_n),
-        .read_enable  (~freeze),
-        .read_data    (request_index),
-        .read_empty   (request_empty)
-    );
+    assign queue_write = write_response | write_lost | write_refusal;
+    assign queue_word = write_response ? response_data :
+                        write_lost ? LOST_WORD :
+                        {request_word[47], 1'b1, 1'b1, request_word[44:0]};
 
-    assign request_valid = ~freeze & ~request_empty;
-    assign request_data = copy_word[request_index];
+    // RESPONSE QUEUE (clk to ring_clk)
+    // At one request a ring_clk cycle no more than four of the eight entries are
+    // in use, so the full flag is left open.
+    wire        response_empty;
+    wire [47:0] response_word;
 
-    // RESPONSE FIFO (clk to ring_clk)
-    // It cannot fill, because every word in it has a pending copy and the copies
-    // are no more than its depth, so its full flag is left open.
     /* verilator lint_off PINCONNECTEMPTY */
     kf_async_fifo #(
         .WIDTH        (48),
         .ADDRESS_BITS (3)
     ) u_response_fifo (
         .write_clk    (clk),
-        .write_rst_n  (clk_side_rst_n),
-        .write_enable (response_valid & ~freeze),
-        .write_data   (response_data),
+        .write_rst_n  (ring_reset_history[2]),
+        .write_enable (queue_write),
+        .write_data   (queue_word),
         .write_full   (),
         .read_clk     (ring_clk),
-        .read_rst_n   (ring_side_rst_n),
-        .read_enable  (answer_response),
+        .read_rst_n   (ring_rst_n),
+        .read_enable  (1'b1),
         .read_data    (response_word),
         .read_empty   (response_empty)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // RING OUTPUT REGISTER
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            ring_out_valid <= 1'b0;
+        end else begin
+            ring_out_valid <= ~response_empty;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_rst_n & ~response_empty) begin
+            ring_out_data <= response_word;
+        end
+    end
 
 endmodule

@@ -41,7 +41,6 @@ module kf_top (
     // RESET SYNCHRONIZERS
     wire compute_rst_n;
     wire ring_domain_rst_n;
-    wire compute_rst_n_ring;
     wire ring_rst_n_clk;
 
     kf_reset_sync u_compute_reset (
@@ -54,12 +53,6 @@ module kf_top (
         .clk         (ring_clk),
         .reset_pin_n (ring_rst_n),
         .reset_n     (ring_domain_rst_n)
-    );
-
-    kf_reset_sync u_compute_reset_ring (
-        .clk         (ring_clk),
-        .reset_pin_n (rst_n),
-        .reset_n     (compute_rst_n_ring)
     );
 
     kf_reset_sync u_ring_reset_clk (
@@ -431,7 +424,6 @@ module kf_top (
     kf_ring_bridge u_ring_bridge (
         .ring_clk           (ring_clk),
         .ring_rst_n         (ring_domain_rst_n),
-        .compute_rst_n_ring (compute_rst_n_ring),
         .ring_in_valid      (ring_in_valid),
         .ring_in_data       (ring_in_data),
         .ring_out_valid     (ring_out_valid),

@@ -89,30 +89,29 @@ reason = "the layout flow swaps the flops for scan flops and stitches the chains
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each synchronized in both clock domains"
+reason = "asynchronous reset pins, rst_n synchronized on clk and ring_rst_n on both clocks"
 
 [[crossing]]
 scheme = "synchroniser"
 from = [
-    "u_ring_bridge.u_request_fifo.write_gray",
-    "u_ring_bridge.u_request_fifo.read_gray",
+    "u_ring_bridge.input_toggle",
     "u_ring_bridge.u_response_fifo.write_gray",
     "u_ring_bridge.u_response_fifo.read_gray",
 ]
 modes = ["func"]
-reason = "Gray-coded FIFO pointers of the ring bridge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_reset.staged.stage_n", "u_compute_reset_ring.u_sync.stage2"]
-modes = ["func"]
-reason = "ring-side resets echoed into the compute domain, so that the compute side of the bridge waits for the ring side"
+reason = "the ring bridge's request toggle, and the Gray-coded pointers of its response queue"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_bridge.u_request_fifo.memory*", "u_ring_bridge.u_response_fifo.memory*"]
+from = ["u_ring_bridge.input_word", "u_ring_bridge.input_loaded"]
 modes = ["func"]
-reason = "FIFO words, read only behind a synchronized write pointer"
+reason = "request word, captured on the compute side when the synchronized toggle changes, at least two cycles after the toggle and a ring_clk period before the word can change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.u_response_fifo.memory*"]
+modes = ["func"]
+reason = "response queue words, read only behind the synchronized write pointer"
 
 # POWER
 # Bumps stand on a 50 um grid in alternate columns of M9 straps, VDD at
