@@ -64,3 +64,14 @@ set_output_delay {*}$outside -min 0 $chain_outputs
 # budget of a chain input.
 set_input_delay {*}$outside -max $chain_budget [get_ports rst_n]
 set_input_delay {*}$outside -min [expr {-$tile_skew}] [get_ports rst_n]
+
+# SCAN ENABLE TIMING
+# scan_en is held constant in the func and shift modes and timed in the
+# flow's mode, so that the layout builds and repairs its tree. It crosses the
+# top from the west edge to every tile, so the top takes 600 ps of the period
+# and the tile's own tree the rest. It has no register of its own at the top,
+# so the hold margin between two tiles' registers does not apply, and its
+# earliest arrival is taken at the mean clock arrival.
+set enable_budget 600
+set_input_delay {*}$outside -max $enable_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

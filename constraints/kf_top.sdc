@@ -90,21 +90,36 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[96]}]
 set_output_delay {*}$ring -max $ring_budget [get_ports {scan_out[96]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[96]}]
 
+# scan_en must reach the tiles' pins within 600 ps of the clock, across a
+# tree of up to 550 ps along the tile row, so the tester gets 5% of the
+# period. Its paths to the ring chain's flops are crossings and take the
+# bound below.
+set_input_delay {*}$compute -max [expr {0.05 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$compute -min 0 [get_ports scan_en]
+
 # RESETS
 # rst_n and ring_rst_n are asynchronous at the pins and go straight into
-# two-flop synchronizers: each is bounded to one compute period from its pin.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $clk_period
+# two-flop synchronizers (ring_rst_n in both domains). A zero delay on clk gives the pins
+# an arrival, without which the timer leaves the synchronizers' inputs untimed.
+set asynchronous_resets [get_ports {rst_n ring_rst_n}]
+set_input_delay 0 -clock clk $asynchronous_resets
+# Each reset is bounded to one compute period from its pin, whichever domain
+# takes it.
+set_max_delay -ignore_clock_latency -from $asynchronous_resets $clk_period
 # The synchronizers decide which edge takes a reset, so the pins have no hold check.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from $asynchronous_resets
 
 # CLOCK CROSSINGS
-# The ring bridge passes Gray-coded pointers, the FIFO words behind them and
-# the reset echoes between clk and ring_clk, all into synchronizers or words
-# that a synchronized pointer qualifies. Each path is bounded to one compute
-# period without the clock trees, so a pointer's bits arrive in the order in
-# which they change.
+# From clk to ring_clk the ring bridge passes the Gray write pointer of its
+# response queue into a synchronizer, and the queue's words, which the ring side
+# reads only behind that pointer. Each path is bounded to one compute period
+# without the clock trees, so a pointer's bits arrive in the order in which
+# they change.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
-# The same bound from ring_clk to clk.
+# From ring_clk to clk it passes the request toggle and the Gray read pointer
+# into synchronizers, and the request word, which is captured two compute cycles
+# after the toggle's first stage. The same bound settles the word a cycle before
+# that capture.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
 # The two clocks have no fixed phase, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

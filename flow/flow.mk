@@ -55,6 +55,12 @@ equiv-tile: $(TILE_LAYOUT)/5_scan_stitch.odb
 $(TILE_LAYOUT)/6_detail_place.odb: $(TILE_LAYOUT)/5_scan_stitch.odb flow/common/detail_place.tcl
 	$(call tile_stage,6_detail_place,flow/common/detail_place.tcl)
 
+$(TILE_LAYOUT)/7_clock_tree.odb: $(TILE_LAYOUT)/6_detail_place.odb flow/common/clock_tree.tcl
+	$(call tile_stage,7_clock_tree,flow/common/clock_tree.tcl)
+
+$(TILE_LAYOUT)/8_global_route.odb: $(TILE_LAYOUT)/7_clock_tree.odb flow/common/global_route.tcl
+	$(call tile_stage,8_global_route,flow/common/global_route.tcl)
+
 # Each corner's timing view is written in a session of its own, so that no
 # corner takes another's delays.
 $(TILE_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/6_detail_place.odb flow/tile/views.tcl
@@ -92,25 +98,38 @@ $(TOP_LAYOUT)/6_detail_place.odb: $(TOP_LAYOUT)/5_scan_stitch.odb flow/common/de
 	QT_QPA_PLATFORM=offscreen $(call layout_env,$(notdir $*),$*,,) \
 		DEF=$*/6_detail_place.def IMAGE=$@ $(OPENROAD) -no_init -exit flow/common/image.tcl > $*/logs/image.log 2>&1
 
-# Constraints that leave endpoints untimed, supplies that are cut off and
-# macros out of place fail the flow.
-$(TILE_LAYOUT)/6_detail_place.checks: $(TILE_LAYOUT)/6_detail_place.odb flow/common/flow_checks.tcl
-	$(call tile_stage,flow_checks,flow/common/flow_checks.tcl)
+# CHECKS
+# A stage fails its checks on an SDC command that matches nothing (read in
+# the router's strict mode), an untimed endpoint, a supply pin off the grid
+# and a macro out of place. CI runs them on the tile's stitched global
+# placement, the stage that the equivalence proof takes.
+CHECK_SCRIPTS = flow/common/check_constraints.tcl flow/common/flow_checks.tcl
+
+# results, design, netlist, constraints, stage
+define run_checks
+$(call run_logged,$(1),constraints_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(PNR_TOOL) $(PNR_STRICT) -no_init -exit flow/common/check_constraints.tcl)
+$(call run_logged,$(1),flow_checks_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(PNR_TOOL) -no_init -exit flow/common/flow_checks.tcl)
+endef
+
+$(TILE_LAYOUT)/%.checks: $(TILE_LAYOUT)/%.odb $(TILE_SDC) $(CHECK_SCRIPTS)
+	$(call run_checks,$(TILE_LAYOUT),kf_tile,$(TILE_NETLIST),$(TILE_SDC),$*)
 	@touch $@
 
-$(TOP_LAYOUT)/6_detail_place.checks: $(TOP_LAYOUT)/6_detail_place.odb flow/common/flow_checks.tcl
-	$(call top_stage,flow_checks,flow/common/flow_checks.tcl)
+$(TOP_LAYOUT)/%.checks: $(TOP_LAYOUT)/%.odb $(TOP_SDC) $(CHECK_SCRIPTS)
+	$(call run_checks,$(TOP_LAYOUT),kf_top,$(TOP_NETLIST),$(TOP_SDC),$*)
 	@touch $@
 
 check_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BLOCK_VIEWS=$(TILE_VIEWS) CHECK_DIR=$(TILE_LAYOUT)
 
-.PHONY: tile-place tile-views top-place layout layout-images layout-flow-checks floorplan-check layout-check
+.PHONY: tile-place tile-route tile-views top-place layout layout-images layout-ci layout-flow-checks floorplan-check layout-check
 tile-place: $(TILE_LAYOUT)/6_detail_place.odb
 tile-views: $(TILE_VIEW_FILES)
+tile-route: $(TILE_LAYOUT)/8_global_route.odb
 top-place: $(TOP_LAYOUT)/6_detail_place.odb
 layout: tile-place top-place
 layout-images: $(TILE_LAYOUT)/6_detail_place.png $(TOP_LAYOUT)/6_detail_place.png
-layout-flow-checks: $(TILE_LAYOUT)/6_detail_place.checks $(TOP_LAYOUT)/6_detail_place.checks
+layout-ci: $(TILE_LAYOUT)/5_scan_stitch.checks
+layout-flow-checks: layout-ci $(TILE_LAYOUT)/6_detail_place.checks $(TOP_LAYOUT)/6_detail_place.checks
 layout-check: layout-flow-checks floorplan-check
 
 # The tile's run writes the traced chain lengths that the top's run reads.

@@ -2,31 +2,31 @@ source $::env(FLOW_DIR)/common/setup.tcl
 open_stage 5_scan_stitch
 set block [ord::get_db_block]
 
-# REPAIR AND LEGALIZATION
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
+
+# PORTS AND LIMITS
+buffer_ports
 repair_design
+
+# Buffers that the repairs put on long nets can land over a macro or a
+# blockage, so the cells are legalized before the setup repair as well as
+# after it, which then times them where they stand.
+join_regions [dbu $region_reach]
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP
+repair_timing -setup -setup_margin $setup_margin
+
+# LEGALIZATION
+join_regions [dbu $region_reach]
 detailed_placement
 improve_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 # REPORTS
-set cells 0
-set slvt_cells 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isPhysicalOnly] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
-        continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-        incr slvt_cells
-    }
-}
-puts [format "SLVT %s: %d of %d cells (%.1f%%)" $design $slvt_cells $cells [expr {100.0 * $slvt_cells / $cells}]]
-report_design_area
-report_worst_slack -max
-report_tns
+report_stage_figures 6_detail_place
 
 save_stage 6_detail_place

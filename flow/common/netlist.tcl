@@ -15,7 +15,7 @@ proc is_bterm {object} {
 }
 
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Driver of a net behind any buffers and inverters: an ITerm, a BTerm or NULL.
@@ -129,22 +129,6 @@ proc registers_driving {inst pin_patterns} {
     foreach iterm [$inst getITerms] {
         if {[pin_matches [[$iterm getMTerm] getName] $pin_patterns] && [$iterm getNet] != "NULL"} {
             lappend cells {*}[registers_behind [$iterm getNet]]
-        }
-    }
-    return [lsort -unique $cells]
-}
-
-# Cells that read the given output pins of an instance directly.
-proc cells_reading {inst pin_patterns} {
-    set cells {}
-    foreach iterm [$inst getITerms] {
-        if {![pin_matches [[$iterm getMTerm] getName] $pin_patterns] || [$iterm getNet] == "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load getInst] ne $inst && ![[[$load getInst] getMaster] isBlock]} {
-                lappend cells [$load getInst]
-            }
         }
     }
     return [lsort -unique $cells]

@@ -58,10 +58,11 @@ proc read_libraries {{corner SS}} {
     }
 }
 
-# Filler, tap and the weakest cells stay out of repair. The
-# scan flops are placed by the scan swap alone.
+# The weakest cells stay out of repair, and the scan flops and clock gates
+# are placed by the scan swap and synthesis alone. Filler and tap cells have
+# no timing view, so they need no bar.
 proc set_flow_dont_use {} {
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* TAPCELL* FILLER* DECAP*}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
 }
 
 # STAGES
@@ -121,4 +122,84 @@ proc die_outline {} {
         lappend outline [list [$point getX] [$point getY]]
     }
     return $outline
+}
+
+# LEGALIZATION
+# The legalizer keeps every cell outside a region that is not a member of it,
+# however the region was declared, and moved port buffers at the merge unit
+# by 170 um. Cells that stand inside a region's box, or within the reach of
+# a macro halo of it, join its group first.
+proc join_regions {reach} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {[llength $groups] == 0} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] != "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x >= $x0 - $reach && $x < $x1 + $reach && $y >= $y0 - $reach && $y < $y1 + $reach} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "REGIONS $joined cells joined the region they stand in"
+}
+
+# REPORTS
+# SLVT share, area, worst paths and one FIGURES line for the run table.
+proc report_stage_figures {stage} {
+    set block [ord::get_db_block]
+    set cells 0
+    set slvt_cells 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$inst isPhysicalOnly] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_cells
+        }
+    }
+    set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+    puts [format "SLVT %s: %d of %d cells (%.1f%%)" $::design $slvt_cells $cells $slvt_share]
+    report_design_area
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::results/${stage}_paths.rpt
+    report_checks -path_delay min -group_path_count 5 >> $::results/${stage}_paths.rpt
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts [format "FIGURES %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f cell_area_um2 %.1f cells %d slvt_pct %.1f" \
+        $::design $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] $cell_area $cells $slvt_share]
+}
+
+# Largest slew at the clock pins of registers and clock gates, in ps.
+proc clock_slew {} {
+    set slew 0.0
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin is_clock]} {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    return $slew
 }

@@ -41,7 +41,15 @@ set scan_out_pattern {scan_out[%d]}
 # PLACEMENT
 set place_overflow 0.10
 set place_density 0.70
+set setup_margin   5.0       ;# ps kept in hand by the repair at placement, for the wires to come
+set region_reach   1.0       ;# um around a region whose cells join it before legalization
 
 # ROUTING
 set signal_layers {M2 M5}
 set clock_layers  {M4 M5}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_max_skew   50.0       ;# ps, against the specification's 80
+set clock_max_slew   45.0       ;# ps at the slow corner, against 60 at typical
+set hold_margin      10.0       ;# ps

@@ -101,6 +101,15 @@ foreach queue [macros_of $seed_queue_master] {
 # die's bounding box: a hard blockage keeps cells out of it as well.
 create_blockage -region [list $notch_x $notch_y $width $height]
 
+# The global placer spreads cells by density alone and leaves some over the
+# tiles, which legalization then moves far. A hard blockage over each tile and
+# its halo keeps most of them in the band and the columns.
+foreach tile $tiles {
+    set box [$tile getBBox]
+    create_blockage -region [list [expr {[microns [$box xMin]] - $macro_halo}] [microns [$box yMin]] \
+        [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+}
+
 # Channels between tiles stay free of cells; the tiles' pins meet across them.
 for {set index 0} {$index < $tile_count - 1} {incr index} {
     set x [expr {$row_west + $index * $tile_step + $tile_width}]
@@ -115,16 +124,36 @@ tapcell -distance $tap_distance \
     -row_min_width $row_min_width
 
 # DATA-FLOW REGIONS
-# The feeder's output registers stand in the column west of tile 0, at its
-# west pins. The merge unit stands east of tile 7, below the notch.
+# The feeder's output registers stand in the column west of tile 0, at the
+# pins that they drive. The placers keep every other cell out of a region, so
+# the region spans only the height of those pins: over the whole column it
+# pushed the ring bridge and the returns from tile 0 onto the tile. The merge
+# unit has no region for the same reason. Its logic, named apart from its
+# registers by synthesis, landed on tile 7, and its pins (tile 7's east edge
+# and the track pins) hold it east of the tile row by timing alone.
+proc pin_span {inst patterns reach low high} {
+    set bottom {}
+    set top {}
+    foreach iterm [$inst getITerms] {
+        if {![pin_matches [[$iterm getMTerm] getName] $patterns]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend bottom [microns [$box yMin]]
+        lappend top [microns [$box yMax]]
+    }
+    if {[llength $bottom] == 0} {
+        error "[$inst getName] has no pins $patterns"
+    }
+    return [list [expr {max($low, [tcl::mathfunc::min {*}$bottom] - $reach)}] \
+        [expr {min($high, [tcl::mathfunc::max {*}$top] + $reach)}]]
+}
+
 set feeder_cells [registers_driving [lindex $tiles 0] $feeder_pins]
+lassign [pin_span [lindex $tiles 0] $feeder_pins $region_pin_reach $core_margin $row_top] bottom top
 region_for feeder_output $feeder_cells \
-    [list $core_margin $core_margin [expr {$row_west - $macro_halo}] $row_top]
-lassign [unit_driving_ports $track_pins] merge_prefixes merge_cells
-set merge_cells [lsort -unique [concat $merge_cells [cells_reading [lindex $tiles end] $chain_outputs]]]
-region_for merge $merge_cells \
-    [list [expr {$row_east + $macro_halo}] $core_margin [expr {$width - $core_margin}] [expr {$queue_y - $macro_halo}]]
-puts "REGIONS feeder_output [llength $feeder_cells] cells, merge [llength $merge_cells] cells under $merge_prefixes"
+    [list $core_margin $bottom [expr {$row_west - $macro_halo}] $top]
+puts "REGIONS feeder_output [llength $feeder_cells] cells"
 
 # PINS
 set west_ports [ports_matching $west_pins]

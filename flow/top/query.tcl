@@ -43,34 +43,3 @@ proc macros_of {master_name} {
 proc compare_names {a b} {
     return [string compare -nocase [$a getName] [$b getName]]
 }
-
-# Cells of the unit whose registers drive the given ports: every cell whose
-# name lies in the hierarchy of those registers.
-proc unit_driving_ports {port_patterns} {
-    set block [ord::get_db_block]
-    set prefixes {}
-    foreach bterm [$block getBTerms] {
-        if {![pin_matches [$bterm getName] $port_patterns] || [$bterm getNet] == "NULL"} {
-            continue
-        }
-        set source [net_source [$bterm getNet]]
-        if {$source != "NULL" && ![is_bterm $source]} {
-            set name [[$source getInst] getName]
-            set dot [string first . $name]
-            if {$dot > 0} {
-                lappend prefixes [string range $name 0 $dot]
-            }
-        }
-    }
-    set prefixes [lsort -unique $prefixes]
-    set cells {}
-    foreach inst [$block getInsts] {
-        foreach prefix $prefixes {
-            if {[string first $prefix [$inst getName]] == 0} {
-                lappend cells $inst
-                break
-            }
-        }
-    }
-    return [list $prefixes $cells]
-}

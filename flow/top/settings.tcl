@@ -13,6 +13,7 @@ set tile_step_grid     0.432    ;# tiles on the site and M1 to M5 track grids
 set west_column        25.0     ;# feeder output registers, ring bridge, west pins
 set east_column        40.0     ;# merge unit, track pins
 set macro_halo         2.16
+set region_pin_reach   10.0     ;# a data-flow region reaches this far beyond the tile pins it serves
 set band_gap           10.8     ;# tile row to the hit buffers, for the clock trunk
 set hit_buffer_master  fakeram7_256x32
 set seed_queue_master  fakeram7_64x28
@@ -30,9 +31,8 @@ set seed_pins  {seed*}
 set track_pins {trk_*}
 set clock_pin  clk
 
-# Tile 0 pins fed by the feeder's output registers, tile 7 pins read by the merge unit.
+# Tile 0 pins fed by the feeder's output registers.
 set feeder_pins {hin_* sin_*}
-set chain_outputs {tout_*}
 set asynchronous_inputs {rst_n ring_rst_n}
 
 # POWER
@@ -60,6 +60,8 @@ set scan_out_pattern {scan_out[%d]}
 # PLACEMENT
 set place_overflow 0.03     ;# cells left over the tiles at a higher overflow are moved far by legalization
 set place_density 0.60
+set setup_margin   5.0       ;# ps kept in hand by the repair at placement, for the wires to come
+set region_reach   3.0       ;# um around a region whose cells join it before legalization
 
 # ROUTING
 set signal_layers {M2 M7}

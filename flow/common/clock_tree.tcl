@@ -1,0 +1,41 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+open_stage 6_detail_place
+set block [ord::get_db_block]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# CLOCK WIRES
+# The platform estimates clock wires at the resistance of the lower layers.
+# The tree is routed on the upper clock layer, so it is estimated there.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# TREE
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+join_regions [dbu $region_reach]
+detailed_placement
+
+# CONSTRAINTS BEHIND THE TREE
+# Port delays count from the mean clock arrival, which exists only once the
+# tree stands, so the SDC is read again before the repairs.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_regions [dbu $region_reach]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+puts [format "CLOCK %s largest clock slew %.1f ps" $design [clock_slew]]
+report_stage_figures 7_clock_tree
+
+save_stage 7_clock_tree

@@ -1,0 +1,289 @@
+Layout runs
+===========
+
+Every run is timed at the slow corner (SS, 0.63 V, 100 C) with placement
+wire estimates, scan flops and clock gates in the netlist, 5%
+derates and the clock uncertainties of the constraints. Setup and hold are the
+worst slacks in ps, TNS is in ps, and the area is the standard-cell area in
+um2 (the tiles and memories left out). Overflow is the global placer's final
+density overflow, and for a global route also the router's. No run has been
+routed in detail yet, so no DRC count exists. The RTL changed between runs,
+and the final runs take a tile of 30,773 cells and a top of 20,491 cells
+from synthesis.
+
+Hold at placement is read with ideal clocks and is not repaired before the
+clock tree. At the tile it is the chain inputs' 100 ps of skew margin, and at
+the top the 600 ps hold uncertainty of ring_clk (607 ring_clk flops up to
+P12, 113 from P13). Runs after the clock tree are timed with propagated
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - SLVT
+     - change and record
+   * - P0
+     - kf_tile
+     - detailed placement
+     - -10.9
+     - -91.8
+     - not read
+     - not read
+     - not run
+     - 5695
+     - 5.3%
+     - earlier RTL and flow, 7,444 untimed endpoints (record: Untimed endpoints at both levels)
+   * - P0
+     - kf_top
+     - detailed placement
+     - -245.5
+     - -2946
+     - not read
+     - not read
+     - not run
+     - not read
+     - 1.8%
+     - earlier RTL and flow, 8,016 untimed endpoints, cells moved up to 148 um (record: Top placement)
+   * - P1
+     - kf_tile
+     - detailed placement
+     - -21.0
+     - -269.2
+     - not read
+     - 0.098
+     - not run
+     - 5204
+     - 4.6%
+     - new RTL (30,472 cells), flow unchanged, 6,721 untimed SE pins
+   * - P2
+     - kf_tile
+     - detailed placement
+     - +34.5
+     - 0
+     - -80.9
+     - 0.098
+     - not run
+     - 5298
+     - 7.7%
+     - scan_en input delay, port buffers, repair_design and setup repair
+   * - P3
+     - kf_top
+     - detailed placement
+     - -1012.0
+     - -155731
+     - -583.4
+     - 0.029
+     - not run
+     - 5056
+     - 6.7%
+     - reset and scan_en delays, placement repairs, no blockages over the tiles
+   * - P4
+     - kf_top
+     - detailed placement
+     - -154.8
+     - -1522
+     - -572.2
+     - 0.023
+     - not run
+     - 5059
+     - 5.6%
+     - hard blockages over the tiles, scan_en at 20% of the period
+   * - P5
+     - kf_top
+     - detailed placement
+     - -134.1
+     - -553.5
+     - -572.2
+     - 0.023
+     - not run
+     - 5067
+     - 2.7%
+     - cells legalized before the setup repair too
+   * - P6
+     - kf_top
+     - detailed placement
+     - -163.6
+     - -704.0
+     - -572.1
+     - 0.023
+     - not run
+     - 5123
+     - 5.8%
+     - cells standing in a region join it before legalization
+   * - P7
+     - kf_top
+     - detailed placement
+     - -441.5
+     - -25013
+     - -583.4
+     - not read
+     - not run
+     - 4986
+     - 6.1%
+     - feeder and merge regions cut to the span of their tile pins (merge unit squeezed, dropped)
+   * - P8
+     - kf_top
+     - detailed placement
+     - -263.4
+     - -682.2
+     - -572.2
+     - not read
+     - not run
+     - 5090
+     - 4.1%
+     - only the feeder region cut to its pins, scan_en to the tiles now worst
+   * - P9
+     - kf_tile
+     - detailed placement
+     - +32.2
+     - 0
+     - -80.5
+     - 0.098
+     - not run
+     - 5311
+     - 8.1%
+     - scan_en budget of 600 ps at the tile pin (record: Top placement)
+   * - P9
+     - kf_top
+     - detailed placement
+     - +36.0
+     - 0
+     - -572.1
+     - 0.028
+     - not run
+     - 5057
+     - 2.5%
+     - scan_en at 10% of the period at the top, tile views of P9
+   * - C1
+     - kf_tile
+     - clock tree
+     - -40.6
+     - -9507
+     - +1.4
+     - 0.098
+     - not run
+     - 5570
+     - 7.4%
+     - first tree, 2,465 hold buffers on scan_en (record: Tile clock tree and global route)
+   * - C2
+     - kf_tile
+     - clock tree
+     - +3.8
+     - 0
+     - +13.1
+     - 0.098
+     - not run
+     - 5579
+     - 7.1%
+     - scan_en held at the mean clock arrival at the earliest, budget 550 ps
+   * - G2
+     - kf_tile
+     - global route
+     - +0.1
+     - 0
+     - +0.5
+     - 0.098, routes 0
+     - not run
+     - 5579
+     - 7.1%
+     - global route of C2
+   * - P11
+     - kf_top
+     - detailed placement
+     - -149.5
+     - -207.4
+     - -572.2
+     - 0.029
+     - not run
+     - 5078
+     - 4.1%
+     - tile budget of 550 ps, newer RTL: the top's scan_en tree took 690 ps to tile 5
+   * - P12
+     - kf_tile
+     - detailed placement
+     - +31.6
+     - 0
+     - -93.0
+     - 0.099
+     - not run
+     - 5327
+     - 9.4%
+     - scan_en budget 600 ps at the tile, held at the mean clock arrival (also P13)
+   * - C3
+     - kf_tile
+     - clock tree
+     - +4.0
+     - 0
+     - +9.8
+     - 0.099
+     - not run
+     - 5608
+     - 7.9%
+     - tree of 231 to 252 ps, 21 ps skew at SS (also P13)
+   * - G3
+     - kf_tile
+     - global route
+     - +4.8
+     - 0
+     - +4.7
+     - 0.099, routes 0
+     - not run
+     - 5608
+     - 7.9%
+     - no overflow, 34% of M4 used (also P13)
+   * - P12
+     - kf_top
+     - detailed placement
+     - +73.9
+     - 0
+     - -572.1
+     - 0.031
+     - not run
+     - 5053
+     - 3.9%
+     - scan_en at 5% of the period at the top, tile views of P12
+   * - P13
+     - kf_top
+     - detailed placement
+     - -540.5
+     - -7819
+     - -559.5
+     - 0.026
+     - not run
+     - 4706
+     - 6.9%
+     - new top RTL (ring bridge of 113 ring_clk flops): merge logic landed on tile 7
+   * - P14
+     - kf_top
+     - detailed placement
+     - +79.4
+     - 0
+     - -547.6
+     - not read
+     - not run
+     - 4692
+     - 2.4%
+     - no merge region
+   * - P15
+     - kf_top
+     - detailed placement
+     - +134.6
+     - 0
+     - -542.5
+     - 0.028
+     - not run
+     - 4661
+     - 2.6%
+     - final, with the tile of P12, C3 and G3; largest legalization move 42 um
+
+The flow checks were seen to fail once on each kind of bad input
+(record: Flow checks on bad inputs).
