@@ -43,7 +43,9 @@
       "+case=tile_workload",
       "+case=tile_writes",
       "+case=tile_window16",
-      "+case=tile_workload +test=reset"
+      "+case=tile_limits",
+      "+case=tile_window16 +test=reset",
+      "+case=tile_writes +test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,16 +69,16 @@
     "plusargs": [
       "+case=workload",
       "+case=slots",
-      "+case=seed_delay_28",
-      "+case=seed_patterns",
-      "+case=hit_burst",
-      "+case=extra_hits",
-      "+case=bx_start",
-      "+case=table_writes",
       "+case=window16",
       "+case=time_weight",
       "+case=shared_hits",
-      "+case=workload +test=reset"
+      "+case=bx_start",
+      "+case=table_writes",
+      "+case=seed_delay_28",
+      "+case=seed_patterns +test=reset_ring",
+      "+case=hit_burst +test=reset_compute",
+      "+case=extra_hits +test=reset_both",
+      "+case=slots +test=reset_compute"
     ]
   },
   "spec": "doc/specification.rst",
