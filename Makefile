@@ -9,8 +9,31 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: all
 all: cases sim
 
+# CI judges the constraints on the placed databases.
+KF_TILE_EARLY = $(BUILD)/kf_tile/5_scan_stitch.def
+KF_TOP_EARLY = $(BUILD)/kf_top/6_detail_place.def
+
 include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include signoff/signoff.mk
+
+# CONTINUOUS INTEGRATION
+# Each step is a make target; scripts/ci_steps.sh runs them all and prints the
+# closing count.
+CI_STEPS = model-test bench-tile bench-top sim-x layout-ci equiv-tile early-tile early-top floorplan-check
+
+.PHONY: ci bench-tile bench-top
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
+bench-tile:
+	$(SIGNOFF) run signoff/kf_tile.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/signoff/kf_tile
+
+bench-top:
+	$(SIGNOFF) run signoff/kf_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/signoff/kf_top
+
+# Every stage writes its DEF beside its database.
+$(BUILD)/%.def: $(BUILD)/%.odb
+	test -f $@
