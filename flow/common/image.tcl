@@ -13,4 +13,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 # At 0.15 um a pixel a standard cell row is still drawn in the whole block.
-save_image -resolution 0.15 $::env(IMAGE)
+set resolution 0.15
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
