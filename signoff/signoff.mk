@@ -26,11 +26,147 @@ KF_TILE_VIEW_FILES = $(addprefix $(KF_TILE_VIEWS)/,kf_tile.lef kf_tile_slow.lib 
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
+	@status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds
 	$(SIGNOFF) run signoff/kf_tile.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_top.toml -j $(SIGNOFF_JOBS)
+
+# OWN CHECKS
+# What the sign-off command does not measure is checked on the outputs of its
+# whole runs: the final netlists and parasitics under build/signoff/LEVEL.
+# Each script writes its figures to build/figures/NAME.txt.
+SIGNOFF_OUT = $(BUILD)/signoff
+OWN_CHECKS = $(BUILD)/signoff-own
+FIGURES = $(BUILD)/figures
+SIGNOFF_SCRIPTS = signoff/scripts
+
+FINAL_TILE_NETLIST ?= $(SIGNOFF_OUT)/kf_tile/layout/final.v
+FINAL_TOP_NETLIST ?= $(SIGNOFF_OUT)/kf_top/layout/final.v
+FINAL_TILE_DEF ?= $(SIGNOFF_OUT)/kf_tile/layout/final.def
+FINAL_TOP_DEF ?= $(SIGNOFF_OUT)/kf_top/layout/final.def
+FINAL_TILE_SPEF ?= $(SIGNOFF_OUT)/kf_tile/parasitics/CORNER.spef
+FINAL_TOP_SPEF ?= $(SIGNOFF_OUT)/kf_top/parasitics/CORNER.spef
+FINAL_TILE_CHAINS ?= $(BUILD)/kf_tile/scan_chains.txt
+FINAL_TOP_CHAINS ?= $(BUILD)/kf_top/scan_chains.txt
+
+# The flat timing reads OpenROAD's timing commands; the router runs them
+# several times faster than the open tool on the whole block.
+FLAT_STA ?= $(PNR_TOOL)
+
+.PHONY: own-checks flat-timing model-flat clock-figures floorplan-final scan-shift
+own-checks: flat-timing model-flat clock-figures floorplan-final scan-shift
+
+# FLAT TIMING
+# One run per mode and corner (func_SS, shift_FF, ...), each in both views:
+# the flat netlists with every tile's parasitics, and the top with the tile's
+# Liberty view.
+TIMING_RUNS = func_SS func_FF shift_SS shift_FF
+CLOCK_RUNS = func_SS func_FF
+view_corner = $(if $(filter SS,$(1)),slow,fast)
+
+FLAT_INPUTS = $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) \
+	$(foreach corner,SS FF,$(subst CORNER,$(corner),$(FINAL_TILE_SPEF) $(FINAL_TOP_SPEF))) \
+	$(KF_TILE_VIEWS)/kf_tile_slow.lib $(KF_TILE_VIEWS)/kf_tile_fast.lib \
+	constraints/kf_top.sdc constraints/kf_top_func.sdc constraints/kf_top_shift.sdc \
+	$(SIGNOFF_SCRIPTS)/load_design.tcl
+
+# run folder, script, view
+define own_timing
+	@mkdir -p $(1)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) REPORT_DIR=$(1) VIEW=$(3) \
+	MODE=$(firstword $(subst _, ,$(notdir $(1)))) CORNER=$(lastword $(subst _, ,$(notdir $(1)))) \
+	SDC=constraints/kf_top_$(firstword $(subst _, ,$(notdir $(1)))).sdc \
+	TOP_NETLIST=$(FINAL_TOP_NETLIST) TILE_NETLIST=$(FINAL_TILE_NETLIST) \
+	TOP_SPEF=$(subst CORNER,$(lastword $(subst _, ,$(notdir $(1)))),$(FINAL_TOP_SPEF)) \
+	TILE_SPEF=$(subst CORNER,$(lastword $(subst _, ,$(notdir $(1)))),$(FINAL_TILE_SPEF)) \
+	TILE_LIB=$(KF_TILE_VIEWS)/kf_tile_$(call view_corner,$(lastword $(subst _, ,$(notdir $(1))))).lib \
+	$(FLAT_STA) -no_init -exit $(2) > $(1)/$(3)_$(basename $(notdir $(2))).log 2>&1 \
+	|| { tail -n 20 $(1)/$(3)_$(basename $(notdir $(2))).log; exit 1; }
+endef
+
+$(OWN_CHECKS)/%/flat.txt: $(FLAT_INPUTS) $(SIGNOFF_SCRIPTS)/flat_timing.tcl
+	rm -f $@
+	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/flat_timing.tcl,flat)
+
+$(OWN_CHECKS)/%/model.txt: $(FLAT_INPUTS) $(SIGNOFF_SCRIPTS)/flat_timing.tcl
+	rm -f $@
+	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/flat_timing.tcl,model)
+
+$(OWN_CHECKS)/%/clocks.txt: $(FLAT_INPUTS) $(SIGNOFF_SCRIPTS)/clock_tree.tcl
+	rm -f $@
+	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/clock_tree.tcl,flat)
+
+flat-timing: $(foreach run,$(TIMING_RUNS),$(OWN_CHECKS)/$(run)/flat.txt)
+	tclsh $(SIGNOFF_SCRIPTS)/judge.tcl flat_timing $(FIGURES)/flat_timing.txt $(addprefix $(OWN_CHECKS)/,$(TIMING_RUNS))
+
+model-flat: $(foreach run,$(TIMING_RUNS),$(OWN_CHECKS)/$(run)/flat.txt $(OWN_CHECKS)/$(run)/model.txt)
+	tclsh $(SIGNOFF_SCRIPTS)/judge.tcl model_flat $(FIGURES)/model_flat.txt $(addprefix $(OWN_CHECKS)/,$(TIMING_RUNS))
+
+# CLOCK TREE
+clock-figures: $(foreach run,$(CLOCK_RUNS),$(OWN_CHECKS)/$(run)/clocks.txt)
+	tclsh $(SIGNOFF_SCRIPTS)/judge.tcl clock_tree $(FIGURES)/clock_tree.txt $(addprefix $(OWN_CHECKS)/,$(CLOCK_RUNS))
+
+# FLOORPLAN
+# The layout flow's floorplan and scan check, run again on the final layouts.
+# The tile's run writes the chain lengths that the top's run reads.
+floorplan_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BLOCK_VIEWS=$(KF_TILE_VIEWS) \
+	CHECK_DIR=$(OWN_CHECKS)/floorplan RESULTS=$(OWN_CHECKS)/floorplan
+
+# level, DEF
+define own_floorplan
+	@mkdir -p $(OWN_CHECKS)/floorplan
+	$(floorplan_env) DESIGN=$(1) DEF=$(2) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+		> $(OWN_CHECKS)/floorplan/$(1).log 2>&1; \
+	status=$$?; \
+	tclsh $(SIGNOFF_SCRIPTS)/floorplan_figures.tcl $(1) $(OWN_CHECKS)/floorplan/$(1).log $(FIGURES)/floorplan_$(1).txt \
+		&& [ $$status -eq 0 ]
+endef
+
+floorplan-final: $(FINAL_TILE_DEF) $(FINAL_TOP_DEF) $(KF_TILE_VIEWS)/kf_tile.lef flow/check_floorplan.tcl
+	$(call own_floorplan,kf_tile,$(FINAL_TILE_DEF))
+	$(call own_floorplan,kf_top,$(FINAL_TOP_DEF))
+
+# SCAN SHIFT
+# The kit's cell models exist for RVT only; the threshold flavours share
+# their function, so the netlists are simulated with every cell mapped to its
+# RVT twin. The kit's flop models update at once, so with a clock tree and no
+# delays a flop sampled after its neighbour's edge would take the new value.
+# Own models of the flops and clock gates take the place of the kit's.
+SCAN_SIM = iverilog -g2005 -gno-specify
+CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v) $(SIGNOFF_SCRIPTS)/scan_cells.v
+SRAM_MODELS = rtl/models/fakeram7_256x32.v rtl/models/fakeram7_64x28.v
+SCAN_BENCH = $(SIGNOFF_SCRIPTS)/scan_shift_check.v
+
+$(OWN_CHECKS)/scan/kf_tile_rvt.v: $(FINAL_TILE_NETLIST)
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
+
+$(OWN_CHECKS)/scan/kf_top_rvt.v: $(FINAL_TOP_NETLIST)
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
+
+# level, testbench, netlists, chain lengths
+define own_scan
+	$(SCAN_SIM) -o $(OWN_CHECKS)/scan/$(1).vvp -s $(basename $(notdir $(2))) $(SCAN_BENCH) $(2) $(3) $(CELL_MODELS) \
+		> $(OWN_CHECKS)/scan/$(1)_build.log 2>&1 || { tail -n 20 $(OWN_CHECKS)/scan/$(1)_build.log; exit 1; }
+	vvp -n $(OWN_CHECKS)/scan/$(1).vvp +lengths=$(4) +figures=$(FIGURES)/scan_$(1).txt +level=$(1) \
+		> $(OWN_CHECKS)/scan/$(1).log 2>&1; \
+	grep -v '^SCAN chain' $(OWN_CHECKS)/scan/$(1).log | tail -n 20; \
+	grep -q '^SCAN $(1) PASS' $(OWN_CHECKS)/scan/$(1).log
+endef
+
+scan-shift: $(OWN_CHECKS)/scan/kf_tile_rvt.v $(OWN_CHECKS)/scan/kf_top_rvt.v $(SCAN_BENCH) $(SRAM_MODELS) \
+		$(SIGNOFF_SCRIPTS)/scan_cells.v $(SIGNOFF_SCRIPTS)/scan_tile_tb.v $(SIGNOFF_SCRIPTS)/scan_top_tb.v \
+		$(FINAL_TILE_CHAINS) $(FINAL_TOP_CHAINS)
+	@mkdir -p $(FIGURES)
+	$(call own_scan,kf_tile,$(SIGNOFF_SCRIPTS)/scan_tile_tb.v,$(OWN_CHECKS)/scan/kf_tile_rvt.v,$(FINAL_TILE_CHAINS))
+	$(call own_scan,kf_top,$(SIGNOFF_SCRIPTS)/scan_top_tb.v,$(OWN_CHECKS)/scan/kf_top_rvt.v $(OWN_CHECKS)/scan/kf_tile_rvt.v $(SRAM_MODELS),$(FINAL_TOP_CHAINS))
