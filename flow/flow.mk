@@ -61,14 +61,42 @@ $(TILE_LAYOUT)/7_clock_tree.odb: $(TILE_LAYOUT)/6_detail_place.odb flow/common/c
 $(TILE_LAYOUT)/8_global_route.odb: $(TILE_LAYOUT)/7_clock_tree.odb flow/common/global_route.tcl
 	$(call tile_stage,8_global_route,flow/common/global_route.tcl)
 
+$(TILE_LAYOUT)/9_detail_route.odb: $(TILE_LAYOUT)/8_global_route.odb flow/tile/detail_route.tcl
+	$(call tile_stage,9_detail_route,flow/tile/detail_route.tcl)
+
+$(TILE_LAYOUT)/10_eco.odb: $(TILE_LAYOUT)/9_detail_route.odb flow/tile/eco.tcl
+	$(call tile_stage,10_eco,flow/tile/eco.tcl)
+
+# The fill stage writes the final database and DEF too.
+$(TILE_LAYOUT)/11_fill.odb: $(TILE_LAYOUT)/10_eco.odb flow/tile/fill.tcl
+	$(call tile_stage,11_fill,flow/tile/fill.tcl)
+
+$(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.def: $(TILE_LAYOUT)/11_fill.odb
+	@test -f $@
+
+# STREAM
+# The cells stay instances of the kit's own layouts.
+CELL_FLAVOURS = L R SL
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS = $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT ?= klayout
+
+$(TILE_LAYOUT)/final.gds: $(TILE_LAYOUT)/final.def flow/common/gds.py
+	$(call run_logged,$(TILE_LAYOUT),gds,$(KLAYOUT) -zz -r flow/common/gds.py -rd in_def=$< -rd out_gds=$@ \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)")
+
 # Each corner's timing view is written in a session of its own, so that no
 # corner takes another's delays.
-$(TILE_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/6_detail_place.odb flow/tile/views.tcl
+$(TILE_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/final.odb flow/tile/views.tcl
 	@mkdir -p $(@D)
 	$(call run_logged,$(TILE_LAYOUT),views_$*,$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) VIEW_CORNER=$* $(PNR_TOOL) -no_init -exit flow/tile/views.tcl)
 
 $(TILE_VIEWS)/kf_tile.lef: $(TILE_VIEWS)/kf_tile_slow.lib
 	@test -f $@
+
+# The slow corner's session extracts the routed tile for all three.
+$(TILE_VIEWS)/kf_tile_typical.lib $(TILE_VIEWS)/kf_tile_fast.lib: $(TILE_VIEWS)/kf_tile_slow.lib
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/kf_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib)
 
@@ -90,6 +118,32 @@ $(TOP_LAYOUT)/5_scan_stitch.odb: $(TOP_LAYOUT)/4_global_place.odb flow/top/scan_
 
 $(TOP_LAYOUT)/6_detail_place.odb: $(TOP_LAYOUT)/5_scan_stitch.odb flow/common/detail_place.tcl
 	$(call top_stage,6_detail_place,flow/common/detail_place.tcl)
+
+$(TOP_LAYOUT)/7_clock_tree.odb: $(TOP_LAYOUT)/6_detail_place.odb flow/top/clock_tree.tcl flow/top/clock.tcl
+	$(call top_stage,7_clock_tree,flow/top/clock_tree.tcl)
+
+$(TOP_LAYOUT)/8_repair_timing.odb: $(TOP_LAYOUT)/7_clock_tree.odb flow/top/repair_timing.tcl
+	$(call top_stage,8_repair_timing,flow/top/repair_timing.tcl)
+
+$(TOP_LAYOUT)/9_global_route.odb: $(TOP_LAYOUT)/8_repair_timing.odb flow/top/global_route.tcl
+	$(call top_stage,9_global_route,flow/top/global_route.tcl)
+
+$(TOP_LAYOUT)/10_detail_route.odb: $(TOP_LAYOUT)/9_global_route.odb flow/top/detail_route.tcl
+	$(call top_stage,10_detail_route,flow/top/detail_route.tcl)
+
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/10_detail_route.odb flow/top/finish.tcl
+	$(call top_stage,final,flow/top/finish.tcl)
+
+# The top's GDS is streamed from its DEF with the cells' and the tile's GDS.
+# The fakeram macros have a LEF only, so their cells stay empty.
+TOP_STREAM_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+	$(TILE_VIEWS)/kf_tile.lef
+
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds flow/top/stream.py
+	$(call run_logged,$(TOP_LAYOUT),stream,$(KLAYOUT) -zz -r flow/top/stream.py \
+		-rd def_file=$(TOP_LAYOUT)/final.def -rd lef_files="$(strip $(TOP_STREAM_LEFS))" \
+		-rd cell_gds="$(CELL_GDS)" -rd block_gds=$(TILE_LAYOUT)/final.gds -rd allow_empty='fakeram7_.*' \
+		-rd layer_tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out_file=$@)
 
 # PICTURES AND CHECKS
 # The router's own database format is not read by the open tools, so they
@@ -121,11 +175,14 @@ $(TOP_LAYOUT)/%.checks: $(TOP_LAYOUT)/%.odb $(TOP_SDC) $(CHECK_SCRIPTS)
 
 check_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BLOCK_VIEWS=$(TILE_VIEWS) CHECK_DIR=$(TILE_LAYOUT)
 
-.PHONY: tile-place tile-route tile-views top-place layout layout-images layout-ci layout-flow-checks floorplan-check layout-check
+.PHONY: tile-place tile-route tile-final tile-views top-place layout layout-images layout-ci layout-flow-checks floorplan-check layout-check
 tile-place: $(TILE_LAYOUT)/6_detail_place.odb
 tile-views: $(TILE_VIEW_FILES)
 tile-route: $(TILE_LAYOUT)/8_global_route.odb
+tile-final: $(TILE_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds
 top-place: $(TOP_LAYOUT)/6_detail_place.odb
+top-route: $(TOP_LAYOUT)/10_detail_route.odb
+top-final: $(TOP_LAYOUT)/final.gds
 layout: tile-place top-place
 layout-images: $(TILE_LAYOUT)/6_detail_place.png $(TOP_LAYOUT)/6_detail_place.png
 layout-ci: $(TILE_LAYOUT)/5_scan_stitch.checks

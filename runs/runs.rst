@@ -6,8 +6,11 @@ wire estimates, scan flops and clock gates in the netlist, 5%
 derates and the clock uncertainties of the constraints. Setup and hold are the
 worst slacks in ps, TNS is in ps, and the area is the standard-cell area in
 um2 (the tiles and memories left out). Overflow is the global placer's final
-density overflow, and for a global route also the router's. No run has been
-routed in detail yet, so no DRC count exists. The RTL changed between runs,
+density overflow, and for a global route also the router's. From G4 on the
+tile is timed at the fast corner (FF, 0.77 V, 0 C) too, and hold is the worse
+of the two corners. Routed runs are timed on the router's extraction, and the
+sign-off runs (S) give sign-off's own figures, with DRC as the router's count
+and the deck's markers beyond the stock classes. The RTL changed between runs,
 and the final runs take a tile of 30,773 cells and a top of 20,491 cells
 from synthesis.
 
@@ -284,6 +287,150 @@ clocks.
      - 4661
      - 2.6%
      - final, with the tile of P12, C3 and G3; largest legalization move 42 um
+   * - G4
+     - kf_tile
+     - global route
+     - +1.4
+     - 0
+     - +2.7
+     - 0.099, routes 0
+     - not run
+     - 5873
+     - 7.4%
+     - hold repaired at FF too, where G3 read -64.8 ps (record: Tile routing and sign-off)
+   * - R1
+     - kf_tile
+     - detailed route
+     - +25.1
+     - 0
+     - -4.1
+     - routes 0
+     - 0
+     - 5873
+     - 7.4%
+     - M2 to M5, no antenna violation
+   * - S1
+     - kf_tile
+     - sign-off of R1
+     - +29.9
+     - not read
+     - -2.3
+     - routes 0
+     - 0, 0
+     - 5827
+     - 7.4%
+     - hold at FF failed on two rst_n paths
+   * - E1
+     - kf_tile
+     - ECO and fill
+     - +25.1
+     - 0
+     - +9.8
+     - routes 0
+     - 0
+     - 5924
+     - 7.3%
+     - 686 hold buffers, 1,425 nets routed again
+   * - S2
+     - kf_tile
+     - sign-off of E1
+     - +30.3
+     - not read
+     - +9.6
+     - routes 0
+     - 0, 0
+     - 5878
+     - 7.3%
+     - every layout, timing and deck check passes; the bench case tile_reciprocal fails on the RTL
+
+   * - TC1
+     - kf_top
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not kept
+     - not run
+     - not read
+     - not read
+     - first top tree with the tree builder's own cells: block latency 624 ps (record: Top clock tree and the ring domain's hold)
+   * - TC2
+     - kf_top
+     - clock tree
+     - -14.4
+     - -75.1
+     - -438.1
+     - not kept
+     - not run
+     - 5416
+     - 3.0%
+     - BUFx12f tree, SRAM leaf buffers, trunk balanced (502 ps, 70 ps skew); ring hold repair stuck at 6,429 buffers
+   * - TC3
+     - kf_top
+     - clock tree
+     - +23.2
+     - 0
+     - +10.0
+     - not kept
+     - not run
+     - 5243
+     - 3.1%
+     - delay cells for hold, queue words bounded to half a ring_clk period
+   * - TR1
+     - kf_top
+     - detailed route
+     - +30.4
+     - 0
+     - -13.3
+     - not kept, routes 0
+     - 1,847
+     - 5243
+     - 3.1%
+     - first route: seed queue pins off the M4 grid (record: Top routing)
+   * - TR2
+     - kf_top
+     - detailed route
+     - +11.6
+     - 0
+     - -4.9
+     - not kept, routes 7
+     - 514
+     - 5219
+     - 4.3%
+     - seed queues on the 2.16 um grid, routed tile views; the 514 are ports against the notch
+   * - TR3
+     - kf_top
+     - final, GDS
+     - +12.0
+     - 0
+     - -1.8
+     - not kept, routes 7
+     - 514
+     - 5399
+     - 4.0%
+     - hold repair on global routes; sign-off timing -2.5 ps setup, -1.2 ps hold (record: Top timing at sign-off)
+   * - TR4
+     - kf_top
+     - final, GDS
+     - +11.9
+     - 0
+     - +0.6
+     - not kept, routes 2
+     - 514
+     - 5482
+     - 3.1%
+     - margins 15 and 20 ps, M5 straps every 5.4 um; sign-off timing -25.9 ps with the trunk's wires dropped
+   * - TR5
+     - kf_top
+     - final, GDS
+     - +33.9
+     - 0
+     - +10.1
+     - 0.027, routes 0
+     - 514
+     - 5821
+     - 2.4%
+     - nets named apart from their buffers, hold margin 30 ps, M8 and M9 straps of 2 and 4 um, bump row at 225 um
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).

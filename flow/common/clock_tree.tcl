@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/setup.tcl
-open_stage 6_detail_place
+open_stage 6_detail_place both
 set block [ord::get_db_block]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 set ::clock_tree_built 1
-open_stage 7_clock_tree
+open_stage 7_clock_tree both
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer

@@ -58,6 +58,17 @@ proc read_libraries {{corner SS}} {
     }
 }
 
+# Setup is closed at the slow corner and hold at both, so the stages from the
+# clock tree on time the slow and the fast corner in one session.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach {name corner} {slow SS fast FF} {
+        foreach file [liberty_files $corner] {
+            read_liberty -corner $name $file
+        }
+    }
+}
+
 # The weakest cells stay out of repair, and the scan flops and clock gates
 # are placed by the scan swap and synthesis alone. Filler and tap cells have
 # no timing view, so they need no bar.
@@ -78,8 +89,12 @@ proc open_design {} {
     set_flow_dont_use
 }
 
-proc open_stage {stage} {
-    read_libraries
+proc open_stage {stage {corners slow}} {
+    if {$corners eq "slow"} {
+        read_libraries
+    } else {
+        read_corner_libraries
+    }
     read_db $::results/$stage.odb
     read_sdc $::env(SDC)
     source $::platform_dir/setRC.tcl

@@ -53,3 +53,10 @@ set clock_wire_layer M5
 set clock_max_skew   50.0       ;# ps, against the specification's 80
 set clock_max_slew   45.0       ;# ps at the slow corner, against 60 at typical
 set hold_margin      10.0       ;# ps
+
+# ECO
+set eco_setup_margin 5.0        ;# ps, on extracted wires
+set eco_hold_margin  10.0       ;# ps, at both corners
+
+# FILL
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

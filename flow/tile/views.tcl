@@ -3,13 +3,24 @@ set corner $::env(VIEW_CORNER)
 set views $::env(BLOCK_VIEWS)
 
 read_libraries [dict get $corner_names $corner]
-read_db $results/6_detail_place.odb
+read_db $results/final.odb
 
 # Without the input drivers, which the model would count into every arc.
 set ::abstract_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# The routed tile is extracted once, in the slow corner's session, and each
+# corner reads the same file, since the platform has one set of rules.
+set spef $results/final.spef
+if {$corner eq "slow"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
 
 write_timing_model -library_name kf_tile_$corner -cell_name kf_tile $views/kf_tile_$corner.lib
 

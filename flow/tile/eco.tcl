@@ -1,0 +1,74 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+set ::clock_tree_built 1
+open_stage 9_detail_route both
+set block [ord::get_db_block]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/10_eco_before.spef
+read_spef $results/10_eco_before.spef
+puts [format "ECO %s before: setup %.1f ps, hold %.1f ps" $design \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Cells are recorded by name, master and place, so that the nets of every
+# new, resized or moved cell can be routed again.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+set before [cell_states]
+
+# REPAIRS
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+# WIRES OF CHANGED CELLS
+set touched {}
+dict for {name state} [cell_states] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO $design: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ROUTES
+detailed_route \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $results/10_eco_drc.rpt \
+    -verbose 1
+set antenna_violations [check_antennas -report_file $results/10_eco_antenna.rpt]
+puts "ANTENNA $design: $antenna_violations violations"
+
+save_stage 10_eco
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/10_eco.spef
+read_spef $results/10_eco.spef
+report_clock_skew
+puts [format "CLOCK %s largest clock slew %.1f ps" $design [clock_slew]]
+report_stage_figures 10_eco

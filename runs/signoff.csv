@@ -1,0 +1,15 @@
+name,figure,value
+kf_tile,bench_seeds_per_crossing,1
+kf_tile,bench_tile_latency_cycles,59
+kf_tile,cell_area_um2,5878.13
+kf_tile,core_area_um2,9704.45
+kf_tile,die_area_um2,10161.7
+kf_tile,excepted_endpoints,0
+kf_tile,exceptions,2
+kf_tile,hold_slack_ns,0.009634
+kf_tile,period_ns,0.998
+kf_tile,power_mw,15.1206
+kf_tile,setup_slack_ns,0.030271
+kf_tile,synth_cells,30773
+kf_tile,timed_endpoints,27524
+kf_tile,wire_length_um,213271
