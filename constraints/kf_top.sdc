@@ -121,6 +121,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_
 # after the toggle's first stage. The same bound settles the word a cycle before
 # that capture.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+# The response queue's words are read at least two ring_clk edges after they
+# are written, behind the synchronized pointer, so half a ring_clk period bounds
+# them. Their paths share the read multiplexer with ring_clk paths that carry
+# 600 ps of hold padding, which one compute period could not hold at the slow
+# corner.
+set_max_delay -ignore_clock_latency -from [get_cells u_ring_bridge.u_response_fifo.memory*] \
+    -to [get_clocks ring_clk] [expr {$ring_period / 2}]
 # The two clocks have no fixed phase, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same from ring_clk to clk.

@@ -77,6 +77,26 @@ lef = "build/kf_tile/views/kf_tile.lef"
 gds = "build/kf_tile/final.gds"
 lib = { slow = "build/kf_tile/views/kf_tile_slow.lib", typical = "build/kf_tile/views/kf_tile_typical.lib", fast = "build/kf_tile/views/kf_tile_fast.lib" }
 
+# COVERAGE EXCLUSIONS
+# The time residual is the score's u, because c is zero. Its magnitude stays
+# below 1,160 for any input, because v starts at 4096 for every seed, moves by
+# at most 32 |r_t| at a station, and the hit time has six bits.
+[[coverage.exclude]]
+module = "kf_core_hit"
+text = ["su_2 <= (|square_t[25:22]) ? 16'hffff"]
+reason = "the time residual stays below 1,160 in magnitude for every input, so its square never reaches 2^22"
+
+# A score is s_p plus the clamped time part, each at most 65535.
+[[coverage.exclude]]
+module = "kf_tile_core"
+text = ["(~best_score[23] & (|best_score[22:17])) ? 18'sh1ffff"]
+reason = "a score is at most 131070, below the chi-square operand's upper clamp"
+
+[[coverage.exclude]]
+module = "kf_tile_core"
+text = [": (best_score[23] & ~(&best_score[22:17])) ? 18'sh20000"]
+reason = "a score is never negative, because the time part is clamped at zero"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -114,10 +134,12 @@ modes = ["func"]
 reason = "response queue words, read only behind the synchronized write pointer"
 
 # POWER
-# Bumps stand on a 50 um grid in alternate columns of M9 straps, VDD at
-# x = 25 + 100 i and VSS at x = 75 + 100 i, y = 25 + 50 j, with none in the
-# notch. Each bump feeds the strap segment under its 16 um pad, given here
-# as three points.
+# Every M9 strap runs under one column of bumps, VDD at x = 25 + 50 i and VSS
+# at x = 50 + 50 i, so each rail's bumps stand 50 um apart. Rows are at
+# y = 25 + 50 j, three of them under the notch's straps and five elsewhere.
+# Each bump feeds the strap segment under its 16 um pad, given here as three
+# points. The straps end at the core's top edge (231.1 um), which cuts the
+# top row's segment short.
 [power]
 workload = "case=workload"
 sources.VDD = [
@@ -125,49 +147,119 @@ sources.VDD = [
     ["M9", 25.0, 67.0], ["M9", 25.0, 75.0], ["M9", 25.0, 83.0],
     ["M9", 25.0, 117.0], ["M9", 25.0, 125.0], ["M9", 25.0, 133.0],
     ["M9", 25.0, 167.0], ["M9", 25.0, 175.0], ["M9", 25.0, 183.0],
-    ["M9", 125.0, 17.0], ["M9", 125.0, 25.0], ["M9", 125.0, 33.0],
-    ["M9", 125.0, 67.0], ["M9", 125.0, 75.0], ["M9", 125.0, 83.0],
-    ["M9", 125.0, 117.0], ["M9", 125.0, 125.0], ["M9", 125.0, 133.0],
-    ["M9", 125.0, 167.0], ["M9", 125.0, 175.0], ["M9", 125.0, 183.0],
-    ["M9", 225.0, 17.0], ["M9", 225.0, 25.0], ["M9", 225.0, 33.0],
-    ["M9", 225.0, 67.0], ["M9", 225.0, 75.0], ["M9", 225.0, 83.0],
-    ["M9", 225.0, 117.0], ["M9", 225.0, 125.0], ["M9", 225.0, 133.0],
-    ["M9", 225.0, 167.0], ["M9", 225.0, 175.0], ["M9", 225.0, 183.0],
-    ["M9", 325.0, 17.0], ["M9", 325.0, 25.0], ["M9", 325.0, 33.0],
-    ["M9", 325.0, 67.0], ["M9", 325.0, 75.0], ["M9", 325.0, 83.0],
-    ["M9", 325.0, 117.0], ["M9", 325.0, 125.0], ["M9", 325.0, 133.0],
-    ["M9", 325.0, 167.0], ["M9", 325.0, 175.0], ["M9", 325.0, 183.0],
-    ["M9", 425.0, 17.0], ["M9", 425.0, 25.0], ["M9", 425.0, 33.0],
-    ["M9", 425.0, 67.0], ["M9", 425.0, 75.0], ["M9", 425.0, 83.0],
-    ["M9", 425.0, 117.0], ["M9", 425.0, 125.0], ["M9", 425.0, 133.0],
-    ["M9", 525.0, 17.0], ["M9", 525.0, 25.0], ["M9", 525.0, 33.0],
-    ["M9", 525.0, 67.0], ["M9", 525.0, 75.0], ["M9", 525.0, 83.0],
-    ["M9", 525.0, 117.0], ["M9", 525.0, 125.0], ["M9", 525.0, 133.0],
-    ["M9", 625.0, 17.0], ["M9", 625.0, 25.0], ["M9", 625.0, 33.0],
-    ["M9", 625.0, 67.0], ["M9", 625.0, 75.0], ["M9", 625.0, 83.0],
-    ["M9", 625.0, 117.0], ["M9", 625.0, 125.0], ["M9", 625.0, 133.0],
-]
-sources.VSS = [
+    ["M9", 25.0, 217.0], ["M9", 25.0, 224.0], ["M9", 25.0, 231.0],
     ["M9", 75.0, 17.0], ["M9", 75.0, 25.0], ["M9", 75.0, 33.0],
     ["M9", 75.0, 67.0], ["M9", 75.0, 75.0], ["M9", 75.0, 83.0],
     ["M9", 75.0, 117.0], ["M9", 75.0, 125.0], ["M9", 75.0, 133.0],
     ["M9", 75.0, 167.0], ["M9", 75.0, 175.0], ["M9", 75.0, 183.0],
+    ["M9", 75.0, 217.0], ["M9", 75.0, 224.0], ["M9", 75.0, 231.0],
+    ["M9", 125.0, 17.0], ["M9", 125.0, 25.0], ["M9", 125.0, 33.0],
+    ["M9", 125.0, 67.0], ["M9", 125.0, 75.0], ["M9", 125.0, 83.0],
+    ["M9", 125.0, 117.0], ["M9", 125.0, 125.0], ["M9", 125.0, 133.0],
+    ["M9", 125.0, 167.0], ["M9", 125.0, 175.0], ["M9", 125.0, 183.0],
+    ["M9", 125.0, 217.0], ["M9", 125.0, 224.0], ["M9", 125.0, 231.0],
     ["M9", 175.0, 17.0], ["M9", 175.0, 25.0], ["M9", 175.0, 33.0],
     ["M9", 175.0, 67.0], ["M9", 175.0, 75.0], ["M9", 175.0, 83.0],
     ["M9", 175.0, 117.0], ["M9", 175.0, 125.0], ["M9", 175.0, 133.0],
     ["M9", 175.0, 167.0], ["M9", 175.0, 175.0], ["M9", 175.0, 183.0],
+    ["M9", 175.0, 217.0], ["M9", 175.0, 224.0], ["M9", 175.0, 231.0],
+    ["M9", 225.0, 17.0], ["M9", 225.0, 25.0], ["M9", 225.0, 33.0],
+    ["M9", 225.0, 67.0], ["M9", 225.0, 75.0], ["M9", 225.0, 83.0],
+    ["M9", 225.0, 117.0], ["M9", 225.0, 125.0], ["M9", 225.0, 133.0],
+    ["M9", 225.0, 167.0], ["M9", 225.0, 175.0], ["M9", 225.0, 183.0],
+    ["M9", 225.0, 217.0], ["M9", 225.0, 224.0], ["M9", 225.0, 231.0],
     ["M9", 275.0, 17.0], ["M9", 275.0, 25.0], ["M9", 275.0, 33.0],
     ["M9", 275.0, 67.0], ["M9", 275.0, 75.0], ["M9", 275.0, 83.0],
     ["M9", 275.0, 117.0], ["M9", 275.0, 125.0], ["M9", 275.0, 133.0],
     ["M9", 275.0, 167.0], ["M9", 275.0, 175.0], ["M9", 275.0, 183.0],
+    ["M9", 275.0, 217.0], ["M9", 275.0, 224.0], ["M9", 275.0, 231.0],
+    ["M9", 325.0, 17.0], ["M9", 325.0, 25.0], ["M9", 325.0, 33.0],
+    ["M9", 325.0, 67.0], ["M9", 325.0, 75.0], ["M9", 325.0, 83.0],
+    ["M9", 325.0, 117.0], ["M9", 325.0, 125.0], ["M9", 325.0, 133.0],
+    ["M9", 325.0, 167.0], ["M9", 325.0, 175.0], ["M9", 325.0, 183.0],
+    ["M9", 325.0, 217.0], ["M9", 325.0, 224.0], ["M9", 325.0, 231.0],
     ["M9", 375.0, 17.0], ["M9", 375.0, 25.0], ["M9", 375.0, 33.0],
     ["M9", 375.0, 67.0], ["M9", 375.0, 75.0], ["M9", 375.0, 83.0],
     ["M9", 375.0, 117.0], ["M9", 375.0, 125.0], ["M9", 375.0, 133.0],
     ["M9", 375.0, 167.0], ["M9", 375.0, 175.0], ["M9", 375.0, 183.0],
+    ["M9", 375.0, 217.0], ["M9", 375.0, 224.0], ["M9", 375.0, 231.0],
+    ["M9", 425.0, 17.0], ["M9", 425.0, 25.0], ["M9", 425.0, 33.0],
+    ["M9", 425.0, 67.0], ["M9", 425.0, 75.0], ["M9", 425.0, 83.0],
+    ["M9", 425.0, 117.0], ["M9", 425.0, 125.0], ["M9", 425.0, 133.0],
+    ["M9", 425.0, 167.0], ["M9", 425.0, 175.0], ["M9", 425.0, 183.0],
+    ["M9", 425.0, 217.0], ["M9", 425.0, 224.0], ["M9", 425.0, 231.0],
     ["M9", 475.0, 17.0], ["M9", 475.0, 25.0], ["M9", 475.0, 33.0],
     ["M9", 475.0, 67.0], ["M9", 475.0, 75.0], ["M9", 475.0, 83.0],
     ["M9", 475.0, 117.0], ["M9", 475.0, 125.0], ["M9", 475.0, 133.0],
+    ["M9", 525.0, 17.0], ["M9", 525.0, 25.0], ["M9", 525.0, 33.0],
+    ["M9", 525.0, 67.0], ["M9", 525.0, 75.0], ["M9", 525.0, 83.0],
+    ["M9", 525.0, 117.0], ["M9", 525.0, 125.0], ["M9", 525.0, 133.0],
     ["M9", 575.0, 17.0], ["M9", 575.0, 25.0], ["M9", 575.0, 33.0],
     ["M9", 575.0, 67.0], ["M9", 575.0, 75.0], ["M9", 575.0, 83.0],
     ["M9", 575.0, 117.0], ["M9", 575.0, 125.0], ["M9", 575.0, 133.0],
+    ["M9", 625.0, 17.0], ["M9", 625.0, 25.0], ["M9", 625.0, 33.0],
+    ["M9", 625.0, 67.0], ["M9", 625.0, 75.0], ["M9", 625.0, 83.0],
+    ["M9", 625.0, 117.0], ["M9", 625.0, 125.0], ["M9", 625.0, 133.0],
+    ["M9", 675.0, 17.0], ["M9", 675.0, 25.0], ["M9", 675.0, 33.0],
+    ["M9", 675.0, 67.0], ["M9", 675.0, 75.0], ["M9", 675.0, 83.0],
+    ["M9", 675.0, 117.0], ["M9", 675.0, 125.0], ["M9", 675.0, 133.0],
+]
+sources.VSS = [
+    ["M9", 50.0, 17.0], ["M9", 50.0, 25.0], ["M9", 50.0, 33.0],
+    ["M9", 50.0, 67.0], ["M9", 50.0, 75.0], ["M9", 50.0, 83.0],
+    ["M9", 50.0, 117.0], ["M9", 50.0, 125.0], ["M9", 50.0, 133.0],
+    ["M9", 50.0, 167.0], ["M9", 50.0, 175.0], ["M9", 50.0, 183.0],
+    ["M9", 50.0, 217.0], ["M9", 50.0, 224.0], ["M9", 50.0, 231.0],
+    ["M9", 100.0, 17.0], ["M9", 100.0, 25.0], ["M9", 100.0, 33.0],
+    ["M9", 100.0, 67.0], ["M9", 100.0, 75.0], ["M9", 100.0, 83.0],
+    ["M9", 100.0, 117.0], ["M9", 100.0, 125.0], ["M9", 100.0, 133.0],
+    ["M9", 100.0, 167.0], ["M9", 100.0, 175.0], ["M9", 100.0, 183.0],
+    ["M9", 100.0, 217.0], ["M9", 100.0, 224.0], ["M9", 100.0, 231.0],
+    ["M9", 150.0, 17.0], ["M9", 150.0, 25.0], ["M9", 150.0, 33.0],
+    ["M9", 150.0, 67.0], ["M9", 150.0, 75.0], ["M9", 150.0, 83.0],
+    ["M9", 150.0, 117.0], ["M9", 150.0, 125.0], ["M9", 150.0, 133.0],
+    ["M9", 150.0, 167.0], ["M9", 150.0, 175.0], ["M9", 150.0, 183.0],
+    ["M9", 150.0, 217.0], ["M9", 150.0, 224.0], ["M9", 150.0, 231.0],
+    ["M9", 200.0, 17.0], ["M9", 200.0, 25.0], ["M9", 200.0, 33.0],
+    ["M9", 200.0, 67.0], ["M9", 200.0, 75.0], ["M9", 200.0, 83.0],
+    ["M9", 200.0, 117.0], ["M9", 200.0, 125.0], ["M9", 200.0, 133.0],
+    ["M9", 200.0, 167.0], ["M9", 200.0, 175.0], ["M9", 200.0, 183.0],
+    ["M9", 200.0, 217.0], ["M9", 200.0, 224.0], ["M9", 200.0, 231.0],
+    ["M9", 250.0, 17.0], ["M9", 250.0, 25.0], ["M9", 250.0, 33.0],
+    ["M9", 250.0, 67.0], ["M9", 250.0, 75.0], ["M9", 250.0, 83.0],
+    ["M9", 250.0, 117.0], ["M9", 250.0, 125.0], ["M9", 250.0, 133.0],
+    ["M9", 250.0, 167.0], ["M9", 250.0, 175.0], ["M9", 250.0, 183.0],
+    ["M9", 250.0, 217.0], ["M9", 250.0, 224.0], ["M9", 250.0, 231.0],
+    ["M9", 300.0, 17.0], ["M9", 300.0, 25.0], ["M9", 300.0, 33.0],
+    ["M9", 300.0, 67.0], ["M9", 300.0, 75.0], ["M9", 300.0, 83.0],
+    ["M9", 300.0, 117.0], ["M9", 300.0, 125.0], ["M9", 300.0, 133.0],
+    ["M9", 300.0, 167.0], ["M9", 300.0, 175.0], ["M9", 300.0, 183.0],
+    ["M9", 300.0, 217.0], ["M9", 300.0, 224.0], ["M9", 300.0, 231.0],
+    ["M9", 350.0, 17.0], ["M9", 350.0, 25.0], ["M9", 350.0, 33.0],
+    ["M9", 350.0, 67.0], ["M9", 350.0, 75.0], ["M9", 350.0, 83.0],
+    ["M9", 350.0, 117.0], ["M9", 350.0, 125.0], ["M9", 350.0, 133.0],
+    ["M9", 350.0, 167.0], ["M9", 350.0, 175.0], ["M9", 350.0, 183.0],
+    ["M9", 350.0, 217.0], ["M9", 350.0, 224.0], ["M9", 350.0, 231.0],
+    ["M9", 400.0, 17.0], ["M9", 400.0, 25.0], ["M9", 400.0, 33.0],
+    ["M9", 400.0, 67.0], ["M9", 400.0, 75.0], ["M9", 400.0, 83.0],
+    ["M9", 400.0, 117.0], ["M9", 400.0, 125.0], ["M9", 400.0, 133.0],
+    ["M9", 400.0, 167.0], ["M9", 400.0, 175.0], ["M9", 400.0, 183.0],
+    ["M9", 400.0, 217.0], ["M9", 400.0, 224.0], ["M9", 400.0, 231.0],
+    ["M9", 450.0, 17.0], ["M9", 450.0, 25.0], ["M9", 450.0, 33.0],
+    ["M9", 450.0, 67.0], ["M9", 450.0, 75.0], ["M9", 450.0, 83.0],
+    ["M9", 450.0, 117.0], ["M9", 450.0, 125.0], ["M9", 450.0, 133.0],
+    ["M9", 450.0, 167.0], ["M9", 450.0, 175.0], ["M9", 450.0, 183.0],
+    ["M9", 450.0, 217.0], ["M9", 450.0, 224.0], ["M9", 450.0, 231.0],
+    ["M9", 500.0, 17.0], ["M9", 500.0, 25.0], ["M9", 500.0, 33.0],
+    ["M9", 500.0, 67.0], ["M9", 500.0, 75.0], ["M9", 500.0, 83.0],
+    ["M9", 500.0, 117.0], ["M9", 500.0, 125.0], ["M9", 500.0, 133.0],
+    ["M9", 550.0, 17.0], ["M9", 550.0, 25.0], ["M9", 550.0, 33.0],
+    ["M9", 550.0, 67.0], ["M9", 550.0, 75.0], ["M9", 550.0, 83.0],
+    ["M9", 550.0, 117.0], ["M9", 550.0, 125.0], ["M9", 550.0, 133.0],
+    ["M9", 600.0, 17.0], ["M9", 600.0, 25.0], ["M9", 600.0, 33.0],
+    ["M9", 600.0, 67.0], ["M9", 600.0, 75.0], ["M9", 600.0, 83.0],
+    ["M9", 600.0, 117.0], ["M9", 600.0, 125.0], ["M9", 600.0, 133.0],
+    ["M9", 650.0, 17.0], ["M9", 650.0, 25.0], ["M9", 650.0, 33.0],
+    ["M9", 650.0, 67.0], ["M9", 650.0, 75.0], ["M9", 650.0, 83.0],
+    ["M9", 650.0, 117.0], ["M9", 650.0, 125.0], ["M9", 650.0, 133.0],
 ]

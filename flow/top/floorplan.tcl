@@ -86,14 +86,21 @@ foreach buffer $hit_buffers {
 }
 
 # SEED QUEUES
-# Under the notch's south inner edge, where the seed pins are.
+# Under the notch's south inner edge, where the seed pins are. A queue has a
+# pin on every M4 track of its west edge, so each gets a strip west of it
+# that the global placer leaves free, where the router fans those wires out.
+# The blockage is soft, because the rows' end caps stand in it.
 set queue_width [microns [[[ord::get_db] findMaster $seed_queue_master] getWidth]]
-set queue_y [snap [expr {$notch_y - $core_margin - 2 * $macro_halo - $seed_queue_master_height}] 0.27]
-set x [snap_up [expr {$notch_x + 2 * $macro_halo}] $tile_step_grid]
+# Its pins stand 0.048 um apart, so its y is a multiple of 2.16 um, which keeps
+# them on the M4 tracks as well as the rows.
+set queue_y [expr {floor(($notch_y - $core_margin - 2 * $macro_halo - $seed_queue_master_height) / 2.16) * 2.16}]
+set x [snap_up [expr {$notch_x + $queue_access}] $tile_step_grid]
 foreach queue [macros_of $seed_queue_master] {
     place_macro -macro_name [$queue getName] -location [list $x $queue_y] -orientation $macro_orientation -exact
     $queue setPlacementStatus FIRM
-    set x [snap_up [expr {$x + $queue_width + 4 * $macro_halo}] $tile_step_grid]
+    create_blockage -soft -region [list [expr {$x - $queue_access}] [expr {$queue_y - $macro_halo}] \
+        $x [expr {$queue_y + $seed_queue_master_height + $macro_halo}]]
+    set x [snap_up [expr {$x + $queue_width + $queue_access}] $tile_step_grid]
 }
 
 # KEEP-OUTS

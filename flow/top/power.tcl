@@ -16,10 +16,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 foreach {layer width spacing pitch} $straps {
     add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
 }
-set m9_width 1.6
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch \
     -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-    -offset [expr {$bump_offset - $core_margin - $m9_width / 2}] -starts_with POWER
+    -offset [expr {$bump_offset - $core_margin}] -starts_with POWER
 
 # Cut pitches keep the V6 and V8 arrays within the deck's spacing rules.
 add_pdn_connect -grid top -layers {M1 M2}

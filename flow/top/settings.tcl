@@ -17,6 +17,7 @@ set region_pin_reach   10.0     ;# a data-flow region reaches this far beyond th
 set band_gap           10.8     ;# tile row to the hit buffers, for the clock trunk
 set hit_buffer_master  fakeram7_256x32
 set seed_queue_master  fakeram7_64x28
+set queue_access       12.0     ;# free strip west of each seed queue for its pins
 set macro_orientation  R0       ;# fakeram pins are on the west edge: toward the feeder
 set tap_distance       25.0
 set row_min_width      14.0     ;# shorter rows beside macros would get no tap
@@ -41,11 +42,12 @@ set asynchronous_inputs {rst_n ring_rst_n}
 set bump_pitch  50.0
 set bump_offset 25.0            ;# first VDD column from the west edge
 set straps {
-    M5 0.12  0.072 10.8
+    M5 0.12  0.072 5.4
     M6 0.288 0.096 5.4
     M7 0.544 0.544 21.6
-    M8 1.6   1.6   21.6
+    M8 2.0   2.0   10.8
 }
+set m9_width    4.0             ;# M9 is thin, so its straps are wide
 set macro_strap_pitch 2.16      ;# M5 over the fakeram M4 supply pins
 
 # SCAN
@@ -66,3 +68,22 @@ set region_reach   3.0       ;# um around a region whose cells join it before le
 # ROUTING
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
+
+# CLOCK TREE
+set clock_wire_layer   M5
+set trunk_master       BUFx16f_ASAP7_75t_SL
+set clock_tree_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_pad_master   BUFx4f_ASAP7_75t_L
+set memory_clock_pin   clk
+set clock_max_skew     40.0       ;# ps among the top's registers, against 100 for the block
+set clock_max_slew     45.0       ;# ps at the slow corner, against 60 at typical
+set clock_cluster_size 24
+set hold_margin        10.0       ;# ps, at the slow and the fast corner
+set route_setup_margin 15.0       ;# ps on global routes, against the 10 to 15 ps that sign-off reads worse
+set route_hold_margin  30.0       ;# ps on global routes, of which extraction takes up to 25 ps
+set hold_delay_cells   {*/HB*xp67_ASAP7_75t_R}
+
+# FINISH
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

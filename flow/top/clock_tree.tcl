@@ -1,0 +1,68 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/top/query.tcl
+source $flow_dir/top/clock.tcl
+open_stage 6_detail_place
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# TILE TRUNK
+# The tiles' clock pins sit in the middle of their north edges. A binary
+# trunk of equal branches runs along the row's north side, so every tile pin
+# sees the same buffers and the same length of wire from the trunk's root
+# above the middle channel.
+set tiles [tiles_in_order]
+set clock_port_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+foreach tile $tiles {
+    set pin [$tile findITerm clk]
+    $pin disconnect
+    lappend tile_pins [list $pin [lindex [iterm_center $pin] 0]]
+}
+set row_top [tcl::mathfunc::max {*}[lmap tile $tiles {[$tile getBBox] yMax}]]
+set trunk_y [snap_to_row [expr {$row_top + [dbu $macro_halo]}]]
+set trunk_root [trunk_branch $tile_pins $trunk_y 0]
+puts "TRUNK [llength $trunk_cells] buffers of $trunk_master at y = [microns $trunk_y] um"
+
+# MEMORIES OFF THE TREE
+# The tree builder would put the SRAMs on a tree of their own and clock them
+# far ahead of the registers, so their clock pins are taken off the clock
+# now and joined to the register tree's nearest leaf afterwards.
+set memories [concat [macros_of $hit_buffer_master] [macros_of $seed_queue_master]]
+foreach memory $memories {
+    [$memory findITerm $memory_clock_pin] disconnect
+}
+
+# REGISTER TREES
+# Both clocks get their trees here: clk for the top's own registers and
+# clock gates, ring_clk for the ring bridge.
+detailed_placement
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -sink_clustering_size $clock_cluster_size -buf_list $clock_tree_buffers -root_buf $clock_root_buffer
+[$trunk_root findITerm A] connect $clock_port_net
+
+foreach memory $memories {
+    set leaf [hang_on_tree $memory $memory_clock_pin $clock_port_net]
+    puts "MEMORY [$memory getName] clocked beside [$leaf getName]"
+}
+global_connect
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# BALANCE
+# Tile registers are clocked at the tile pin plus the tile's own insertion
+# delay. The branch that arrives earlier on average, the register tree or the
+# trunk, gets buffers in front of it until the two means meet.
+balance_trunk $trunk_root $clock_port_net $tiles
+foreach cell $trunk_cells {
+    set_dont_touch $cell
+}
+global_connect
+report_block_clock $tiles
+
+save_stage 7_clock_tree
