@@ -151,6 +151,7 @@ class Statistics:
         self.tracks = 0
         self.sent = 0
         self.n_hits = [0, 0, 0, 0]
+        self.mantissas = set()
         self.truth_stations = 0
         self.truth_found = 0
         self.removed = 0
@@ -165,6 +166,8 @@ class Statistics:
         found = 0
         for s, trace in enumerate(result.stations):
             self.stations += 1
+            self.mantissas.add(mantissa(trace["gains"]["Sp"]))
+            self.mantissas.add(mantissa(trace["gains"]["St"]))
             if trace["gains"]["c"] != 0:
                 self.c_nonzero += 1
             if trace["gains"]["rho"] == km.S18_MAX:
@@ -242,7 +245,8 @@ class TileCase:
                     for slot, address, data in self.writes])
         write_file(folder, "tile_expect.hex", expect)
         write_file(folder, "tile_count.hex",
-                   [hexline(len(self.slots), 8), hexline(len(self.writes), 8)])
+                   [hexline(len(self.slots), 8), hexline(len(self.writes), 8),
+                    hexline(tile.counters["window_hits"], 8)])
         return folder
 
 
@@ -276,6 +280,44 @@ def table_loads(requests, tiles=range(km.NUM_TILES)):
             requests.append((0, km.ring_word(0, tile + 1, 0x061 + 2 * s, VT_LOAD)))
             for bin in range(4):
                 requests.append((0, km.ring_word(0, tile + 1, 8 * s + 2 * bin, WIN_P_LOAD[s])))
+
+
+def varied_loads(rng, requests):
+    """Variances and position and time process noise of each tile, station and bin, spread
+    so that the reciprocal inputs of the eight tiles cover every mantissa."""
+    for tile in range(km.NUM_TILES):
+        for s in range(km.NUM_STATIONS):
+            requests.append((0, km.ring_word(0, tile + 1, 0x060 + 2 * s, rng.randint(0, 6000))))
+            requests.append((0, km.ring_word(0, tile + 1, 0x061 + 2 * s, rng.randint(100, 700))))
+            for bin in range(4):
+                requests.append((0, km.ring_word(0, tile + 1, 0x021 + 16 * s + 4 * bin, rng.randint(0, 3000))))
+                requests.append((0, km.ring_word(0, tile + 1, 0x023 + 16 * s + 4 * bin, rng.randint(0, 6000))))
+
+
+# Table values of the extreme tiles, negative ones included
+EXTREMES = {
+    "win_p": (1024, 2047, 4095),
+    "win_t": (64, 200, 2047, 4095),
+    "noise": (-131072, -100000, -4000, -64, 0, 64, 4000, 100000, 131071),
+    "vp": (-131072, -20000, -6000, -300, 0, 256, 20000, 131071),
+    "vt": (-131072, -20000, -300, -64, 0, 1, 256, 131071),
+}
+
+
+def extreme_loads(rng, requests, tile):
+    """Every table of one tile from the extreme values. The time windows of bins 1 and 2
+    stay at their reset value for the ring node check of the normal test."""
+    node = tile + 1
+    for s in range(km.NUM_STATIONS):
+        requests.append((0, km.ring_word(0, node, 0x060 + 2 * s, rng.choice(EXTREMES["vp"]))))
+        requests.append((0, km.ring_word(0, node, 0x061 + 2 * s, rng.choice(EXTREMES["vt"]))))
+        for bin in range(4):
+            requests.append((0, km.ring_word(0, node, 8 * s + 2 * bin, rng.choice(EXTREMES["win_p"]))))
+            if bin in (0, 3):
+                requests.append((0, km.ring_word(0, node, 8 * s + 2 * bin + 1, rng.choice(EXTREMES["win_t"]))))
+            for term in range(4):
+                requests.append((0, km.ring_word(0, node, 0x020 + 16 * s + 4 * bin + term,
+                                                 rng.choice(EXTREMES["noise"]))))
 
 
 def tile_loads(case):
@@ -317,6 +359,13 @@ class BlockCase:
         self.requests.append((0, km.ring_word(1, 0, 0x000, 0)))
         self.requests.append((0, km.ring_word(1, 1, 0x061, 0)))
         self.requests.append((0, km.ring_word(1, 8, 0x010, 0)))
+
+    def vary_tables(self, extreme_tiles=()):
+        # own random stream, so that the traffic of the case stays as it was
+        rng = random.Random(zlib.crc32(("tables " + self.name).encode()))
+        varied_loads(rng, self.requests)
+        for tile in extreme_tiles:
+            extreme_loads(rng, self.requests, tile)
 
     def line(self, cycle):
         while len(self.lines) <= cycle:
@@ -439,6 +488,7 @@ def seeds_for_tiles(rng, crossing, tiles):
 def case_workload(rng):
     case = BlockCase("workload", rng, a_value=2)
     case.garbage = True
+    case.vary_tables()
     crossings = 200
     for n in range(crossings):
         crossing = random_crossing(rng, 8, (8, 8))
@@ -460,6 +510,7 @@ def case_slots(rng):
 
 def case_seed_delay_28(rng):
     case = BlockCase("seed_delay_28", rng, a_value=28)
+    case.vary_tables()
     for n in range(120):
         crossing = random_crossing(rng, 8, (8, 8))
         case.place_hits(n, crossing)
@@ -474,6 +525,7 @@ def case_seed_delay_28(rng):
 def case_seed_patterns(rng):
     case = BlockCase("seed_patterns", rng, a_value=2)
     case.garbage = True
+    case.vary_tables()
     patterns = list(range(1, 256))
     rng.shuffle(patterns)
     patterns = [0, 0x1F, 0] + patterns + [0xFF, 0x80, 0x01]
@@ -490,6 +542,7 @@ def case_seed_patterns(rng):
 
 def case_hit_burst(rng):
     case = BlockCase("hit_burst", rng, a_value=2)
+    case.vary_tables(extreme_tiles=(2,))
     crossings = 72
     for n in range(crossings):
         crossing = random_crossing(rng, 8, (8, 8))
@@ -511,15 +564,23 @@ def case_hit_burst(rng):
 
 def case_extra_hits(rng):
     case = BlockCase("extra_hits", rng, a_value=2)
+    case.vary_tables(extreme_tiles=(5,))
     for n in range(48):
         crossing = random_crossing(rng, 8, (8, 8), extra=rng.choice((0, 1, 2, 4)))
         case.place_hits(n, crossing)
-        case.place_seeds(n + 2, seeds_for_tiles(rng, crossing, list(range(8))), crossing)
+        seeds = seeds_for_tiles(rng, crossing, list(range(8)))
+        if n % 6 == 1:
+            # a bend of -1024 has magnitude 1024 and curvature bin 3
+            tile, word, number = seeds[n % 8]
+            pos, _, quality = km.seed_fields(word)
+            seeds[n % 8] = (tile, km.make_seed(pos, -1024, quality), number)
+        case.place_seeds(n + 2, seeds, crossing)
     return case
 
 
 def case_bx_start(rng):
     case = BlockCase("bx_start", rng, a_value=2, first_bx=37)
+    case.vary_tables()
     # The rule for traffic ahead of the first bx_start is left out of the counter reads.
     case.top_counter_reads = [0x022, 0x023, 0x024]
     for cycle in range(0, 37, 3):
@@ -925,19 +986,8 @@ def case_tile_writes(rng):
     return case
 
 
-def case_tile_limits(rng):
-    case = TileCase("tile_limits")
-    case.physical = False
-    # Variances stay non-negative, because the score is undefined for a negative rho.
-    extremes = {
-        "win_p": (0, 512, 1024, 2047, 4095, 4095),
-        "win_t": (0, 64, 200, 2047, 4095, 4095),
-        "noise": (0, 16, 64, 4000, 65535, 100000, 131071),
-        "vp": (0, 1, 127, 256, 256, 20000, 131071),
-        "vt": (0, 1, 127, 256, 256, 20000, 131071),
-    }
-    slots = 200
-    for slot in range(0, slots, 5):
+def limit_writes(rng, case, first, last, extremes):
+    for slot in range(first, last, 5):
         for _ in range(rng.randint(1, 6)):
             table = rng.choice(sorted(extremes))
             s = rng.randrange(3)
@@ -952,26 +1002,44 @@ def case_tile_limits(rng):
                 address = 0x060 + 2 * s + (table == "vt")
             case.write(slot, address, rng.choice(extremes[table]))
 
-    tile = km.Tile()
-    pending = list(case.writes)
-    for number in range(slots):
-        while pending and pending[0][0] <= number:
-            _, address, data = pending.pop(0)
-            tile.write(address, data)
-        while True:
-            scratch = TileCase("scratch")
-            random_tile_slot(rng, scratch, holes=0.2, invalid=0.02)
-            valid, word, hits, refs = scratch.slots[0]
-            for s in range(km.NUM_STATIONS):
-                for j in range(16):
-                    if rng.random() < 0.3:
-                        hits[s][j] = (1, rng.getrandbits(32))
-            try:
-                fit_track(tile, scratch.slots[0])
-            except km.UndefinedArithmetic:
-                continue
-            break
+
+def limit_slots(rng, case, count):
+    for _ in range(count):
+        scratch = TileCase("scratch")
+        random_tile_slot(rng, scratch, holes=0.2, invalid=0.02)
+        hits = scratch.slots[0][2]
+        for s in range(km.NUM_STATIONS):
+            for j in range(16):
+                if rng.random() < 0.3:
+                    hits[s][j] = (1, rng.getrandbits(32))
         case.slots.append(scratch.slots[0])
+
+
+def case_tile_limits(rng):
+    case = TileCase("tile_limits")
+    case.physical = False
+
+    # first part: non-negative variances and process noise
+    extremes = {
+        "win_p": (0, 512, 1024, 2047, 4095, 4095),
+        "win_t": (0, 64, 200, 2047, 4095, 4095),
+        "noise": (0, 16, 64, 4000, 65535, 100000, 131071),
+        "vp": (0, 1, 127, 256, 256, 20000, 131071),
+        "vt": (0, 1, 127, 256, 256, 20000, 131071),
+    }
+    limit_writes(rng, case, 0, 200, extremes)
+    limit_slots(rng, case, 200)
+
+    # second part: negative values too, which give negative sums, weights and rho
+    extremes = {
+        "win_p": (0, 1024, 2047, 4095),
+        "win_t": (0, 200, 2047, 4095),
+        "noise": (-131072, -100000, -4000, -64, 0, 64, 4000, 131071),
+        "vp": (-131072, -20000, -6000, -300, 0, 256, 20000, 131071),
+        "vt": (-131072, -20000, -300, -64, 0, 256, 131071),
+    }
+    limit_writes(rng, case, 200, 350, extremes)
+    limit_slots(rng, case, 150)
     return case
 
 
@@ -984,12 +1052,275 @@ def case_tile_window16(rng):
     return case
 
 
+# DIRECTED TILE SLOTS
+# A slot is built station by station on a model tile that holds the tables
+# written so far, so that a table value can be chosen from the prediction it
+# acts on. Every station gets a hit near its prediction, so that its gains and
+# weights reach the track.
+
+def in_range(address, value):
+    if address < 0x018:
+        return 0 <= value <= 4095
+    return km.S18_MIN <= value <= km.S18_MAX
+
+
+def set_table(case, tile, slot, address, value):
+    if not in_range(address, value):
+        raise ValueError("table value %d out of range for address 0x%03x" % (value, address))
+    case.write(slot, address, value)
+    tile.write(address, km.unsigned(value, 32))
+
+
+def loaded_tile(case):
+    tile = km.Tile()
+    for _, address, data in case.writes:
+        tile.write(address, data)
+    return tile
+
+
+def station_prediction(tile, bin, s, x, matrix):
+    win_p, win_t, noise, vp, vt = tile.snapshot(bin)[s]
+    x_pred, p_pred = km.predict(x, matrix, noise)
+    gains = km.update(p_pred, vp, vt, x_pred)
+    return x_pred, p_pred, gains, win_p, win_t
+
+
+def near_station(rng, x_pred, gains, win_p, win_t, rp, rt, others):
+    """16 hits: one at about (rp, rt) from the prediction, a few random ones, the rest invalid."""
+    station = [(0, rng.getrandbits(32) if rng.random() < 0.5 else 0) for _ in range(16)]
+    positions = rng.sample(range(16), others + 1)
+    word, _ = hit_at(rp, rt, x_pred, gains)
+    station[positions[0]] = (1, word)
+    for position in positions[1:]:
+        station[position] = (1, rng.getrandbits(32))
+    chosen, _ = km.choose_hit(station, x_pred, gains, win_p, win_t)
+    return station, chosen
+
+
+def steered_seed(rng, tile, choose):
+    """choose(s, x, matrix, bin) writes the tables of station s from the state before it and
+    returns the rough residuals (rp, rt) of its hit and the number of random hits beside it.
+    Returns the seed word and hits, or None when a station finds no hit."""
+    word = seed_word(rng, make_truth(rng))
+    bin = km.curvature_bin(word)
+    x, matrix = km.seed_start(word)
+    hits = []
+    for s in range(km.NUM_STATIONS):
+        rp, rt, others = choose(s, x, matrix, bin)
+        x_pred, _, gains, win_p, win_t = station_prediction(tile, bin, s, x, matrix)
+        station, chosen = near_station(rng, x_pred, gains, win_p, win_t, rp, rt, others)
+        if chosen is None:
+            return None
+        hits.append(station)
+        x = km.update_state(x_pred, gains, chosen[2], chosen[3])
+        matrix = gains["P3"]
+    return word, hits
+
+
+def directed_slot(rng, case, tile, choose, accept, attempts=500):
+    """Adds a slot from steered_seed once accept(word, hits) holds, undoing the writes of a miss."""
+    for _ in range(attempts):
+        saved = copy.deepcopy(tile.__dict__)
+        count = len(case.writes)
+        built = steered_seed(rng, tile, choose)
+        if built is not None and accept(*built):
+            case.add_slot(1, built[0], built[1])
+            return built
+        tile.__dict__.update(saved)
+        del case.writes[count:]
+    raise SystemExit("%s: no seed found for slot %d" % (case.name, len(case.slots)))
+
+
+def chi2_products(tile, word, hits):
+    """Station chi-square products before the clamp to 4095."""
+    result = km.fit_seed(1, word, tile.snapshot(km.curvature_bin(word)), hits)
+    return [km.mulr(min(t["best"][0], km.S18_MAX), t["gains"]["wp"], 16) for t in result.stations]
+
+
+def track_with_wrapped_bb(tile, word, hits):
+    """The track of a seed if the station 2 prediction of bb wrapped below -2^17 instead of
+    saturating (with hits found at every station)."""
+    snapshot = tile.snapshot(km.curvature_bin(word))
+    x, matrix = km.seed_start(word)
+    chi2 = 0
+    refs = []
+    for s in range(km.NUM_STATIONS):
+        win_p, win_t, noise, vp, vt = snapshot[s]
+        x_pred, p_pred = km.predict(x, matrix, noise)
+        if s == 1:
+            qq, qb, bb = (km.cov(matrix, *pair) for pair in ((km.Q, km.Q), (km.Q, km.B), (km.B, km.B)))
+            total = km.S18(bb + km.asr(qb, 2)) + km.asr(km.S18(qb + km.asr(qq, 2)), 2)
+            if total < km.S18_MIN:
+                p_pred[km.PAIR_INDEX[(km.B, km.B)]] = km.S18(km.signed(total, 18) + noise[2])
+        gains = km.update(p_pred, vp, vt, x_pred)
+        best, _ = km.choose_hit(hits[s], x_pred, gains, win_p, win_t)
+        if best is None:
+            return None
+        x = km.update_state(x_pred, gains, best[2], best[3])
+        matrix = gains["P3"]
+        chi2 += km.station_chi2(best[0], gains["wp"])
+        refs.append(16 | best[1])
+    return km.pack_track(x, min(4095, chi2), refs)
+
+
+def near_hit(s, x, matrix, bin):
+    return 0, 0, 2
+
+
+def mantissa(x):
+    x = max(x, 128)
+    return (x >> (x.bit_length() - 8)) - 128
+
+
+def with_mantissa(rng, m, above):
+    """A reciprocal input of mantissa m at or above 2^above, with a random exponent."""
+    shift = rng.randint(max(0, above - 7), 9)
+    return ((128 + m) << shift) | rng.getrandbits(shift)
+
+
+def case_tile_reciprocal(rng):
+    case = TileCase("tile_reciprocal")
+    case.physical = False
+    tile_loads(case)
+    tile = loaded_tile(case)
+    weight_p = list(range(128))
+    weight_t = list(range(128))
+    rng.shuffle(weight_p)
+    rng.shuffle(weight_t)
+    seen = set()
+
+    # Sp = P'_pp + Vp and St = asr(P''_vv, 8) + Vt, where P''_vv = P'_vv
+    def choose(s, x, matrix, bin):
+        _, p_pred, _, _, _ = station_prediction(tile, bin, s, x, matrix)
+        values = []
+        for todo, base in ((weight_p, km.cov(p_pred, km.P, km.P)),
+                           (weight_t, km.asr(km.cov(p_pred, km.V, km.V), 8))):
+            m = todo.pop() if todo else rng.randrange(128)
+            values.append(with_mantissa(rng, m, max(0, base).bit_length()) - base)
+        set_table(case, tile, len(case.slots), 0x060 + 2 * s, values[0])
+        set_table(case, tile, len(case.slots), 0x061 + 2 * s, values[1])
+        return rng.uniform(-24, 24), rng.uniform(-40, 40), 2
+
+    while weight_p or weight_t:
+        word, hits = directed_slot(rng, case, tile, choose, lambda word, hits: True)
+        result = km.fit_seed(1, word, tile.snapshot(km.curvature_bin(word)), hits)
+        for trace in result.stations:
+            seen.add(mantissa(trace["gains"]["Sp"]))
+            seen.add(mantissa(trace["gains"]["St"]))
+    if len(seen) != 128:
+        raise SystemExit("tile_reciprocal: %d of 128 reciprocal mantissas" % len(seen))
+    return case
+
+
+def case_tile_saturation(rng):
+    case = TileCase("tile_saturation")
+    case.physical = False
+    tile_loads(case)
+    tile = loaded_tile(case)
+    loaded = loaded_tile(case)
+    changed = set()
+
+    def write(address, value):
+        set_table(case, tile, len(case.slots), address, value)
+        changed.add(address)
+
+    # the entries of a directed slot go back to their load values for the next one
+    def restore():
+        for address in sorted(changed):
+            if tile.read(address) != loaded.read(address):
+                set_table(case, tile, len(case.slots), address, km.signed(loaded.read(address)[1], 32))
+        changed.clear()
+
+    # Station 3 chi-square products just above 2^15, from a small Sp and a far
+    # hit. Stations 1 and 2 add little, so the sum stays below 4095 if bit 15 is lost.
+    def choose_chi2(s, x, matrix, bin):
+        if s < 2:
+            return 0, 0, 0
+        _, p_pred, _, _, _ = station_prediction(tile, bin, s, x, matrix)
+        write(0x064, rng.randint(128, 400) - km.cov(p_pred, km.P, km.P))
+        write(0x010 + 2 * bin, 4095)
+        x_pred, _, gains, win_p, win_t = station_prediction(tile, bin, s, x, matrix)
+        centre = x_pred[km.P] // 16
+        time = clamp(round(gains["tpred"] / 4), -32, 31)
+        candidates = []
+        for pos in range(max(-4096, centre - 260), min(4096, centre + 260)):
+            rp, rt = km.residuals(km.make_hit(pos, 0, time, 0), x_pred, gains)
+            if not km.in_window(rp, rt, win_p, win_t):
+                continue
+            product = km.mulr(min(km.score(rp, rt, gains), km.S18_MAX), gains["wp"], 16)
+            if 32768 <= product < 32768 + 2048:
+                candidates.append((rp, rt))
+        if not candidates:
+            # a hit far outside the time window drops this attempt
+            return 0, 10000, 0
+        rp, rt = rng.choice(candidates)
+        return rp, rt, 0
+
+    def accept_chi2(word, hits):
+        products = chi2_products(tile, word, hits)
+        return 32768 <= products[2] < 32768 + 2048 and products[0] + products[1] < 1024
+
+    for _ in range(6):
+        directed_slot(rng, case, tile, choose_chi2, accept_chi2)
+        restore()
+
+    # Large negative qq and bb process noise at station 1 take the station 2
+    # prediction of bb below -2^17. Only seeds whose track would change if that
+    # sum wrapped instead of saturating are kept.
+    def choose_negative(s, x, matrix, bin):
+        variance = (-131072, -20000, 0, 256, 6000, 20000, 131071)
+        if s == 0:
+            write(0x020 + 4 * bin, rng.choice((-131072, -120000, -100000)))
+            write(0x021 + 4 * bin, rng.choice((-131072, -60000, -4000, 0, 4000, 60000, 131071)))
+            write(0x022 + 4 * bin, rng.choice((-131072, -120000, -100000)))
+        if s == 1:
+            write(0x031 + 4 * bin, rng.choice((-131072, -60000, 0, 64, 60000, 131071)))
+        write(0x060 + 2 * s, rng.choice(variance))
+        return rng.uniform(-24, 24), rng.uniform(-20, 20), 0
+
+    def wrap_shows(word, hits):
+        slot = (1, word, hits, None)
+        return fit_track(tile, slot) != track_with_wrapped_bb(tile, word, hits)
+
+    for _ in range(8):
+        directed_slot(rng, case, tile, choose_negative, wrap_shows)
+        restore()
+
+    # Station 3 vv noise with bit 6 set, a small St and a late hit: the time
+    # gain, and so v, changes with that bit.
+    def choose_noise(s, x, matrix, bin):
+        if s < 2:
+            return rng.uniform(-24, 24), rng.uniform(-20, 20), 2
+        write(0x043 + 4 * bin, 64 | rng.getrandbits(6) | (rng.getrandbits(3) << 7))
+        write(0x011 + 2 * bin, 4095)
+        _, p_pred, _, _, _ = station_prediction(tile, bin, s, x, matrix)
+        write(0x065, rng.randint(128, 200) - km.asr(km.cov(p_pred, km.V, km.V), 8))
+        return rng.uniform(-16, 16), rng.choice((-1, 1)) * rng.uniform(80, 120), 0
+
+    def noise_bit_shows(word, hits):
+        bin = km.curvature_bin(word)
+        other = copy.deepcopy(tile)
+        other.write(0x043 + 4 * bin, tile.read(0x043 + 4 * bin)[1] ^ 64)
+        slot = (1, word, hits, None)
+        return fit_track(tile, slot) != fit_track(other, slot)
+
+    for _ in range(8):
+        directed_slot(rng, case, tile, choose_noise, noise_bit_shows)
+        restore()
+
+    # ordinary slots after the last restore
+    for _ in range(4):
+        directed_slot(rng, case, tile, near_hit, lambda word, hits: True)
+    return case
+
+
 # MAIN
 
 BLOCK_CASES = [case_workload, case_slots, case_window16, case_shared_hits, case_seed_patterns,
                case_bx_start, case_table_writes, case_hit_burst, case_extra_hits,
                case_seed_delay_28, case_time_weight]
-TILE_CASES = [case_tile_workload, case_tile_writes, case_tile_window16, case_tile_limits]
+TILE_CASES = [case_tile_workload, case_tile_writes, case_tile_window16, case_tile_limits,
+              case_tile_reciprocal, case_tile_saturation]
 
 
 def folder_size(folder):
@@ -1007,9 +1338,12 @@ def report(case, folder):
     if s.truth_stations:
         line += "  true hit chosen %.1f%%" % (100.0 * s.truth_found / s.truth_stations)
     print(line)
+    if s.mantissas:
+        print("%-16s reciprocal mantissas %d of 128" % ("", len(s.mantissas)))
 
 
 ARITHMETIC_TOTALS = {}
+BLOCK_MANTISSAS = set()
 
 
 def reset_arithmetic_counts():
@@ -1047,6 +1381,8 @@ def main():
         else:
             add_arithmetic_counts()
         report(case, folder)
+        if isinstance(case, BlockCase):
+            BLOCK_MANTISSAS.update(case.stats.mantissas)
         if name == "tile_writes":
             print("%-16s %d slots after a write see a changed track" % ("", case.sensitive))
         if name == "bx_start":
@@ -1061,6 +1397,7 @@ def main():
     print("true hit chosen at %.1f%% of stations with a true hit" % (
         100.0 * t.truth_found / max(1, t.truth_stations)))
     print("stations %d, rho saturated %d, c non-zero %d" % (t.stations, t.rho_saturated, t.c_nonzero))
+    print("reciprocal mantissas of the block cases: %d of 128" % len(BLOCK_MANTISSAS))
     print("saturations and clamps in the expected values: %s" % dict(sorted(ARITHMETIC_TOTALS.items())))
 
 

@@ -66,6 +66,26 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
 
+# COVERAGE EXCLUSIONS
+# The time residual is the score's u, because c is zero. Its magnitude stays
+# below 1,160 for any input, because v starts at 4096 for every seed, moves by
+# at most 32 |r_t| at a station, and the hit time has six bits.
+[[coverage.exclude]]
+module = "kf_core_hit"
+text = ["su_2 <= (|square_t[25:22]) ? 16'hffff"]
+reason = "the time residual stays below 1,160 in magnitude for every input, so its square never reaches 2^22"
+
+# A score is s_p plus the clamped time part, each at most 65535.
+[[coverage.exclude]]
+module = "kf_tile_core"
+text = ["(~best_score[23] & (|best_score[22:17])) ? 18'sh1ffff"]
+reason = "a score is at most 131070, below the chi-square operand's upper clamp"
+
+[[coverage.exclude]]
+module = "kf_tile_core"
+text = [": (best_score[23] & ~(&best_score[22:17])) ? 18'sh20000"]
+reason = "a score is never negative, because the time part is clamped at zero"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -93,12 +93,13 @@ module kf_tile_tb;
     // CASE FILES
     string case_name;
     string test_name;
-    logic [31:0]   case_count  [0:1];
+    logic [31:0]   case_count  [0:2];
     logic [1615:0] case_slots  [0:MAX_SLOTS-1];
     logic [59:0]   case_writes [0:MAX_WRITES-1];
     logic [107:0]  case_expect [0:MAX_SLOTS-1];
     int num_slots;
     int num_writes;
+    int num_window_hits;
 
     function automatic bit file_exists(string path);
         int fd;
@@ -118,9 +119,16 @@ module kf_tile_tb;
             $display("BENCH FAIL");
             $finish;
         end
+        case_count[2] = 'x;
         $readmemh({folder, "tile_count.hex"}, case_count);
+        if ($isunknown(case_count[2])) begin
+            $display("ERROR case %s: tile_count.hex is short", case_name);
+            $display("BENCH FAIL");
+            $finish;
+        end
         num_slots = case_count[0];
         num_writes = case_count[1];
+        num_window_hits = case_count[2];
         if (num_slots < 1 || num_slots > MAX_SLOTS || num_writes < 0 || num_writes > MAX_WRITES) begin
             $display("ERROR case %s: %0d slots and %0d writes do not fit the testbench", case_name, num_slots, num_writes);
             $display("BENCH FAIL");
@@ -340,6 +348,38 @@ module kf_tile_tb;
         end
     endfunction
 
+    function automatic logic [31:0] entry_value(logic [8:0] address, logic [31:0] data);
+        if (address < 9'h018) begin
+            return {20'd0, data[11:0]};
+        end
+        return {{14{data[17]}}, data[17:0]};
+    endfunction
+
+    // A write to every entry and then a read of every entry. Returns the cycle after the last read.
+    function automatic int place_write_sweep(int from);
+        logic [31:0] written [0:9'h065];
+        int cycle;
+        cycle = from;
+        for (int a = 0; a < 9'h066; a++) begin
+            if (writable(9'(a))) begin
+                written[a] = $urandom;
+                cycle = free_ring_cycle(cycle);
+                place_ring(cycle, ring_word(1'b0, 1'b0, 1'b0, 4'd0, 9'(a), written[a]),
+                           ring_word(1'b0, 1'b1, 1'b0, 4'd0, 9'(a), written[a]), '1);
+                cycle++;
+            end
+        end
+        cycle = cycle + 1;
+        for (int a = 0; a < 9'h066; a++) begin
+            if (writable(9'(a))) begin
+                cycle = free_ring_cycle(cycle);
+                place_read(cycle, 9'(a), entry_value(9'(a), written[a]), '1);
+                cycle++;
+            end
+        end
+        return cycle;
+    endfunction
+
     localparam logic [8:0] unmapped [0:5] = '{9'h018, 9'h01f, 9'h050, 9'h066, 9'h083, 9'h1ff};
     localparam logic [8:0] wide_address [0:4] = '{9'h002, 9'h013, 9'h02d, 9'h046, 9'h061};
     localparam logic [31:0] wide_data [0:4] = '{32'hffff_f123, 32'h8000_0fff, 32'h0003_ffff, 32'hfff2_0000, 32'h1234_5678};
@@ -502,8 +542,7 @@ module kf_tile_tb;
         cycle = free_ring_cycle(cycle);
         place_read(cycle, 9'h080, 32'(valid_seeds), '1);
         cycle = free_ring_cycle(cycle + 1);
-        // hits in window: the tile case gives no expected count, so only the answer is checked
-        place_read(cycle, 9'h081, 32'd0, '0);
+        place_read(cycle, 9'h081, 32'(num_window_hits), '1);
         cycle = free_ring_cycle(cycle + 1);
         place_read(cycle, 9'h082, 32'(tracks), '1);
         for (int i = 0; i < 6; i++) begin
@@ -530,6 +569,9 @@ module kf_tile_tb;
             place_read(cycle + 2, wide_address[i], wide_read[i], '1);
             cycle = cycle + 2;
         end
+
+        // every entry takes a random word and gives back its own low bits
+        cycle = place_write_sweep(free_ring_cycle(cycle + 1));
 
         phase_first_marker[phase] = first_marker;
         phase_valid_seeds[phase] = valid_seeds;

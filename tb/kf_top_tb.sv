@@ -824,6 +824,29 @@ module kf_top_tb;
         wait_ring_idle();
     endtask
 
+    // Every table entry of every tile takes a random word and gives back its own low bits.
+    task automatic check_table_sweep();
+        logic [31:0] written [1:8][0:9'h065];
+        for (int tile = 1; tile <= 8; tile++) begin
+            for (int a = 0; a < 9'h066; a++) begin
+                if (table_reset_value(9'(a)) != 0) begin
+                    written[tile][a] = $urandom;
+                    bench_queue.push_back(make_request(ring_word(1'b0, 1'b0, 1'b0, 4'(tile), 9'(a), written[tile][a]),
+                                                       ring_word(1'b0, 1'b1, 1'b0, 4'd0, 9'(a), written[tile][a]), '1, -1));
+                end
+            end
+        end
+        for (int tile = 1; tile <= 8; tile++) begin
+            for (int a = 0; a < 9'h066; a++) begin
+                if (table_reset_value(9'(a)) != 0) begin
+                    bench_read(4'(tile), 9'(a), (a < 9'h018) ? {20'd0, written[tile][a][11:0]}
+                                                               : {{14{written[tile][a][17]}}, written[tile][a][17:0]});
+                end
+            end
+        end
+        wait_ring_idle();
+    endtask
+
     // TRAFFIC
     task automatic start_replay();
         int start;
@@ -902,6 +925,9 @@ module kf_top_tb;
         if (test_name == "normal") begin
             wait_replay_end();
             check_ring_nodes();
+            if (case_base() == "table_writes") begin
+                check_table_sweep();
+            end
         end else if (test_name == "reset_ring") begin
             // ring_rst_n alone under traffic, from the cycle a request enters to the cycle its answer leaves
             wait_traffic(200);

@@ -10,6 +10,8 @@ TILE_RUNS = \
 	+case=tile_writes,+verilator+rand+reset+2,+verilator+seed+12 \
 	+case=tile_window16,+verilator+rand+reset+2,+verilator+seed+13 \
 	+case=tile_limits,+verilator+rand+reset+2,+verilator+seed+16 \
+	+case=tile_reciprocal,+verilator+rand+reset+2,+verilator+seed+17 \
+	+case=tile_saturation,+verilator+rand+reset+2,+verilator+seed+18 \
 	+case=tile_window16,+test=reset,+verilator+rand+reset+2,+verilator+seed+14 \
 	+case=tile_writes,+test=reset,+verilator+rand+reset+2,+verilator+seed+15
 

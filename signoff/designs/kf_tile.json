@@ -44,6 +44,8 @@
       "+case=tile_writes",
       "+case=tile_window16",
       "+case=tile_limits",
+      "+case=tile_reciprocal",
+      "+case=tile_saturation",
       "+case=tile_window16 +test=reset",
       "+case=tile_writes +test=reset"
     ]
