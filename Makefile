@@ -28,11 +28,15 @@ CI_STEPS = model-test bench-tile bench-top sim-x layout-ci equiv-tile early-tile
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
+# The function checks run alone in CI, so they take most of the machine.
+CI_JOBS ?= 12
+CI_FUNCTION = lock,design,bench,coverage,mutants
+
 bench-tile:
-	$(SIGNOFF) run signoff/kf_tile.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/signoff/kf_tile
+	$(SIGNOFF) run signoff/kf_tile.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(BUILD)/ci/signoff/kf_tile
 
 bench-top:
-	$(SIGNOFF) run signoff/kf_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/signoff/kf_top
+	$(SIGNOFF) run signoff/kf_top.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(BUILD)/ci/signoff/kf_top
 
 # Every stage writes its DEF beside its database.
 $(BUILD)/%.def: $(BUILD)/%.odb
