@@ -33,7 +33,7 @@ First review
      - Duplicate removal depended on arrival order. T0 and T6 share a hit and T6 and T7 another: one slot order sends T0 only, the other T0 and T7. Equal quality and curvature had no winner.
      - medium
      - Total order by quality, curvature and tile number. A track is removed if it shares a hit with any better track, removed or not, over all 28 pairs. The model uses the same rule.
-     - case ``shared_chain`` in both slot orders, case ``identical_seeds``
+     - case ``shared_hits``: the chain in both slot orders, decided by quality, curvature and tile number, and two identical seeds
    * - 4
      - The state path, not the covariance path, set the recursion, and two latency rows were off by seven cycles.
      - medium
@@ -48,17 +48,17 @@ First review
      - The tiles need markers exactly 25 cycles apart. A ``bx_start`` after 24 cycles made every tile take its seed a cycle early.
      - medium
      - A crossing counter in the top, started by the first ``bx_start``. A disagreeing ``bx_start`` is counted and ignored.
-     - case ``bx_start_faults``: a missing, an early and a late ``bx_start`` in traffic, tracks unchanged, mismatch counter read back
+     - case ``bx_start``: a missing, an early and a late ``bx_start`` in traffic, tracks unchanged, mismatch counter read back
    * - 7
      - Ring writes reached seeds in flight, and a change of A switched crossings in the middle of a hit read window.
      - medium
      - Table snapshot at every frame marker (second review, case 4), and A latched once per seed frame (second review, case 6).
-     - case ``tile_writes`` (exact cycle rule); case ``table_write_traffic`` (writes and a change of A under traffic, every track checked)
+     - case ``tile_writes`` (exact cycle rule at the pins); case ``table_writes`` (writes and a change of A under traffic, every track checked)
    * - 8
      - A ring request could not be stopped once taken, and no field carried the error status.
      - medium
      - Done and status bits. A node takes only a word with node field 0 and done clear.
-     - case ``ring_nodes``: read of every node's counters and a write to one tile, the other tiles' tables read back unchanged
+     - every block run ends by writing one tile's table entry and reading it from all eight tiles; case ``table_writes`` writes and reads back all 76 entries of every tile; counters of every node are read in the quiet tail
    * - 9
      - Scan chains could pass 1,000 flops (8 x 149 plus the top's part).
      - medium
@@ -101,7 +101,7 @@ Second review
      - With A = 30, or 29, the hits of crossing n + 32 overwrite those of crossing n before station 3 reads them, and a valid-looking track comes out.
      - high
      - A is limited to 1 to 28, a write outside is refused with status 1.
-     - case ``a_max`` (A = 28 with full hit traffic); case ``ring_nodes`` (a write of 29 refused)
+     - case ``seed_delay_28`` (A = 28 with full hit traffic); the block cases' ring requests include writes of 0 and 29, refused with status 1
    * - 4
      - Table writes were lost when a tile received no seeds, including the initial load, because the four-entry queue drained only with seeds.
      - high
@@ -116,4 +116,4 @@ Second review
      - A change of A during traffic built one track from two crossings, since A was applied at the start of a hit read window.
      - medium
      - A is latched once per seed frame, in its cycle 0, and the crossing number is used for all three stations.
-     - case ``table_write_traffic`` (a change of A under traffic)
+     - case ``table_writes`` (a change of A under traffic)
