@@ -113,6 +113,11 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         continue
     }
+    # Fill and decap cells are added after routing, so they count in neither
+    # the utilization nor the Vt share.
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+        continue
+    }
     if {![$inst isPlaced]} {
         incr unplaced
     }
