@@ -430,7 +430,19 @@ clocks.
      - 514
      - 5821
      - 2.4%
-     - nets named apart from their buffers, hold margin 30 ps, M8 and M9 straps of 2 and 4 um, bump row at 225 um
+     - nets named apart from their buffers, hold margin 30 ps, M8 and M9 straps of 2 and 4 um, bump row at 225 um; whole sign-off: ir 3.40%, levels and record fail (record: Top timing at sign-off)
+
+   * - TR6
+     - kf_top
+     - final, GDS
+     - +12.4
+     - 0
+     - +5.8
+     - 0.027, routes 1
+     - 514
+     - 5851
+     - 3.4%
+     - M9 straps of 10 um and a grid of its own over each seed queue; sign-off timing passes, ir VDD 2.45%, VSS 4.31% (record: Top IR drop)
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).

@@ -52,11 +52,39 @@ Fix
 =========================================  ============  ============  ============
 kf_top, sign-off timing checks             TR3           TR4           TR5
 =========================================  ============  ============  ============
-worst setup, func SS                       -2.5 ps       -25.9 ps      see below
-worst hold, func FF                        -1.2 ps       -5.2 ps       see below
+worst setup, func SS                       -2.5 ps       -25.9 ps      +34.5 ps
+worst hold, func FF                        -1.2 ps       -5.2 ps       +9.8 ps
 flow's setup / hold after routing          +12 / -2 ps   +12 / +1 ps   +34 / +10 ps
-clock latency (own registers, SS)          389 ps        not read      see below
-clock skew (own registers)                 34 ps         not read      see below
-port skew, at most 50 ps                   24 ps         not read      see below
-clock slew at typical, at most 60 ps       41 ps         not read      see below
+clock latency (own registers, SS)          389 ps        not read      399 ps
+clock skew (own registers)                 34 ps         not read      44 ps
+port skew, at most 50 ps                   24 ps         not read      30 ps
+clock slew at typical, at most 60 ps       41 ps         not read      40 ps
 =========================================  ============  ============  ============
+
+Whole sign-off of TR5
+---------------------
+
+The whole run took 65 minutes and passed 27 checks, among them slack in
+both modes at all three corners, routing (no marker, no open or short), drc
+(no marker beyond the stock classes on 336 of 1,680 windows) and lvs, with
+the fakeram macros as black boxes. Three failed:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1243 s
+           fail drop/VDD: 3.4031 % (at most 2.5), 23.8 mV at u_feeder.u_queue0.u_ram.u_ram (474.307, 152.16)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kf_tile: build/signoff/kf_tile/report.json says FAIL
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for kf_top: run once with --record, and commit it
+
+The IR drop is taken up in the record Top IR drop. The tile's report was
+that of a run whose bench failed. The tile's later whole run passes on the
+same tile GDS, so levels waits for the next whole run of the top, which
+must also be made with --record. Power was 172 mW, of which the tiles take
+121 mW.
+
+The timing checks of TR6, the layout with the stronger supply grid, passed
+all six: setup +29.1 ps, hold +4.6 ps, a clock latency of 402 ps at the top's
+own registers, 36 ps of skew, 23 ps of port skew and 42 ps of clock slew at
+typical.

@@ -136,10 +136,10 @@ reason = "response queue words, read only behind the synchronized write pointer"
 # POWER
 # Every M9 strap runs under one column of bumps, VDD at x = 25 + 50 i and VSS
 # at x = 50 + 50 i, so each rail's bumps stand 50 um apart. Rows are at
-# y = 25 + 50 j, three of them under the notch's straps and five elsewhere.
-# Each bump feeds the strap segment under its 16 um pad, given here as three
-# points. The straps end at the core's top edge (231.1 um), which cuts the
-# top row's segment short.
+# y = 25 + 50 j: five of them on full straps, and three on the straps that
+# reach the notch and end below it at 162 um. Each bump feeds the strap
+# segment under its 16 um pad, given here as three points. The straps end at
+# the core's top edge (231.1 um), which cuts the top row's segment short.
 [power]
 workload = "case=workload"
 sources.VDD = [
@@ -248,8 +248,6 @@ sources.VSS = [
     ["M9", 450.0, 17.0], ["M9", 450.0, 25.0], ["M9", 450.0, 33.0],
     ["M9", 450.0, 67.0], ["M9", 450.0, 75.0], ["M9", 450.0, 83.0],
     ["M9", 450.0, 117.0], ["M9", 450.0, 125.0], ["M9", 450.0, 133.0],
-    ["M9", 450.0, 167.0], ["M9", 450.0, 175.0], ["M9", 450.0, 183.0],
-    ["M9", 450.0, 217.0], ["M9", 450.0, 224.0], ["M9", 450.0, 231.0],
     ["M9", 500.0, 17.0], ["M9", 500.0, 25.0], ["M9", 500.0, 33.0],
     ["M9", 500.0, 67.0], ["M9", 500.0, 75.0], ["M9", 500.0, 83.0],
     ["M9", 500.0, 117.0], ["M9", 500.0, 125.0], ["M9", 500.0, 133.0],

@@ -36,10 +36,24 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 # MEMORIES
 # The grid's halo stays inside the rows' cut, so that the rails beside a
 # memory still meet the core straps.
-define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE -halo [expr {$macro_halo / 2}]
+define_pdn_grid -name memories -macro -cells $hit_buffer_master -voltage_domains CORE -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# SEED QUEUES
+# The queues stand under the notch, where the nearest bumps are 20 um away,
+# and the core's M7 straps pass them up to 9 um off. Straps of their own on
+# M6 and M7 take their current up to the M8 straps without the long way
+# along M6.
+define_pdn_grid -name queues -macro -cells $seed_queue_master -voltage_domains CORE -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
+add_pdn_stripe -grid queues -layer M6 -width 0.288 -spacing 0.096 -pitch $queue_strap_pitch -offset [expr {$queue_strap_pitch / 4}]
+add_pdn_stripe -grid queues -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {2 * $queue_strap_pitch}] -offset [expr {$queue_strap_pitch / 2}]
+add_pdn_connect -grid queues -layers {M4 M5}
+add_pdn_connect -grid queues -layers {M5 M6}
+add_pdn_connect -grid queues -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid queues -layers {M7 M8}
 
 pdngen
 

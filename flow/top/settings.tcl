@@ -47,8 +47,9 @@ set straps {
     M7 0.544 0.544 21.6
     M8 2.0   2.0   10.8
 }
-set m9_width    4.0             ;# M9 is thin, so its straps are wide
+set m9_width    10.0            ;# M9 is thin, so its straps are wide
 set macro_strap_pitch 2.16      ;# M5 over the fakeram M4 supply pins
+set queue_strap_pitch 2.16      ;# M6 and M7 over the seed queues
 
 # SCAN
 set scan_chain_count 96
