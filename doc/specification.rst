@@ -522,3 +522,12 @@ in the top, because the drops of the two levels add. The SRAM power is taken as
 2.0 mW per ``fakeram7_256x32`` and 0.8 mW per ``fakeram7_64x28``. Each bump feeds
 the M9 strap segment under its pad. SLVT cells are at most 25% of the cells of
 each tile and of the top.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 05b65d1, after both levels were routed and signed
+off once. The outline is then derived again from the routed cell areas (tile
+5,878 um2 of cells, 61.0% of its rows): 1:2 at 58% gives a tile core of about
+71.2 x 142.4 um, and the block's bounding box grows with the tile width. A later
+RTL change needs a reason from a report, a review or a failing test.
