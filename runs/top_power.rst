@@ -69,10 +69,61 @@ of the notch's straps, VSS fails:
    fail drop/VSS: 4.3054 % (at most 2.5), 30.1 mV at u_feeder.u_queue0.u_ram.u_ram (474.307, 151.776)
 
 Queue 0 now hangs on VSS straps whose nearest bumps lie at 125 um, and its
-own M6 and M7 straps, which start with VDD, reach VSS less well. The miss
-stands in the pending list. Narrower M9 straps that stay clear of the notch
-(up to 9.6 um at x = 450 um), or VSS straps first in the queues' grid, are
-the next attempts.
+own M6 and M7 straps, which start with VDD, reach VSS less well.
+
+Diagnosis of TR6
+----------------
+
+- The core's edge runs 2.16 um inside the notch, at x = 452.74 um, and
+  pdngen ends every M9 strap that crosses it at 162 um. The strap at
+  x = 450 um reaches 455 um at a width of 10 um and still 454.8 um at 9.6 um,
+  and trial grids of 9.6, 9.0 and 8.0 um all ended it at 162.35 um. Only a
+  strap under 5.4 um wide would clear the edge there.
+- The queues' own M7 straps end at the memory's outline (149.04 to
+  155.04 um). A VDD M8 strap crossed each queue at 148.26 to 150.26 um, but
+  the nearest VSS M8 strap began at 155.06 um, 20 nm above the outline. Their
+  VSS grid was thus cut off, and pdngen joined it by lengthening one M7 strap
+  a queue (PDN-0255), so each queue's VSS current passed one M7 to M8 via.
+
+Fix (TR7)
+---------
+
+- Every bump column moves 3.5 um west (VDD at x = 21.5 + 50 i, VSS at
+  46.5 + 50 i). The VSS strap at 446.5 um stays 10 um wide, runs to the core's
+  top edge and keeps all five rows, and its pads end at 454.5 um, inside the
+  die.
+- The M8 straps are offset so that a VSS strap (149.04 to 151.04 um) and a
+  VDD strap (153.04 to 155.04 um) cross both queues.
+- Each column under the notch gets a sixth bump row at y = 150 um, between
+  the third row and the notch, 25 um from its neighbours as across the
+  columns.
+- M7 straps every 10.8 um in place of 21.6 um. The tile centres were the
+  next limit, at 2.2 to 2.5%, and most of their drop lay in the M6 straps
+  between M7 straps.
+- The M5 offset puts a pair at 24.0 um. The clock leaf buffer at the west
+  end of tile 0's rows (24.5, 131 um) drew its current along the rails from
+  the nearest M5 pair, 4.3 um away.
+
+We judged each step with sign-off's IR script, run by hand on the TR6
+placement with its grid rebuilt and its instance powers. That script gives
+2.41% and 4.31% on TR6 against sign-off's 2.45% and 4.31%.
+
+=============================================  ========  ========  =======================
+IR drop by sign-off's script                   VDD       VSS       worst place
+=============================================  ========  ========  =======================
+TR6 as routed                                  2.41%     4.31%     queue 0 (VSS)
+columns 3.5 um west, M8 offset                 2.48%     2.10%     tile 5, tile 3
+and a bump row at 150 um under the notch       2.48%     2.10%     tile 5, tile 3
+and M7 every 10.8 um                           2.33%     1.63%     clock leaf, queue 0
+and the M5 offset (TR7)                        1.86%     1.63%     queue 1, queue 0
+TR7 routed                                     1.86%     1.63%     queue 1, queue 0
+=============================================  ========  ========  =======================
+
+The bump row under the notch leaves the worst place unchanged, but it takes
+the queues from 2.19% to 1.88% (VDD, queue 1) and from 1.87% to 1.64% (VSS,
+queue 0). TR7 routes with setup +25.4 ps and hold +17.1 ps by the flow's
+extraction, no overflowing edge, and the same 514 port violations against
+the notch.
 
 Open
 ----

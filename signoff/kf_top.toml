@@ -134,130 +134,143 @@ modes = ["func"]
 reason = "response queue words, read only behind the synchronized write pointer"
 
 # POWER
-# Every M9 strap runs under one column of bumps, VDD at x = 25 + 50 i and VSS
-# at x = 50 + 50 i, so each rail's bumps stand 50 um apart. Rows are at
+# Every M9 strap runs under one column of bumps, VDD at x = 21.5 + 50 i and
+# VSS at x = 46.5 + 50 i, so each rail's bumps stand 50 um apart. Rows are at
 # y = 25 + 50 j: five of them on full straps, and three on the straps that
-# reach the notch and end below it at 162 um. Each bump feeds the strap
-# segment under its 16 um pad, given here as three points. The straps end at
-# the core's top edge (231.1 um), which cuts the top row's segment short.
+# reach the notch and end below it at 162 um. Those columns have a sixth row
+# at y = 150 um, between the third row and the notch. Each bump feeds the
+# strap segment under its 16 um pad, given here as three points. The straps
+# end at the core's top edge (231.1 um), which cuts the top row's segment
+# short.
 [power]
 workload = "case=workload"
 sources.VDD = [
-    ["M9", 25.0, 17.0], ["M9", 25.0, 25.0], ["M9", 25.0, 33.0],
-    ["M9", 25.0, 67.0], ["M9", 25.0, 75.0], ["M9", 25.0, 83.0],
-    ["M9", 25.0, 117.0], ["M9", 25.0, 125.0], ["M9", 25.0, 133.0],
-    ["M9", 25.0, 167.0], ["M9", 25.0, 175.0], ["M9", 25.0, 183.0],
-    ["M9", 25.0, 217.0], ["M9", 25.0, 224.0], ["M9", 25.0, 231.0],
-    ["M9", 75.0, 17.0], ["M9", 75.0, 25.0], ["M9", 75.0, 33.0],
-    ["M9", 75.0, 67.0], ["M9", 75.0, 75.0], ["M9", 75.0, 83.0],
-    ["M9", 75.0, 117.0], ["M9", 75.0, 125.0], ["M9", 75.0, 133.0],
-    ["M9", 75.0, 167.0], ["M9", 75.0, 175.0], ["M9", 75.0, 183.0],
-    ["M9", 75.0, 217.0], ["M9", 75.0, 224.0], ["M9", 75.0, 231.0],
-    ["M9", 125.0, 17.0], ["M9", 125.0, 25.0], ["M9", 125.0, 33.0],
-    ["M9", 125.0, 67.0], ["M9", 125.0, 75.0], ["M9", 125.0, 83.0],
-    ["M9", 125.0, 117.0], ["M9", 125.0, 125.0], ["M9", 125.0, 133.0],
-    ["M9", 125.0, 167.0], ["M9", 125.0, 175.0], ["M9", 125.0, 183.0],
-    ["M9", 125.0, 217.0], ["M9", 125.0, 224.0], ["M9", 125.0, 231.0],
-    ["M9", 175.0, 17.0], ["M9", 175.0, 25.0], ["M9", 175.0, 33.0],
-    ["M9", 175.0, 67.0], ["M9", 175.0, 75.0], ["M9", 175.0, 83.0],
-    ["M9", 175.0, 117.0], ["M9", 175.0, 125.0], ["M9", 175.0, 133.0],
-    ["M9", 175.0, 167.0], ["M9", 175.0, 175.0], ["M9", 175.0, 183.0],
-    ["M9", 175.0, 217.0], ["M9", 175.0, 224.0], ["M9", 175.0, 231.0],
-    ["M9", 225.0, 17.0], ["M9", 225.0, 25.0], ["M9", 225.0, 33.0],
-    ["M9", 225.0, 67.0], ["M9", 225.0, 75.0], ["M9", 225.0, 83.0],
-    ["M9", 225.0, 117.0], ["M9", 225.0, 125.0], ["M9", 225.0, 133.0],
-    ["M9", 225.0, 167.0], ["M9", 225.0, 175.0], ["M9", 225.0, 183.0],
-    ["M9", 225.0, 217.0], ["M9", 225.0, 224.0], ["M9", 225.0, 231.0],
-    ["M9", 275.0, 17.0], ["M9", 275.0, 25.0], ["M9", 275.0, 33.0],
-    ["M9", 275.0, 67.0], ["M9", 275.0, 75.0], ["M9", 275.0, 83.0],
-    ["M9", 275.0, 117.0], ["M9", 275.0, 125.0], ["M9", 275.0, 133.0],
-    ["M9", 275.0, 167.0], ["M9", 275.0, 175.0], ["M9", 275.0, 183.0],
-    ["M9", 275.0, 217.0], ["M9", 275.0, 224.0], ["M9", 275.0, 231.0],
-    ["M9", 325.0, 17.0], ["M9", 325.0, 25.0], ["M9", 325.0, 33.0],
-    ["M9", 325.0, 67.0], ["M9", 325.0, 75.0], ["M9", 325.0, 83.0],
-    ["M9", 325.0, 117.0], ["M9", 325.0, 125.0], ["M9", 325.0, 133.0],
-    ["M9", 325.0, 167.0], ["M9", 325.0, 175.0], ["M9", 325.0, 183.0],
-    ["M9", 325.0, 217.0], ["M9", 325.0, 224.0], ["M9", 325.0, 231.0],
-    ["M9", 375.0, 17.0], ["M9", 375.0, 25.0], ["M9", 375.0, 33.0],
-    ["M9", 375.0, 67.0], ["M9", 375.0, 75.0], ["M9", 375.0, 83.0],
-    ["M9", 375.0, 117.0], ["M9", 375.0, 125.0], ["M9", 375.0, 133.0],
-    ["M9", 375.0, 167.0], ["M9", 375.0, 175.0], ["M9", 375.0, 183.0],
-    ["M9", 375.0, 217.0], ["M9", 375.0, 224.0], ["M9", 375.0, 231.0],
-    ["M9", 425.0, 17.0], ["M9", 425.0, 25.0], ["M9", 425.0, 33.0],
-    ["M9", 425.0, 67.0], ["M9", 425.0, 75.0], ["M9", 425.0, 83.0],
-    ["M9", 425.0, 117.0], ["M9", 425.0, 125.0], ["M9", 425.0, 133.0],
-    ["M9", 425.0, 167.0], ["M9", 425.0, 175.0], ["M9", 425.0, 183.0],
-    ["M9", 425.0, 217.0], ["M9", 425.0, 224.0], ["M9", 425.0, 231.0],
-    ["M9", 475.0, 17.0], ["M9", 475.0, 25.0], ["M9", 475.0, 33.0],
-    ["M9", 475.0, 67.0], ["M9", 475.0, 75.0], ["M9", 475.0, 83.0],
-    ["M9", 475.0, 117.0], ["M9", 475.0, 125.0], ["M9", 475.0, 133.0],
-    ["M9", 525.0, 17.0], ["M9", 525.0, 25.0], ["M9", 525.0, 33.0],
-    ["M9", 525.0, 67.0], ["M9", 525.0, 75.0], ["M9", 525.0, 83.0],
-    ["M9", 525.0, 117.0], ["M9", 525.0, 125.0], ["M9", 525.0, 133.0],
-    ["M9", 575.0, 17.0], ["M9", 575.0, 25.0], ["M9", 575.0, 33.0],
-    ["M9", 575.0, 67.0], ["M9", 575.0, 75.0], ["M9", 575.0, 83.0],
-    ["M9", 575.0, 117.0], ["M9", 575.0, 125.0], ["M9", 575.0, 133.0],
-    ["M9", 625.0, 17.0], ["M9", 625.0, 25.0], ["M9", 625.0, 33.0],
-    ["M9", 625.0, 67.0], ["M9", 625.0, 75.0], ["M9", 625.0, 83.0],
-    ["M9", 625.0, 117.0], ["M9", 625.0, 125.0], ["M9", 625.0, 133.0],
-    ["M9", 675.0, 17.0], ["M9", 675.0, 25.0], ["M9", 675.0, 33.0],
-    ["M9", 675.0, 67.0], ["M9", 675.0, 75.0], ["M9", 675.0, 83.0],
-    ["M9", 675.0, 117.0], ["M9", 675.0, 125.0], ["M9", 675.0, 133.0],
+    ["M9", 21.5, 17.0], ["M9", 21.5, 25.0], ["M9", 21.5, 33.0],
+    ["M9", 21.5, 67.0], ["M9", 21.5, 75.0], ["M9", 21.5, 83.0],
+    ["M9", 21.5, 117.0], ["M9", 21.5, 125.0], ["M9", 21.5, 133.0],
+    ["M9", 21.5, 167.0], ["M9", 21.5, 175.0], ["M9", 21.5, 183.0],
+    ["M9", 21.5, 217.0], ["M9", 21.5, 224.0], ["M9", 21.5, 231.0],
+    ["M9", 71.5, 17.0], ["M9", 71.5, 25.0], ["M9", 71.5, 33.0],
+    ["M9", 71.5, 67.0], ["M9", 71.5, 75.0], ["M9", 71.5, 83.0],
+    ["M9", 71.5, 117.0], ["M9", 71.5, 125.0], ["M9", 71.5, 133.0],
+    ["M9", 71.5, 167.0], ["M9", 71.5, 175.0], ["M9", 71.5, 183.0],
+    ["M9", 71.5, 217.0], ["M9", 71.5, 224.0], ["M9", 71.5, 231.0],
+    ["M9", 121.5, 17.0], ["M9", 121.5, 25.0], ["M9", 121.5, 33.0],
+    ["M9", 121.5, 67.0], ["M9", 121.5, 75.0], ["M9", 121.5, 83.0],
+    ["M9", 121.5, 117.0], ["M9", 121.5, 125.0], ["M9", 121.5, 133.0],
+    ["M9", 121.5, 167.0], ["M9", 121.5, 175.0], ["M9", 121.5, 183.0],
+    ["M9", 121.5, 217.0], ["M9", 121.5, 224.0], ["M9", 121.5, 231.0],
+    ["M9", 171.5, 17.0], ["M9", 171.5, 25.0], ["M9", 171.5, 33.0],
+    ["M9", 171.5, 67.0], ["M9", 171.5, 75.0], ["M9", 171.5, 83.0],
+    ["M9", 171.5, 117.0], ["M9", 171.5, 125.0], ["M9", 171.5, 133.0],
+    ["M9", 171.5, 167.0], ["M9", 171.5, 175.0], ["M9", 171.5, 183.0],
+    ["M9", 171.5, 217.0], ["M9", 171.5, 224.0], ["M9", 171.5, 231.0],
+    ["M9", 221.5, 17.0], ["M9", 221.5, 25.0], ["M9", 221.5, 33.0],
+    ["M9", 221.5, 67.0], ["M9", 221.5, 75.0], ["M9", 221.5, 83.0],
+    ["M9", 221.5, 117.0], ["M9", 221.5, 125.0], ["M9", 221.5, 133.0],
+    ["M9", 221.5, 167.0], ["M9", 221.5, 175.0], ["M9", 221.5, 183.0],
+    ["M9", 221.5, 217.0], ["M9", 221.5, 224.0], ["M9", 221.5, 231.0],
+    ["M9", 271.5, 17.0], ["M9", 271.5, 25.0], ["M9", 271.5, 33.0],
+    ["M9", 271.5, 67.0], ["M9", 271.5, 75.0], ["M9", 271.5, 83.0],
+    ["M9", 271.5, 117.0], ["M9", 271.5, 125.0], ["M9", 271.5, 133.0],
+    ["M9", 271.5, 167.0], ["M9", 271.5, 175.0], ["M9", 271.5, 183.0],
+    ["M9", 271.5, 217.0], ["M9", 271.5, 224.0], ["M9", 271.5, 231.0],
+    ["M9", 321.5, 17.0], ["M9", 321.5, 25.0], ["M9", 321.5, 33.0],
+    ["M9", 321.5, 67.0], ["M9", 321.5, 75.0], ["M9", 321.5, 83.0],
+    ["M9", 321.5, 117.0], ["M9", 321.5, 125.0], ["M9", 321.5, 133.0],
+    ["M9", 321.5, 167.0], ["M9", 321.5, 175.0], ["M9", 321.5, 183.0],
+    ["M9", 321.5, 217.0], ["M9", 321.5, 224.0], ["M9", 321.5, 231.0],
+    ["M9", 371.5, 17.0], ["M9", 371.5, 25.0], ["M9", 371.5, 33.0],
+    ["M9", 371.5, 67.0], ["M9", 371.5, 75.0], ["M9", 371.5, 83.0],
+    ["M9", 371.5, 117.0], ["M9", 371.5, 125.0], ["M9", 371.5, 133.0],
+    ["M9", 371.5, 167.0], ["M9", 371.5, 175.0], ["M9", 371.5, 183.0],
+    ["M9", 371.5, 217.0], ["M9", 371.5, 224.0], ["M9", 371.5, 231.0],
+    ["M9", 421.5, 17.0], ["M9", 421.5, 25.0], ["M9", 421.5, 33.0],
+    ["M9", 421.5, 67.0], ["M9", 421.5, 75.0], ["M9", 421.5, 83.0],
+    ["M9", 421.5, 117.0], ["M9", 421.5, 125.0], ["M9", 421.5, 133.0],
+    ["M9", 421.5, 167.0], ["M9", 421.5, 175.0], ["M9", 421.5, 183.0],
+    ["M9", 421.5, 217.0], ["M9", 421.5, 224.0], ["M9", 421.5, 231.0],
+    ["M9", 471.5, 17.0], ["M9", 471.5, 25.0], ["M9", 471.5, 33.0],
+    ["M9", 471.5, 67.0], ["M9", 471.5, 75.0], ["M9", 471.5, 83.0],
+    ["M9", 471.5, 117.0], ["M9", 471.5, 125.0], ["M9", 471.5, 133.0],
+    ["M9", 471.5, 142.0], ["M9", 471.5, 150.0], ["M9", 471.5, 158.0],
+    ["M9", 521.5, 17.0], ["M9", 521.5, 25.0], ["M9", 521.5, 33.0],
+    ["M9", 521.5, 67.0], ["M9", 521.5, 75.0], ["M9", 521.5, 83.0],
+    ["M9", 521.5, 117.0], ["M9", 521.5, 125.0], ["M9", 521.5, 133.0],
+    ["M9", 521.5, 142.0], ["M9", 521.5, 150.0], ["M9", 521.5, 158.0],
+    ["M9", 571.5, 17.0], ["M9", 571.5, 25.0], ["M9", 571.5, 33.0],
+    ["M9", 571.5, 67.0], ["M9", 571.5, 75.0], ["M9", 571.5, 83.0],
+    ["M9", 571.5, 117.0], ["M9", 571.5, 125.0], ["M9", 571.5, 133.0],
+    ["M9", 571.5, 142.0], ["M9", 571.5, 150.0], ["M9", 571.5, 158.0],
+    ["M9", 621.5, 17.0], ["M9", 621.5, 25.0], ["M9", 621.5, 33.0],
+    ["M9", 621.5, 67.0], ["M9", 621.5, 75.0], ["M9", 621.5, 83.0],
+    ["M9", 621.5, 117.0], ["M9", 621.5, 125.0], ["M9", 621.5, 133.0],
+    ["M9", 621.5, 142.0], ["M9", 621.5, 150.0], ["M9", 621.5, 158.0],
+    ["M9", 671.5, 17.0], ["M9", 671.5, 25.0], ["M9", 671.5, 33.0],
+    ["M9", 671.5, 67.0], ["M9", 671.5, 75.0], ["M9", 671.5, 83.0],
+    ["M9", 671.5, 117.0], ["M9", 671.5, 125.0], ["M9", 671.5, 133.0],
+    ["M9", 671.5, 142.0], ["M9", 671.5, 150.0], ["M9", 671.5, 158.0],
 ]
 sources.VSS = [
-    ["M9", 50.0, 17.0], ["M9", 50.0, 25.0], ["M9", 50.0, 33.0],
-    ["M9", 50.0, 67.0], ["M9", 50.0, 75.0], ["M9", 50.0, 83.0],
-    ["M9", 50.0, 117.0], ["M9", 50.0, 125.0], ["M9", 50.0, 133.0],
-    ["M9", 50.0, 167.0], ["M9", 50.0, 175.0], ["M9", 50.0, 183.0],
-    ["M9", 50.0, 217.0], ["M9", 50.0, 224.0], ["M9", 50.0, 231.0],
-    ["M9", 100.0, 17.0], ["M9", 100.0, 25.0], ["M9", 100.0, 33.0],
-    ["M9", 100.0, 67.0], ["M9", 100.0, 75.0], ["M9", 100.0, 83.0],
-    ["M9", 100.0, 117.0], ["M9", 100.0, 125.0], ["M9", 100.0, 133.0],
-    ["M9", 100.0, 167.0], ["M9", 100.0, 175.0], ["M9", 100.0, 183.0],
-    ["M9", 100.0, 217.0], ["M9", 100.0, 224.0], ["M9", 100.0, 231.0],
-    ["M9", 150.0, 17.0], ["M9", 150.0, 25.0], ["M9", 150.0, 33.0],
-    ["M9", 150.0, 67.0], ["M9", 150.0, 75.0], ["M9", 150.0, 83.0],
-    ["M9", 150.0, 117.0], ["M9", 150.0, 125.0], ["M9", 150.0, 133.0],
-    ["M9", 150.0, 167.0], ["M9", 150.0, 175.0], ["M9", 150.0, 183.0],
-    ["M9", 150.0, 217.0], ["M9", 150.0, 224.0], ["M9", 150.0, 231.0],
-    ["M9", 200.0, 17.0], ["M9", 200.0, 25.0], ["M9", 200.0, 33.0],
-    ["M9", 200.0, 67.0], ["M9", 200.0, 75.0], ["M9", 200.0, 83.0],
-    ["M9", 200.0, 117.0], ["M9", 200.0, 125.0], ["M9", 200.0, 133.0],
-    ["M9", 200.0, 167.0], ["M9", 200.0, 175.0], ["M9", 200.0, 183.0],
-    ["M9", 200.0, 217.0], ["M9", 200.0, 224.0], ["M9", 200.0, 231.0],
-    ["M9", 250.0, 17.0], ["M9", 250.0, 25.0], ["M9", 250.0, 33.0],
-    ["M9", 250.0, 67.0], ["M9", 250.0, 75.0], ["M9", 250.0, 83.0],
-    ["M9", 250.0, 117.0], ["M9", 250.0, 125.0], ["M9", 250.0, 133.0],
-    ["M9", 250.0, 167.0], ["M9", 250.0, 175.0], ["M9", 250.0, 183.0],
-    ["M9", 250.0, 217.0], ["M9", 250.0, 224.0], ["M9", 250.0, 231.0],
-    ["M9", 300.0, 17.0], ["M9", 300.0, 25.0], ["M9", 300.0, 33.0],
-    ["M9", 300.0, 67.0], ["M9", 300.0, 75.0], ["M9", 300.0, 83.0],
-    ["M9", 300.0, 117.0], ["M9", 300.0, 125.0], ["M9", 300.0, 133.0],
-    ["M9", 300.0, 167.0], ["M9", 300.0, 175.0], ["M9", 300.0, 183.0],
-    ["M9", 300.0, 217.0], ["M9", 300.0, 224.0], ["M9", 300.0, 231.0],
-    ["M9", 350.0, 17.0], ["M9", 350.0, 25.0], ["M9", 350.0, 33.0],
-    ["M9", 350.0, 67.0], ["M9", 350.0, 75.0], ["M9", 350.0, 83.0],
-    ["M9", 350.0, 117.0], ["M9", 350.0, 125.0], ["M9", 350.0, 133.0],
-    ["M9", 350.0, 167.0], ["M9", 350.0, 175.0], ["M9", 350.0, 183.0],
-    ["M9", 350.0, 217.0], ["M9", 350.0, 224.0], ["M9", 350.0, 231.0],
-    ["M9", 400.0, 17.0], ["M9", 400.0, 25.0], ["M9", 400.0, 33.0],
-    ["M9", 400.0, 67.0], ["M9", 400.0, 75.0], ["M9", 400.0, 83.0],
-    ["M9", 400.0, 117.0], ["M9", 400.0, 125.0], ["M9", 400.0, 133.0],
-    ["M9", 400.0, 167.0], ["M9", 400.0, 175.0], ["M9", 400.0, 183.0],
-    ["M9", 400.0, 217.0], ["M9", 400.0, 224.0], ["M9", 400.0, 231.0],
-    ["M9", 450.0, 17.0], ["M9", 450.0, 25.0], ["M9", 450.0, 33.0],
-    ["M9", 450.0, 67.0], ["M9", 450.0, 75.0], ["M9", 450.0, 83.0],
-    ["M9", 450.0, 117.0], ["M9", 450.0, 125.0], ["M9", 450.0, 133.0],
-    ["M9", 500.0, 17.0], ["M9", 500.0, 25.0], ["M9", 500.0, 33.0],
-    ["M9", 500.0, 67.0], ["M9", 500.0, 75.0], ["M9", 500.0, 83.0],
-    ["M9", 500.0, 117.0], ["M9", 500.0, 125.0], ["M9", 500.0, 133.0],
-    ["M9", 550.0, 17.0], ["M9", 550.0, 25.0], ["M9", 550.0, 33.0],
-    ["M9", 550.0, 67.0], ["M9", 550.0, 75.0], ["M9", 550.0, 83.0],
-    ["M9", 550.0, 117.0], ["M9", 550.0, 125.0], ["M9", 550.0, 133.0],
-    ["M9", 600.0, 17.0], ["M9", 600.0, 25.0], ["M9", 600.0, 33.0],
-    ["M9", 600.0, 67.0], ["M9", 600.0, 75.0], ["M9", 600.0, 83.0],
-    ["M9", 600.0, 117.0], ["M9", 600.0, 125.0], ["M9", 600.0, 133.0],
-    ["M9", 650.0, 17.0], ["M9", 650.0, 25.0], ["M9", 650.0, 33.0],
-    ["M9", 650.0, 67.0], ["M9", 650.0, 75.0], ["M9", 650.0, 83.0],
-    ["M9", 650.0, 117.0], ["M9", 650.0, 125.0], ["M9", 650.0, 133.0],
+    ["M9", 46.5, 17.0], ["M9", 46.5, 25.0], ["M9", 46.5, 33.0],
+    ["M9", 46.5, 67.0], ["M9", 46.5, 75.0], ["M9", 46.5, 83.0],
+    ["M9", 46.5, 117.0], ["M9", 46.5, 125.0], ["M9", 46.5, 133.0],
+    ["M9", 46.5, 167.0], ["M9", 46.5, 175.0], ["M9", 46.5, 183.0],
+    ["M9", 46.5, 217.0], ["M9", 46.5, 224.0], ["M9", 46.5, 231.0],
+    ["M9", 96.5, 17.0], ["M9", 96.5, 25.0], ["M9", 96.5, 33.0],
+    ["M9", 96.5, 67.0], ["M9", 96.5, 75.0], ["M9", 96.5, 83.0],
+    ["M9", 96.5, 117.0], ["M9", 96.5, 125.0], ["M9", 96.5, 133.0],
+    ["M9", 96.5, 167.0], ["M9", 96.5, 175.0], ["M9", 96.5, 183.0],
+    ["M9", 96.5, 217.0], ["M9", 96.5, 224.0], ["M9", 96.5, 231.0],
+    ["M9", 146.5, 17.0], ["M9", 146.5, 25.0], ["M9", 146.5, 33.0],
+    ["M9", 146.5, 67.0], ["M9", 146.5, 75.0], ["M9", 146.5, 83.0],
+    ["M9", 146.5, 117.0], ["M9", 146.5, 125.0], ["M9", 146.5, 133.0],
+    ["M9", 146.5, 167.0], ["M9", 146.5, 175.0], ["M9", 146.5, 183.0],
+    ["M9", 146.5, 217.0], ["M9", 146.5, 224.0], ["M9", 146.5, 231.0],
+    ["M9", 196.5, 17.0], ["M9", 196.5, 25.0], ["M9", 196.5, 33.0],
+    ["M9", 196.5, 67.0], ["M9", 196.5, 75.0], ["M9", 196.5, 83.0],
+    ["M9", 196.5, 117.0], ["M9", 196.5, 125.0], ["M9", 196.5, 133.0],
+    ["M9", 196.5, 167.0], ["M9", 196.5, 175.0], ["M9", 196.5, 183.0],
+    ["M9", 196.5, 217.0], ["M9", 196.5, 224.0], ["M9", 196.5, 231.0],
+    ["M9", 246.5, 17.0], ["M9", 246.5, 25.0], ["M9", 246.5, 33.0],
+    ["M9", 246.5, 67.0], ["M9", 246.5, 75.0], ["M9", 246.5, 83.0],
+    ["M9", 246.5, 117.0], ["M9", 246.5, 125.0], ["M9", 246.5, 133.0],
+    ["M9", 246.5, 167.0], ["M9", 246.5, 175.0], ["M9", 246.5, 183.0],
+    ["M9", 246.5, 217.0], ["M9", 246.5, 224.0], ["M9", 246.5, 231.0],
+    ["M9", 296.5, 17.0], ["M9", 296.5, 25.0], ["M9", 296.5, 33.0],
+    ["M9", 296.5, 67.0], ["M9", 296.5, 75.0], ["M9", 296.5, 83.0],
+    ["M9", 296.5, 117.0], ["M9", 296.5, 125.0], ["M9", 296.5, 133.0],
+    ["M9", 296.5, 167.0], ["M9", 296.5, 175.0], ["M9", 296.5, 183.0],
+    ["M9", 296.5, 217.0], ["M9", 296.5, 224.0], ["M9", 296.5, 231.0],
+    ["M9", 346.5, 17.0], ["M9", 346.5, 25.0], ["M9", 346.5, 33.0],
+    ["M9", 346.5, 67.0], ["M9", 346.5, 75.0], ["M9", 346.5, 83.0],
+    ["M9", 346.5, 117.0], ["M9", 346.5, 125.0], ["M9", 346.5, 133.0],
+    ["M9", 346.5, 167.0], ["M9", 346.5, 175.0], ["M9", 346.5, 183.0],
+    ["M9", 346.5, 217.0], ["M9", 346.5, 224.0], ["M9", 346.5, 231.0],
+    ["M9", 396.5, 17.0], ["M9", 396.5, 25.0], ["M9", 396.5, 33.0],
+    ["M9", 396.5, 67.0], ["M9", 396.5, 75.0], ["M9", 396.5, 83.0],
+    ["M9", 396.5, 117.0], ["M9", 396.5, 125.0], ["M9", 396.5, 133.0],
+    ["M9", 396.5, 167.0], ["M9", 396.5, 175.0], ["M9", 396.5, 183.0],
+    ["M9", 396.5, 217.0], ["M9", 396.5, 224.0], ["M9", 396.5, 231.0],
+    ["M9", 446.5, 17.0], ["M9", 446.5, 25.0], ["M9", 446.5, 33.0],
+    ["M9", 446.5, 67.0], ["M9", 446.5, 75.0], ["M9", 446.5, 83.0],
+    ["M9", 446.5, 117.0], ["M9", 446.5, 125.0], ["M9", 446.5, 133.0],
+    ["M9", 446.5, 167.0], ["M9", 446.5, 175.0], ["M9", 446.5, 183.0],
+    ["M9", 446.5, 217.0], ["M9", 446.5, 224.0], ["M9", 446.5, 231.0],
+    ["M9", 496.5, 17.0], ["M9", 496.5, 25.0], ["M9", 496.5, 33.0],
+    ["M9", 496.5, 67.0], ["M9", 496.5, 75.0], ["M9", 496.5, 83.0],
+    ["M9", 496.5, 117.0], ["M9", 496.5, 125.0], ["M9", 496.5, 133.0],
+    ["M9", 496.5, 142.0], ["M9", 496.5, 150.0], ["M9", 496.5, 158.0],
+    ["M9", 546.5, 17.0], ["M9", 546.5, 25.0], ["M9", 546.5, 33.0],
+    ["M9", 546.5, 67.0], ["M9", 546.5, 75.0], ["M9", 546.5, 83.0],
+    ["M9", 546.5, 117.0], ["M9", 546.5, 125.0], ["M9", 546.5, 133.0],
+    ["M9", 546.5, 142.0], ["M9", 546.5, 150.0], ["M9", 546.5, 158.0],
+    ["M9", 596.5, 17.0], ["M9", 596.5, 25.0], ["M9", 596.5, 33.0],
+    ["M9", 596.5, 67.0], ["M9", 596.5, 75.0], ["M9", 596.5, 83.0],
+    ["M9", 596.5, 117.0], ["M9", 596.5, 125.0], ["M9", 596.5, 133.0],
+    ["M9", 596.5, 142.0], ["M9", 596.5, 150.0], ["M9", 596.5, 158.0],
+    ["M9", 646.5, 17.0], ["M9", 646.5, 25.0], ["M9", 646.5, 33.0],
+    ["M9", 646.5, 67.0], ["M9", 646.5, 75.0], ["M9", 646.5, 83.0],
+    ["M9", 646.5, 117.0], ["M9", 646.5, 125.0], ["M9", 646.5, 133.0],
+    ["M9", 646.5, 142.0], ["M9", 646.5, 150.0], ["M9", 646.5, 158.0],
 ]

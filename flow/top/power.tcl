@@ -13,8 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-foreach {layer width spacing pitch} $straps {
-    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+foreach {layer width spacing pitch offset} $straps {
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch \
     -spacing [expr {$bump_pitch / 2 - $m9_width}] \

@@ -40,12 +40,16 @@ set asynchronous_inputs {rst_n ring_rst_n}
 # Bumps of each rail stand 50 um apart, VDD and VSS interleaved. Every M9
 # strap runs under one column of bumps.
 set bump_pitch  50.0
-set bump_offset 25.0            ;# first VDD column from the west edge
+set bump_offset 21.5            ;# first VDD column from the west edge, so that the VSS column at 446.5 um clears the notch
+# Layer, width, spacing, pitch and offset of the core straps. The M5 offset
+# puts a pair at 24 um, beside the clock leaves at the west end of tile 0's
+# rows, and the M8 offset lays one VSS and one VDD strap across each seed
+# queue, whose own M7 straps end at its outline.
 set straps {
-    M5 0.12  0.072 5.4
-    M6 0.288 0.096 5.4
-    M7 0.544 0.544 21.6
-    M8 2.0   2.0   10.8
+    M5 0.12  0.072 5.4  0.24
+    M6 0.288 0.096 5.4  1.35
+    M7 0.544 0.544 10.8 5.4
+    M8 2.0   2.0   10.8 7.48
 }
 set m9_width    10.0            ;# M9 is thin, so its straps are wide
 set macro_strap_pitch 2.16      ;# M5 over the fakeram M4 supply pins
