@@ -443,6 +443,17 @@ clocks.
      - 5851
      - 3.4%
      - M9 straps of 10 um and a grid of its own over each seed queue; sign-off timing passes, ir VDD 2.45%, VSS 4.31% (record: Top IR drop)
+   * - TR7
+     - kf_top
+     - final, GDS
+     - +25.4
+     - 0
+     - +17.1
+     - 0.025, routes 0
+     - 514
+     - 5843
+     - 3.2%
+     - bump columns 3.5 um west, M8 straps across the seed queues, a bump row under the notch, M7 every 10.8 um, M5 offset; top synthesized again on the tile's newer slow view (20,795 cells); whole sign-off: ir VDD 1.86%, VSS 1.64%, drc fails on the 10 um M9 straps (M9.W.5), levels on the tile's GDS (record: Top IR drop)
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).

@@ -13,3 +13,19 @@ kf_tile,setup_slack_ns,0.030271
 kf_tile,synth_cells,30773
 kf_tile,timed_endpoints,27524
 kf_tile,wire_length_um,213271
+kf_top,bench_latency_cycles,93
+kf_top,bench_latency_spread_cycles,0
+kf_top,bench_seeds_per_crossing,8
+kf_top,cell_area_um2,5614.87
+kf_top,core_area_um2,159246
+kf_top,die_area_um2,163259
+kf_top,excepted_endpoints,536
+kf_top,exceptions,9
+kf_top,hold_slack_ns,0.008637
+kf_top,max_delays_ns,15.998
+kf_top,period_ns,0.998
+kf_top,power_mw,51.2439
+kf_top,setup_slack_ns,0.033669
+kf_top,synth_cells,20795
+kf_top,timed_endpoints,38496
+kf_top,wire_length_um,424154

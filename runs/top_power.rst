@@ -78,7 +78,7 @@ Diagnosis of TR6
   pdngen ends every M9 strap that crosses it at 162 um. The strap at
   x = 450 um reaches 455 um at a width of 10 um and still 454.8 um at 9.6 um,
   and trial grids of 9.6, 9.0 and 8.0 um all ended it at 162.35 um. Only a
-  strap under 5.4 um wide would clear the edge there.
+  strap of at most 5.4 um would clear the edge there.
 - The queues' own M7 straps end at the memory's outline (149.04 to
   155.04 um). A VDD M8 strap crossed each queue at 148.26 to 150.26 um, but
   the nearest VSS M8 strap began at 155.06 um, 20 nm above the outline. Their
@@ -125,15 +125,41 @@ queue 0). TR7 routes with setup +25.4 ps and hold +17.1 ps by the flow's
 extraction, no overflowing edge, and the same 514 port violations against
 the notch.
 
+Whole sign-off of TR7
+---------------------
+
+The run took 66 minutes. Both drops pass, and 26 checks pass, among them
+slack, routing, lvs and grid. Three fail:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1360 s
+           fail pending/drop/VSS: nothing fails under the pending row kf_top:ir:drop/VSS: remove the row
+   FAIL  drc          3 of 4 items passed, 3664 s
+           fail rule/M9.W.5: 27 of 'Max. width of M9 : 2000nm' at (21.50, 116.64) in kf_top, (671.50, 82.25) in kf_top, (396.50, 116.64) in kf_top and 24 more; stock blocks have none
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kf_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+- ir read 1.86% on VDD (queue 1) and 1.64% on VSS (queue 0). It failed
+  only on the pending row of the old VSS miss, which was still in place
+  during the run and has now been removed.
+- The deck allows M9 wires of at most 2 um, so every 10 um bump strap
+  breaks M9.W.5. The 4 um straps of TR5 were never flagged in its sampled
+  windows, and TR6 had no drc run. Each strap must become a group of
+  straps of at most 2 um under its bump column, and the drop must then be
+  judged again, because the straps carry most of the lateral current.
+- The tile's GDS no longer matches the one its own passing run judged, so
+  levels fails and sign-off gives each tile 0 mW. Power therefore reads
+  51.2 mW against 172 mW. The trials above take the tiles at 15.12 mW
+  each and read 1.86% and 1.63% on TR7, nearly the run's figures, because
+  the worst places are the queues, whose drop is mostly local. Tiles at
+  full power are still to be seen in a whole run.
+
 Open
 ----
 
-- VDD passes by 0.05 points. The worst place moved to the clock leaves and
-  registers west of tile 0 (24.5, 131 um), under the first VDD column, with
-  the queues and the tiles' centres close behind, so the margin under 2.5% is
-  small everywhere. A denser M6 and M7 mesh over the tile row and the west
-  column would add margin at the cost of routing tracks over the tiles.
+- M9 straps of at most 2 um (drc, above).
 - The power of the memories is the estimate of the specification, and that
   of the tiles comes from the tile's own workload.
-- The queues' M6 to M8 vias are new. drc samples 336 of 1,680 windows and
-  has not been run on TR6.
+- pdngen reports one M8 to M9 overlap of 20 nm at (516.5, 157 um) on VDD
+  with no via (PDN-0110). It carries no current of note.

@@ -42,5 +42,9 @@ for index in top.called_cells():
 if empty:
     sys.exit(f"GDS: {len(empty)} cells without layout, such as {sorted(empty)[:5]}")
 
-layout.write(out_gds)
+# No timestamps, so that a rebuild of the same layout gives the same bytes,
+# which the top's check of its levels compares.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_gds, options)
 print(f"GDS {top.name}: {len(list(top.called_cells()))} cells, {top.child_instances()} instances, written to {out_gds}")

@@ -77,5 +77,9 @@ for index in top.called_cells():
 if missing:
     raise RuntimeError("cells without a layout: " + " ".join(sorted(missing)))
 
-layout.write(out_file)
+# No timestamps, so that a rebuild of the same layout gives the same bytes,
+# which the top's check of its levels compares.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print("GDS %s: %d cells, written to %s" % (top.name, len(top.called_cells()) + 1, out_file))
