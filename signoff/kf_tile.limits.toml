@@ -28,3 +28,13 @@ max = 90
 [[goal]]
 figure = "bench_seeds_per_crossing"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10700
+
+[[goal]]
+figure = "height_over_width"
+value = "die_height_um / die_width_um"
+min = 1.98
+max = 2.02

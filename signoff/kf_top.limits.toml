@@ -78,3 +78,13 @@ max = 114
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 175000
+
+[[goal]]
+figure = "width_over_height"
+value = "die_width_um / die_height_um"
+min = 2.97
+max = 3.03
