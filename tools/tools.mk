@@ -4,6 +4,13 @@ PNR_TOOL = laypnr
 SIM_TOOL = poppy
 EQUIV_TOOL = eqcheck
 
+# Every team tool must be on PATH before any build step runs.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed on this machine"; exit 1; }; \
+	done
+
 # LIBRARIES
 # Synthesis maps to the slow corner in all three Vt flavours. The gzipped
 # Liberty files are unpacked into the build folder, where the equivalence
