@@ -44,12 +44,13 @@ set_load 2 [all_outputs]
 # CHAIN PINS
 # Each chain output comes straight from a register and reaches its pin within
 # 400 ps of the tile's mean clock arrival. The neighbour's input register gets
-# the rest of the period. Input hold carries 100 ps for the skew between the
-# clocks of two tiles.
+# the rest of the period. Input hold carries 60 ps for the skew between the
+# registers of two neighbouring tiles, as the specification derives it under
+# Clocking.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set chain_budget 400
-set tile_skew 100
+set tile_skew 60
 
 set chain_inputs [get_ports {hin_* sin_* tin_* ring_in_* scan_in*}]
 set_input_delay {*}$outside -max $chain_budget $chain_inputs

@@ -499,8 +499,15 @@ the mean arrival.
 
 Tile boundary budgets: outputs reach the pin within 400 ps of the tile's mean
 clock arrival, and inputs get the rest of the period less setup and uncertainty.
-Hold across a channel must cover the skew between two tiles' registers (up to
-100 ps), so every tile input path carries that margin at FF.
+Hold across a channel must cover the difference in clock arrival between the
+registers of two neighbouring tiles. On the routed block of layout TR7, timed
+with sign-off's extraction, the top's tree reaches neighbouring tile clock pins
+within 6.7 ps of each other at SS and 6.5 ps at FF. With the 5% derates on the
+whole path from the clock port, the early arrival at one pin and the late
+arrival at the next differ by up to 29.2 ps at SS and 22.9 ps at FF. Inside a
+tile the registers spread by 26.7 ps at SS and 15.0 ps at FF. Every tile input
+therefore carries 60 ps of hold margin at both corners (29.2 + 26.7 ps, rounded
+up), and flat timing of the whole block judges the real paths.
 
 Scan and clock gating
 ---------------------

@@ -16,30 +16,30 @@ sdc = ["constraints/kf_tile_shift.sdc"]
 
 # CHAIN PINS
 # Register to register across the channel: outputs within 0.4 ns of the mean
-# clock arrival, inputs with 0.1 ns of hold margin for the skew between tiles.
+# clock arrival, inputs with 0.06 ns of hold margin for the skew between tiles.
 [[timing.port]]
 name = "hin_*"
-input_ns = [-0.1, 0.4]
+input_ns = [-0.06, 0.4]
 
 [[timing.port]]
 name = "sin_*"
-input_ns = [-0.1, 0.4]
+input_ns = [-0.06, 0.4]
 
 [[timing.port]]
 name = "tin_*"
-input_ns = [-0.1, 0.4]
+input_ns = [-0.06, 0.4]
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [-0.1, 0.4]
+input_ns = [-0.06, 0.4]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [-0.1, 0.4]
+input_ns = [-0.06, 0.4]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.1, 0.4]
+input_ns = [-0.06, 0.4]
 
 [[timing.port]]
 name = "hout_*"

@@ -25,6 +25,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 join_regions [dbu $region_reach]
 detailed_placement

@@ -28,6 +28,7 @@ set before [cell_states]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose

@@ -53,6 +53,7 @@ set clock_wire_layer M5
 set clock_max_skew   50.0       ;# ps, against the specification's 80
 set clock_max_slew   45.0       ;# ps at the slow corner, against 60 at typical
 set hold_margin      10.0       ;# ps
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 
 # ECO
 set eco_setup_margin 5.0        ;# ps, on extracted wires
