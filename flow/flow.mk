@@ -152,6 +152,21 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds flow/t
 	QT_QPA_PLATFORM=offscreen $(call layout_env,$(notdir $*),$*,,) \
 		DEF=$*/6_detail_place.def IMAGE=$@ $(OPENROAD) -no_init -exit flow/common/image.tcl > $*/logs/image.log 2>&1
 
+# The README's pictures: the routed tile with its wires, and the block's
+# tiles, memories and placement density.
+$(TILE_LAYOUT)/final.png: $(TILE_LAYOUT)/final.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_VIEW=routing IMAGE_RESOLUTION=0.2 $(call layout_env,kf_tile,$(TILE_LAYOUT),,) \
+		DEF=$< IMAGE=$@ $(OPENROAD) -no_init -exit flow/common/image.tcl > $(TILE_LAYOUT)/logs/image.log 2>&1
+
+$(TOP_LAYOUT)/final.png: $(TOP_LAYOUT)/final.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_VIEW=density IMAGE_RESOLUTION=0.5 $(call layout_env,kf_top,$(TOP_LAYOUT),,) \
+		DEF=$< IMAGE=$@ $(OPENROAD) -no_init -exit flow/common/image.tcl > $(TOP_LAYOUT)/logs/image.log 2>&1
+
+.PHONY: doc-images
+doc-images: $(TILE_LAYOUT)/final.png $(TOP_LAYOUT)/final.png
+	cp $(TILE_LAYOUT)/final.png doc/images/kf_tile.png
+	cp $(TOP_LAYOUT)/final.png doc/images/kf_top.png
+
 # CHECKS
 # A stage fails its checks on an SDC command that matches nothing (read in
 # the router's strict mode), an untimed endpoint, a supply pin off the grid
