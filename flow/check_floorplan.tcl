@@ -267,6 +267,16 @@ if {$design eq "kf_tile"} {
         }
         return $misses
     }
+    # A pin on the notch may stand back from its edge by the layer's spacing to
+    # wide metal, since the router takes the notch for an obstruction.
+    proc wide_spacing {layer_name} {
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        set spacing [$layer getSpacing]
+        if {[$layer hasV55SpacingRules]} {
+            set spacing [expr {max($spacing, [$layer findV55Spacing [[[ord::get_db_block] getDieArea] dy] [$layer getWidth]])}]
+        }
+        return $spacing
+    }
     proc on_inner_edge {ports axis coordinate low high} {
         set misses {}
         foreach port $ports {
@@ -275,10 +285,13 @@ if {$design eq "kf_tile"} {
                 lappend misses $port
                 continue
             }
+            set setback [wide_spacing [[$box getTechLayer] getName]]
             if {$axis eq "x"} {
-                set ok [expr {[$box xMax] == $coordinate && [$box yMin] >= $low && [$box yMax] <= $high}]
+                set ok [expr {[$box xMax] <= $coordinate && $coordinate - [$box xMax] <= $setback
+                    && [$box yMin] >= $low && [$box yMax] <= $high}]
             } else {
-                set ok [expr {[$box yMax] == $coordinate && [$box xMin] >= $low && [$box xMax] <= $high}]
+                set ok [expr {[$box yMax] <= $coordinate && $coordinate - [$box yMax] <= $setback
+                    && [$box xMin] >= $low && [$box xMax] <= $high}]
             }
             if {!$ok} {
                 lappend misses $port

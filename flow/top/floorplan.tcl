@@ -165,10 +165,26 @@ puts "REGIONS feeder_output [llength $feeder_cells] cells"
 # PINS
 set west_ports [ports_matching $west_pins]
 place_edge_pins $west_ports west 0 [expr {$core_margin + $pin_corner_space}] [expr {$height - $pin_corner_space}] $side_pin_layer
+
+# The router takes the notch for an obstruction as wide as the notch, so a
+# pin that ends on its edge counts as a short and an end-of-line fault that
+# no wire can mend. The hit and seed pins therefore stand back from the notch
+# by their layer's spacing to wide metal (0.072 um on M4 and M5).
+proc notch_setback {layer_name notch_size} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    if {[$layer hasV55SpacingRules]} {
+        set spacing [expr {max($spacing, [$layer findV55Spacing [dbu $notch_size] [$layer getWidth]])}]
+    }
+    return [microns $spacing]
+}
+set notch_size [expr {min($width - $notch_x, $height - $notch_y)}]
 set hit_ports [ports_matching $hit_pins]
-place_edge_pins $hit_ports east $notch_x [expr {$notch_y + $pin_corner_space}] [expr {$height - $pin_corner_space}] $side_pin_layer
+place_edge_pins $hit_ports east [expr {$notch_x - [notch_setback $side_pin_layer $notch_size]}] \
+    [expr {$notch_y + $pin_corner_space}] [expr {$height - $pin_corner_space}] $side_pin_layer
 set seed_ports [ports_matching $seed_pins]
-place_edge_pins $seed_ports north $notch_y [expr {$notch_x + $pin_corner_space}] [expr {$width - $pin_corner_space}] $edge_pin_layer
+place_edge_pins $seed_ports north [expr {$notch_y - [notch_setback $edge_pin_layer $notch_size]}] \
+    [expr {$notch_x + $pin_corner_space}] [expr {$width - $pin_corner_space}] $edge_pin_layer
 set track_ports [ports_matching $track_pins]
 place_edge_pins $track_ports south 0 [expr {$row_east + $macro_halo}] [expr {$width - $pin_corner_space}] $edge_pin_layer
 # clk enters the middle channel, between tiles 3 and 4.
