@@ -414,16 +414,22 @@ Resets
 the block's pins. Each is synchronized in its own domain and distributed as a
 synchronous reset through registered stages, because no ASAP7 scan flop has an
 asynchronous reset. A tile's ``rst_n`` pin takes the synchronized compute reset.
-The ring bridge keeps only its input register, the response FIFO's read side
-and the output register on ``ring_clk`` (113 flops), because the 600 ps hold
-uncertainty of that clock makes every ring-domain register costly. Its compute
-side is reset by the ring reset alone, synchronized into ``clk``, and keeps
-running through ``rst_n``. So it still sees every request while the tiles are in
-reset: it answers a new request with its own word, done and status set, and a
-request lost in the compute-domain ring with done and status set and every other
-field 0, always in request order. A ring reset empties both sides of the bridge,
-and the response FIFO's write pointer is cleared only after the ring side has
-seen the reset, so no stale word leaves after it.
+The ring bridge keeps only its input register, the response FIFO's read side and
+the output register on ``ring_clk`` (116 flops), because the 600 ps hold
+uncertainty of that clock makes every ring-domain register costly. The request
+word is loaded on every falling edge, half a period away from the edge that
+launches it at the port, and the output register's read address is chosen on the
+falling edge before each rising edge. Neither register therefore has an enable
+loop or a full-cycle path that needs hold padding. The ports behave as with
+rising-edge registers, except for ``ring_out_data`` while ``ring_out_valid`` is
+0, which after a ring reset shows a stale queue entry. The bridge's compute side
+is reset by the ring reset alone, synchronized into ``clk``, and keeps running
+through ``rst_n``. So it still sees every request while the tiles are in reset:
+it answers a new request with its own word, done and status set, and a request
+lost in the compute-domain ring with done and status set and every other field
+0, always in request order. A ring reset empties both sides of the bridge, and
+the response FIFO's write pointer is cleared only after the ring side has seen
+the reset, so no stale word leaves after it.
 
 Both resets must last at least 80 ns: four ``ring_clk`` periods, so that the
 compute side sees the ring reset through its synchronizer, and 80 ``clk``
@@ -516,7 +522,8 @@ Scan is full. Chain c enters tile 0 at ``scan_in[c]``, leaves each tile at
 ``scan_out[c]`` into the next, then runs through the top's own segment back to
 the west edge. The number of chains is set from the flop count so that eight
 tile segments plus the top's part stay under 900 flops (10% under the 1,000
-limit). The ring domain has a chain of its own. Clock gates are the kit's ICG
+limit). The ring domain has a chain of its own, with its falling-edge registers
+first so that no bit is lost where the edges meet. Clock gates are the kit's ICG
 behind the project's wrapper, with the test enable tied to ``scan_en``. The tile's
 per-station work registers, the table snapshots, the ring tables and the top's
 hit counts are gated.
@@ -538,3 +545,9 @@ off once. The outline is then derived again from the routed cell areas (tile
 5,878 um2 of cells, 61.0% of its rows): 1:2 at 58% gives a tile core of about
 71.2 x 142.4 um, and the block's bounding box grows with the tile width. A later
 RTL change needs a reason from a report, a review or a failing test.
+
+Since the freeze one RTL change has been made, for a reason from a report: the
+ring bridge loads its request word and chooses its output register's read
+address on the falling edge of ``ring_clk``, which takes those registers off
+the hold padding that the clock's 600 ps hold uncertainty asked for (record:
+Hold padding).

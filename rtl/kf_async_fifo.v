@@ -3,17 +3,19 @@ module kf_async_fifo #(
     parameter WIDTH = 48,
     parameter ADDRESS_BITS = 3
 ) (
-    input  wire             write_clk,
-    input  wire             write_rst_n,
-    input  wire             write_enable,
-    input  wire [WIDTH-1:0] write_data,
-    output wire             write_full,
+    input  wire                    write_clk,
+    input  wire                    write_rst_n,
+    input  wire                    write_enable,
+    input  wire [WIDTH-1:0]        write_data,
+    output wire                    write_full,
 
-    input  wire             read_clk,
-    input  wire             read_rst_n,
-    input  wire             read_enable,
-    output wire [WIDTH-1:0] read_data,
-    output wire             read_empty
+    input  wire                    read_clk,
+    input  wire                    read_rst_n,
+    input  wire                    read_enable,
+    input  wire [ADDRESS_BITS-1:0] read_address,
+    output wire [ADDRESS_BITS-1:0] read_pointer,
+    output wire [WIDTH-1:0]        read_data,
+    output wire                    read_empty
 );
 
     localparam DEPTH = 1 << ADDRESS_BITS;
@@ -72,17 +74,20 @@ module kf_async_fifo #(
     end
 
     // READ SIDE
-    // The word is read straight from the write side's storage. It was written
-    // before the synchronized write pointer passed it, so it is stable here.
+    // Words are read straight from the write side's storage, at an address
+    // that the reader chooses. A word is stable from the moment the
+    // synchronized write pointer passes it until the writer comes round to
+    // its entry again.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [POINTER_BITS-1:0] read_binary;
     /* verilator lint_on UNUSEDSIGNAL */
     wire                    read_pop;
 
     assign read_binary = gray_to_binary(read_gray);
+    assign read_pointer = read_binary[ADDRESS_BITS-1:0];
     assign read_empty = (read_gray == write_gray_synced);
     assign read_pop = read_rst_n & read_enable & ~read_empty;
-    assign read_data = memory[read_binary[ADDRESS_BITS-1:0]];
+    assign read_data = memory[read_address];
 
     always @(posedge read_clk) begin
         if (!read_rst_n) begin

@@ -21,19 +21,20 @@ module kf_ring_bridge (
     localparam [47:0] LOST_WORD = {1'b0, 1'b1, 1'b1, 45'd0};
 
     // RING INPUT REGISTER
-    // Every word on ring_in is loaded and flips the toggle, in reset too. The
-    // compute side decides which words are taken, because ring_rst_n reaches
-    // this side two cycles late and the word after it rises would be lost.
-    // With no word in reset the toggle is cleared to a known value, and the
-    // cleared loaded bit tells the compute side that this flip brought no word.
+    // Every word on ring_in flips the toggle, in reset too. The compute side
+    // decides which words are taken, because ring_rst_n reaches this side two
+    // cycles late and the word after it rises would be lost. With no word in
+    // reset the toggle is cleared to a known value, and the cleared loaded bit
+    // tells the compute side that this flip brought no word.
+    // The word is loaded on every falling edge, half a period from the edge
+    // that launches it at the port, so it needs no hold padding and no enable
+    // loop. It is the word of the cycle whose closing edge flips the toggle.
     reg  [47:0] input_word;
     reg         input_loaded;
     reg         input_toggle;
 
-    always @(posedge ring_clk) begin
-        if (ring_in_valid) begin
-            input_word <= ring_in_data;
-        end
+    always @(negedge ring_clk) begin
+        input_word <= ring_in_data;
     end
 
     always @(posedge ring_clk) begin
@@ -64,9 +65,9 @@ module kf_ring_bridge (
 
     // REQUEST CAPTURE
     // Only the toggle passes a synchronizer. The word behind it is read two to
-    // four cycles after the toggle flipped, and it stays in the input register
-    // for a whole ring_clk period (20 compute cycles), so it is stable here and
-    // needs no synchronizer of its own.
+    // four cycles after the toggle flipped. It was loaded half a ring_clk
+    // period before that flip and stays for half a period after it (10 compute
+    // cycles), so it is stable here and needs no synchronizer of its own.
     wire        toggle_synced;
     reg         toggle_seen;
     wire        word_arrived;
@@ -158,9 +159,12 @@ module kf_ring_bridge (
 
     // RESPONSE QUEUE (clk to ring_clk)
     // At one request a ring_clk cycle no more than four of the eight entries are
-    // in use, so the full flag is left open.
+    // in use, so the full flag is left open, and the writer never reaches the
+    // entry that was read last.
     wire        response_empty;
+    wire [2:0]  response_pointer;
     wire [47:0] response_word;
+    reg  [2:0]  output_address;
 
     /* verilator lint_off PINCONNECTEMPTY */
     kf_async_fifo #(
@@ -175,10 +179,26 @@ module kf_ring_bridge (
         .read_clk     (ring_clk),
         .read_rst_n   (ring_rst_n),
         .read_enable  (1'b1),
+        .read_address (output_address),
+        .read_pointer (response_pointer),
         .read_data    (response_word),
         .read_empty   (response_empty)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // OUTPUT ADDRESS
+    // The read side's state is settled by the falling edge, so the word for
+    // the next rising edge is chosen there: the head entry when it is read,
+    // else the entry read last, which holds the word already on ring_out. The
+    // output register thus needs no enable loop and no hold padding. After a
+    // ring reset, while ring_out_valid is 0, ring_out_data shows entry 7.
+    always @(negedge ring_clk) begin
+        if (ring_rst_n & ~response_empty) begin
+            output_address <= response_pointer;
+        end else begin
+            output_address <= response_pointer - 3'd1;
+        end
+    end
 
     // RING OUTPUT REGISTER
     always @(posedge ring_clk) begin
@@ -190,9 +210,7 @@ module kf_ring_bridge (
     end
 
     always @(posedge ring_clk) begin
-        if (ring_rst_n & ~response_empty) begin
-            ring_out_data <= response_word;
-        end
+        ring_out_data <= response_word;
     end
 
 endmodule

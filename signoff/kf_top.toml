@@ -125,13 +125,13 @@ reason = "the ring bridge's request toggle, and the Gray-coded pointers of its r
 scheme = "qualified"
 from = ["u_ring_bridge.input_word", "u_ring_bridge.input_loaded"]
 modes = ["func"]
-reason = "request word, captured on the compute side when the synchronized toggle changes, at least two cycles after the toggle and a ring_clk period before the word can change"
+reason = "request word, loaded on the falling edge before the toggle flips and captured on the compute side when the synchronized toggle changes, at least two cycles after the toggle and half a ring_clk period before the word can change"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.u_response_fifo.memory*"]
 modes = ["func"]
-reason = "response queue words, read only behind the synchronized write pointer"
+reason = "response queue words, read only behind the synchronized write pointer, at an address chosen on the falling edge from that pointer"
 
 # POWER
 # Every M9 strap runs under one column of bumps, VDD at x = 21.5 + 50 i and

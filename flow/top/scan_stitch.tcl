@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
     }
     switch [clock_source $inst] {
         clk {
+            if {[string match SDFL* [[$inst getMaster] getName]]} {
+                error "[$inst getName] is a falling-edge register on clk, which the compute chains do not order by edge"
+            }
             lappend compute_flops $inst
         }
         ring_clk {
@@ -96,9 +99,26 @@ foreach entry $chains lane $lanes {
 }
 
 # RING CHAIN
+# The falling-edge registers come first. A rising-edge register in front of
+# a falling-edge one would hand its bit on in the same cycle, so the chain
+# would lose the bit that the falling-edge register had captured.
+set falling_flops {}
+set rising_flops {}
+foreach flop $ring_flops {
+    if {[string match SDFL* [[$flop getMaster] getName]]} {
+        lappend falling_flops $flop
+    } else {
+        lappend rising_flops $flop
+    }
+}
 set ring_in [$block findBTerm [format $scan_in_pattern $ring_chain]]
 lassign [bterm_center $ring_in] x y
-set ring_segment [keep_ends_off [walk_from $x $y $ring_flops] $sync_stages]
+set ring_order [walk_from $x $y $falling_flops]
+if {[llength $ring_order] > 0} {
+    lassign [inst_center [lindex $ring_order end]] x y
+}
+set ring_order [concat $ring_order [walk_from $x $y $rising_flops]]
+set ring_segment [keep_ends_off $ring_order $sync_stages]
 set tail [format $scan_out_pattern $ring_chain]
 connect_segment [port_net [format $scan_in_pattern $ring_chain]] $ring_segment [$block findBTerm $tail]
 lappend scan_outputs $tail
@@ -108,7 +128,7 @@ set removed [remove_idle_drivers]
 name_port_nets $scan_outputs
 
 set longest [tcl::mathfunc::max {*}$totals]
-puts "SCAN STITCH $design: [llength $compute_flops] compute registers in $scan_chain_count chains of [tcl::mathfunc::min {*}[lrange $totals 0 end-1]] to [tcl::mathfunc::max {*}[lrange $totals 0 end-1]] flops with the tiles, longest link in the top [format %.1f $link] um, [llength $ring_flops] ring registers in chain $ring_chain, [llength $sync_stages] synchronizer first stages kept off chain ends, $removed idle ties and buffers removed"
+puts "SCAN STITCH $design: [llength $compute_flops] compute registers in $scan_chain_count chains of [tcl::mathfunc::min {*}[lrange $totals 0 end-1]] to [tcl::mathfunc::max {*}[lrange $totals 0 end-1]] flops with the tiles, longest link in the top [format %.1f $link] um, [llength $ring_flops] ring registers in chain $ring_chain ([llength $falling_flops] on the falling edge first), [llength $sync_stages] synchronizer first stages kept off chain ends, $removed idle ties and buffers removed"
 if {$longest > $scan_chain_limit} {
     error "a chain of $longest flops is over the $scan_chain_limit limit"
 }
