@@ -16,9 +16,26 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 foreach {layer width spacing pitch offset} $straps {
     add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-    -offset [expr {$bump_offset - $core_margin}] -starts_with POWER
+
+# BUMP STRAPS
+# The deck allows no M9 wire over 2 um wide, so each bump column gets a
+# group of straps centred under its pad. One call draws each group, because
+# pdngen drops a strap that comes within about 2 um of a strap drawn by
+# another call.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set microns [$block getDbUnitsPerMicron]
+set core_left [expr {double([$core xMin]) / $microns}]
+set core_right [expr {double([$core xMax]) / $microns}]
+set m9_pitch [expr {$m9_width + $m9_spacing}]
+set group_half [expr {($m9_straps - 1) * $m9_pitch / 2}]
+set column 0
+for {set x $bump_offset} {$x + $group_half < $core_right} {set x [expr {$x + $bump_pitch / 2}]} {
+    set net [lindex {VDD VSS} [expr {$column % 2}]]
+    add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -spacing $m9_spacing \
+        -nets $net -number_of_straps $m9_straps -offset [expr {$x - $group_half - $core_left}]
+    incr column
+}
 
 # Cut pitches keep the V6 and V8 arrays within the deck's spacing rules.
 add_pdn_connect -grid top -layers {M1 M2}
