@@ -1,9 +1,10 @@
 # MODE
-# The mode files set kf_mode before they source this file. Read alone, it leaves
-# scan_en free at the functional clock, so that the layout flow repairs the
-# functional and the shift paths together.
+# The mode files set kf_mode before they source this file, and read alone it
+# gives the functional mode. The shift mode leaves scan_en free, so that its
+# transitions are timed at the shift clock's period along with the chains and
+# the capture paths.
 if {![info exists kf_mode]} {
-    set kf_mode flow
+    set kf_mode func
 }
 
 # CLOCK
@@ -26,11 +27,8 @@ set_timing_derate -late 1.05
 
 # SCAN ENABLE
 if {$kf_mode eq "func"} {
-    # Functional mode: scan enable held low, so the flops capture their data inputs.
+    # The functional mode holds scan_en low, so every flop takes its data input.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$kf_mode eq "shift"} {
-    # Shift mode: scan enable held high, so the flops form the chains.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -67,12 +65,11 @@ set_input_delay {*}$outside -max $chain_budget [get_ports rst_n]
 set_input_delay {*}$outside -min [expr {-$tile_skew}] [get_ports rst_n]
 
 # SCAN ENABLE TIMING
-# scan_en is held constant in the func and shift modes and timed in the
-# flow's mode, so that the layout builds and repairs its tree. It crosses the
-# top from the west edge to every tile, so the top takes 600 ps of the period
-# and the tile's own tree the rest. It has no register of its own at the top,
-# so the hold margin between two tiles' registers does not apply, and its
+# scan_en is timed in the shift mode only. It crosses the top from the west
+# edge to every tile, so the tester and the top's tree take half of the shift
+# period and the tile's own tree the rest. It has no register of its own at the
+# top, so the hold margin between two tiles' registers does not apply, and its
 # earliest arrival is taken at the mean clock arrival.
-set enable_budget 600
+set enable_budget [expr {0.5 * $clk_period}]
 set_input_delay {*}$outside -max $enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -1,9 +1,10 @@
 # MODE
-# The mode files set kf_mode before they source this file. Read alone, it leaves
-# scan_en free at the functional clocks, so that the layout flow repairs the
-# functional and the shift paths together.
+# The mode files set kf_mode before they source this file, and read alone it
+# gives the functional mode. The shift mode leaves scan_en free, so that its
+# transitions are timed at the shift clock's period along with the chains and
+# the capture paths.
 if {![info exists kf_mode]} {
-    set kf_mode flow
+    set kf_mode func
 }
 
 # COMPUTE CLOCK
@@ -40,11 +41,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # SCAN ENABLE
 if {$kf_mode eq "func"} {
-    # Functional mode: scan enable held low, so the flops capture their data inputs.
+    # The functional mode holds scan_en low, so every flop takes its data input.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$kf_mode eq "shift"} {
-    # Shift mode: scan enable held high, so the flops form the chains.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -90,11 +88,10 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[96]}]
 set_output_delay {*}$ring -max $ring_budget [get_ports {scan_out[96]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[96]}]
 
-# scan_en must reach the tiles' pins within 600 ps of the clock, across a
-# tree of up to 550 ps along the tile row, so the tester gets 5% of the
-# period. Its paths to the ring chain's flops are crossings and take the
-# bound below.
-set_input_delay {*}$compute -max [expr {0.05 * $clk_period}] [get_ports scan_en]
+# scan_en is timed in the shift mode, where the tester takes 40% of the
+# period and the top's tree must reach the tile pins within half of it. Its
+# paths to the ring chain's flops are crossings and take the bound below.
+set_input_delay {*}$compute -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$compute -min 0 [get_ports scan_en]
 
 # RESETS

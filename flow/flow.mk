@@ -3,8 +3,8 @@ OPENROAD ?= openroad
 
 TILE_NETLIST ?= $(BUILD)/kf_tile/synth/kf_tile.v
 TOP_NETLIST  ?= $(BUILD)/kf_top/synth/kf_top.v
-TILE_SDC     ?= constraints/kf_tile.sdc
-TOP_SDC      ?= constraints/kf_top.sdc
+TILE_SDC     ?= constraints/kf_tile
+TOP_SDC      ?= constraints/kf_top
 TILE_LAYOUT  ?= $(BUILD)/kf_tile
 TOP_LAYOUT   ?= $(BUILD)/kf_top
 TILE_VIEWS    = $(TILE_LAYOUT)/views
@@ -14,7 +14,7 @@ VIEW_CORNERS  = slow typical fast
 
 # design, results, netlist, constraints
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	DESIGN=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) BLOCK_VIEWS=$(TILE_VIEWS) TILE_CHAINS=$(TILE_LAYOUT)/scan_chains.txt
+	DESIGN=$(1) RESULTS=$(2) NETLIST=$(3) FUNC_SDC=$(4)_func.sdc SHIFT_SDC=$(4)_shift.sdc BLOCK_VIEWS=$(TILE_VIEWS) TILE_CHAINS=$(TILE_LAYOUT)/scan_chains.txt
 
 # results, stage, command; the log and the stage's run time go to results/logs
 define run_logged
@@ -32,7 +32,7 @@ tile_stage = $(call run_logged,$(TILE_LAYOUT),$(1),$(call layout_env,kf_tile,$(T
 top_stage  = $(call run_logged,$(TOP_LAYOUT),$(1),$(call layout_env,kf_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC)) $(PNR_TOOL) -no_init -exit $(2))
 
 # TILE
-$(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.tcl flow/tile/settings.tcl $(LAYOUT_COMMON)
+$(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) flow/tile/floorplan.tcl flow/tile/settings.tcl $(LAYOUT_COMMON)
 	$(call tile_stage,1_floorplan,flow/tile/floorplan.tcl)
 
 $(TILE_LAYOUT)/2_power.odb: $(TILE_LAYOUT)/1_floorplan.odb flow/tile/power.tcl
@@ -101,7 +101,7 @@ $(TILE_VIEWS)/kf_tile_typical.lib $(TILE_VIEWS)/kf_tile_fast.lib: $(TILE_VIEWS)/
 TILE_VIEW_FILES = $(TILE_VIEWS)/kf_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib)
 
 # TOP
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) flow/top/floorplan.tcl flow/top/settings.tcl flow/top/query.tcl $(LAYOUT_COMMON)
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) $(TILE_VIEW_FILES) flow/top/floorplan.tcl flow/top/settings.tcl flow/top/query.tcl $(LAYOUT_COMMON)
 	$(call top_stage,1_floorplan,flow/top/floorplan.tcl)
 
 $(TOP_LAYOUT)/2_power.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/top/power.tcl
@@ -180,11 +180,11 @@ $(call run_logged,$(1),constraints_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) C
 $(call run_logged,$(1),flow_checks_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(PNR_TOOL) -no_init -exit flow/common/flow_checks.tcl)
 endef
 
-$(TILE_LAYOUT)/%.checks: $(TILE_LAYOUT)/%.odb $(TILE_SDC) $(CHECK_SCRIPTS)
+$(TILE_LAYOUT)/%.checks: $(TILE_LAYOUT)/%.odb $(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) $(CHECK_SCRIPTS)
 	$(call run_checks,$(TILE_LAYOUT),kf_tile,$(TILE_NETLIST),$(TILE_SDC),$*)
 	@touch $@
 
-$(TOP_LAYOUT)/%.checks: $(TOP_LAYOUT)/%.odb $(TOP_SDC) $(CHECK_SCRIPTS)
+$(TOP_LAYOUT)/%.checks: $(TOP_LAYOUT)/%.odb $(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) $(CHECK_SCRIPTS)
 	$(call run_checks,$(TOP_LAYOUT),kf_top,$(TOP_NETLIST),$(TOP_SDC),$*)
 	@touch $@
 

@@ -41,6 +41,12 @@ input_ns = [-0.06, 0.4]
 name = "rst_n"
 input_ns = [-0.06, 0.4]
 
+# The tester and the top's tree take half of the shift period on scan_en.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "hout_*"
 output_ns = [0.0, 0.598]

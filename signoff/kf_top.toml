@@ -62,6 +62,11 @@ input_pct = [0.0, 40.0]
 name = "scan_out*"
 output_pct = [0.0, 40.0]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"
@@ -105,10 +110,12 @@ stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement"
 
 # CROSSINGS
+# The shift mode leaves scan_en free, so its capture paths hold the same
+# crossings as the functional mode.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pins, rst_n synchronized on clk and ring_rst_n on both clocks"
 
 [[crossing]]
@@ -118,19 +125,19 @@ from = [
     "u_ring_bridge.u_response_fifo.write_gray",
     "u_ring_bridge.u_response_fifo.read_gray",
 ]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the ring bridge's request toggle, and the Gray-coded pointers of its response queue"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.input_word", "u_ring_bridge.input_loaded"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request word, loaded on the falling edge before the toggle flips and captured on the compute side when the synchronized toggle changes, at least two cycles after the toggle and half a ring_clk period before the word can change"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.u_response_fifo.memory*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "response queue words, read only behind the synchronized write pointer, at an address chosen on the falling edge from that pointer"
 
 # POWER

@@ -5,5 +5,7 @@ set stage $::env(CHECK_STAGE)
 # constraint that matches no object ends the run with an error.
 read_libraries
 read_db $results/$stage.odb
-read_sdc $::env(SDC)
-puts "CONSTRAINTS $design $stage: every object named in $::env(SDC) exists"
+foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+    read_sdc $sdc
+    puts "CONSTRAINTS $design $stage: every object named in $sdc exists"
+}

@@ -19,7 +19,7 @@ detailed_placement
 # Port delays count from the mean clock arrival, which exists only once the
 # tree stands, so the SDC is read again before the repairs.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_mode_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 

@@ -69,6 +69,24 @@ proc read_corner_libraries {} {
     }
 }
 
+# MODES
+# The flow times and repairs the sign-off modes, func and shift, in one
+# session. The corners' scenes (slow, and fast from the clock tree on) time
+# the functional mode, and the shift mode gets a scene at each of them.
+proc read_mode_constraints {} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+}
+
+proc define_mode_scenes {corners} {
+    if {$corners eq "slow"} {
+        define_scene slow -mode func -liberty [liberty_files SS]
+    }
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [liberty_files [dict get $::corner_names $corner]]
+    }
+}
+
 # The weakest cells stay out of repair, and the scan flops and clock gates
 # are placed by the scan swap and synthesis alone. Filler and tap cells have
 # no timing view, so they need no bar.
@@ -84,7 +102,8 @@ proc open_design {} {
     read_libraries
     read_verilog $::env(NETLIST)
     link_design $::design
-    read_sdc $::env(SDC)
+    read_mode_constraints
+    define_mode_scenes slow
     source $::platform_dir/setRC.tcl
     set_flow_dont_use
 }
@@ -94,9 +113,11 @@ proc open_stage {stage {corners slow}} {
         read_libraries
     } else {
         read_corner_libraries
+        set corners {slow fast}
     }
     read_db $::results/$stage.odb
-    read_sdc $::env(SDC)
+    read_mode_constraints
+    define_mode_scenes $corners
     source $::platform_dir/setRC.tcl
     set_flow_dont_use
 }

@@ -5,10 +5,11 @@ set views $::env(BLOCK_VIEWS)
 read_libraries [dict get $corner_names $corner]
 read_db $results/final.odb
 
-# Without the input drivers, which the model would count into every arc.
+# The views are written in the functional mode, without the input drivers,
+# which the model would count into every arc.
 set ::abstract_views 1
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 
 # PARASITICS

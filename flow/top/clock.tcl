@@ -102,8 +102,8 @@ proc hang_on_tree {memory pin_name port_net} {
 
 # Early and late arrival (ps) of the rising clock at a pin.
 proc clock_arrival {pin {corner ""}} {
-    set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
-    with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
+    set scene [expr {$corner eq "" ? "slow" : $corner}]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
         error "no rising clk arrival at $pin: $text"
     }

@@ -51,7 +51,7 @@ foreach memory $memories {
 global_connect
 detailed_placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_mode_constraints
 estimate_parasitics -placement
 
 # BALANCE
