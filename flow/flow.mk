@@ -64,8 +64,8 @@ $(TILE_LAYOUT)/8_global_route.odb: $(TILE_LAYOUT)/7_clock_tree.odb flow/common/g
 $(TILE_LAYOUT)/9_detail_route.odb: $(TILE_LAYOUT)/8_global_route.odb flow/tile/detail_route.tcl
 	$(call tile_stage,9_detail_route,flow/tile/detail_route.tcl)
 
-$(TILE_LAYOUT)/10_eco.odb: $(TILE_LAYOUT)/9_detail_route.odb flow/tile/eco.tcl
-	$(call tile_stage,10_eco,flow/tile/eco.tcl)
+$(TILE_LAYOUT)/10_eco.odb: $(TILE_LAYOUT)/9_detail_route.odb flow/common/eco.tcl
+	$(call tile_stage,10_eco,flow/common/eco.tcl)
 
 # The fill stage writes the final database and DEF too.
 $(TILE_LAYOUT)/11_fill.odb: $(TILE_LAYOUT)/10_eco.odb flow/tile/fill.tcl
@@ -131,7 +131,10 @@ $(TOP_LAYOUT)/9_global_route.odb: $(TOP_LAYOUT)/8_repair_timing.odb flow/top/glo
 $(TOP_LAYOUT)/10_detail_route.odb: $(TOP_LAYOUT)/9_global_route.odb flow/top/detail_route.tcl
 	$(call top_stage,10_detail_route,flow/top/detail_route.tcl)
 
-$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/10_detail_route.odb flow/top/finish.tcl
+$(TOP_LAYOUT)/11_eco.odb: $(TOP_LAYOUT)/10_detail_route.odb flow/common/eco.tcl
+	$(call top_stage,11_eco,flow/common/eco.tcl)
+
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/11_eco.odb flow/top/finish.tcl
 	$(call top_stage,final,flow/top/finish.tcl)
 
 # The top's GDS is streamed from its DEF with the cells' and the tile's GDS.

@@ -56,6 +56,8 @@ set hold_margin      10.0       ;# ps
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 
 # ECO
+set eco_input        9_detail_route
+set eco_stage        10_eco
 set eco_setup_margin 5.0        ;# ps, on extracted wires
 set eco_hold_margin  10.0       ;# ps, at both corners
 

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/setup.tcl
-open_stage 10_detail_route
+open_stage 11_eco
 
 # FILL
 # Every gap in the rows gets a filler cell. Decap cells stay out, since they

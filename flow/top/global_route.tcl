@@ -14,6 +14,7 @@ estimate_parasitics -global_routing
 # and hold are repaired again on them, hold at both corners.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
 join_regions [dbu $region_reach]
 detailed_placement

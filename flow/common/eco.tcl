@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 set ::clock_tree_built 1
-open_stage 9_detail_route both
+open_stage $eco_input both
 set block [ord::get_db_block]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -8,8 +8,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/10_eco_before.spef
-read_spef $results/10_eco_before.spef
+write_spef $results/${eco_stage}_before.spef
+read_spef $results/${eco_stage}_before.spef
 puts [format "ECO %s before: setup %.1f ps, hold %.1f ps" $design \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -30,6 +30,7 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_design
 detailed_placement
 check_placement -verbose
 
@@ -59,17 +60,17 @@ global_route -end_incremental
 detailed_route \
     -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $results/10_eco_drc.rpt \
+    -output_drc $results/${eco_stage}_drc.rpt \
     -verbose 1
-set antenna_violations [check_antennas -report_file $results/10_eco_antenna.rpt]
+set antenna_violations [check_antennas -report_file $results/${eco_stage}_antenna.rpt]
 puts "ANTENNA $design: $antenna_violations violations"
 
-save_stage 10_eco
+save_stage $eco_stage
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/10_eco.spef
-read_spef $results/10_eco.spef
+write_spef $results/$eco_stage.spef
+read_spef $results/$eco_stage.spef
 report_clock_skew
 puts [format "CLOCK %s largest clock slew %.1f ps" $design [clock_slew]]
-report_stage_figures 10_eco
+report_stage_figures $eco_stage
