@@ -4,6 +4,9 @@ PNR_TOOL = laypnr
 SIM_TOOL = poppy
 EQUIV_TOOL = eqcheck
 
+# Settings of the router's timer that every layout session sources.
+PNR_TIMER_SETUP = tools/timer.tcl
+
 # Every team tool must be on PATH before any build step runs.
 .PHONY: tools-present
 tools-present:
