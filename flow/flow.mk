@@ -9,12 +9,15 @@ TILE_LAYOUT  ?= $(BUILD)/kf_tile
 TOP_LAYOUT   ?= $(BUILD)/kf_top
 TILE_VIEWS    = $(TILE_LAYOUT)/views
 
-LAYOUT_COMMON = flow/common/setup.tcl flow/common/netlist.tcl flow/common/floorplan.tcl flow/common/scan.tcl
+LAYOUT_COMMON = $(PNR_TIMER_SETUP) flow/common/setup.tcl flow/common/netlist.tcl flow/common/floorplan.tcl flow/common/scan.tcl
 VIEW_CORNERS  = slow typical fast
 
 # design, results, netlist, constraints
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	DESIGN=$(1) RESULTS=$(2) NETLIST=$(3) FUNC_SDC=$(4)_func.sdc SHIFT_SDC=$(4)_shift.sdc BLOCK_VIEWS=$(TILE_VIEWS) TILE_CHAINS=$(TILE_LAYOUT)/scan_chains.txt
+
+# Layout sessions source the router's timer settings.
+pnr_run = TIMER_SETUP=$(PNR_TIMER_SETUP) $(PNR_TOOL)
 
 # results, stage, command; the log and the stage's run time go to results/logs
 define run_logged
@@ -28,8 +31,8 @@ define run_logged
 	fi
 endef
 
-tile_stage = $(call run_logged,$(TILE_LAYOUT),$(1),$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) $(PNR_TOOL) -no_init -exit $(2))
-top_stage  = $(call run_logged,$(TOP_LAYOUT),$(1),$(call layout_env,kf_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC)) $(PNR_TOOL) -no_init -exit $(2))
+tile_stage = $(call run_logged,$(TILE_LAYOUT),$(1),$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) $(pnr_run) -no_init -exit $(2))
+top_stage  = $(call run_logged,$(TOP_LAYOUT),$(1),$(call layout_env,kf_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC)) $(pnr_run) -no_init -exit $(2))
 
 # TILE
 $(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) flow/tile/floorplan.tcl flow/tile/settings.tcl $(LAYOUT_COMMON)
@@ -86,16 +89,22 @@ $(TILE_LAYOUT)/final.gds: $(TILE_LAYOUT)/final.def flow/common/gds.py
 	$(call run_logged,$(TILE_LAYOUT),gds,$(KLAYOUT) -zz -r flow/common/gds.py -rd in_def=$< -rd out_gds=$@ \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)")
 
+# The router's extraction made the tile's clock-to-output arcs about 15 ps
+# slower than OpenROAD's, which the flat timing and sign-off use, so the views
+# take OpenROAD's.
+$(TILE_LAYOUT)/final.spef: $(TILE_LAYOUT)/final.def flow/tile/extract.tcl
+	$(call run_logged,$(TILE_LAYOUT),extract,$(call layout_env,kf_tile,$(TILE_LAYOUT),,) $(OPENROAD) -no_init -exit flow/tile/extract.tcl)
+
 # Each corner's timing view is written in a session of its own, so that no
 # corner takes another's delays.
-$(TILE_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/final.odb flow/tile/views.tcl
+$(TILE_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef flow/tile/views.tcl
 	@mkdir -p $(@D)
-	$(call run_logged,$(TILE_LAYOUT),views_$*,$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) VIEW_CORNER=$* $(PNR_TOOL) -no_init -exit flow/tile/views.tcl)
+	$(call run_logged,$(TILE_LAYOUT),views_$*,$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) VIEW_CORNER=$* $(pnr_run) -no_init -exit flow/tile/views.tcl)
 
 $(TILE_VIEWS)/kf_tile.lef: $(TILE_VIEWS)/kf_tile_slow.lib
 	@test -f $@
 
-# The slow corner's session extracts the routed tile for all three.
+# The slow corner's view is written first, with the abstract.
 $(TILE_VIEWS)/kf_tile_typical.lib $(TILE_VIEWS)/kf_tile_fast.lib: $(TILE_VIEWS)/kf_tile_slow.lib
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/kf_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib)
@@ -179,8 +188,8 @@ CHECK_SCRIPTS = flow/common/check_constraints.tcl flow/common/flow_checks.tcl
 
 # results, design, netlist, constraints, stage
 define run_checks
-$(call run_logged,$(1),constraints_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(PNR_TOOL) $(PNR_STRICT) -no_init -exit flow/common/check_constraints.tcl)
-$(call run_logged,$(1),flow_checks_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(PNR_TOOL) -no_init -exit flow/common/flow_checks.tcl)
+$(call run_logged,$(1),constraints_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(pnr_run) $(PNR_STRICT) -no_init -exit flow/common/check_constraints.tcl)
+$(call run_logged,$(1),flow_checks_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(pnr_run) -no_init -exit flow/common/flow_checks.tcl)
 endef
 
 $(TILE_LAYOUT)/%.checks: $(TILE_LAYOUT)/%.odb $(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) $(CHECK_SCRIPTS)

@@ -4,6 +4,9 @@ set design       $::env(DESIGN)
 set results      $::env(RESULTS)
 
 set_thread_count $::env(THREADS)
+if {[info exists ::env(TIMER_SETUP)]} {
+    source $::env(TIMER_SETUP)
+}
 
 set level        [string map {kf_ ""} $design]
 

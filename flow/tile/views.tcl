@@ -13,15 +13,9 @@ read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# The routed tile is extracted once, in the slow corner's session, and each
-# corner reads the same file, since the platform has one set of rules.
-set spef $results/final.spef
-if {$corner eq "slow"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-}
-read_spef $spef
+# The routed tile is extracted once, by OpenROAD, and each corner reads the
+# same file, since the platform has one set of rules.
+read_spef $results/final.spef
 
 write_timing_model -library_name kf_tile_$corner -cell_name kf_tile $views/kf_tile_$corner.lib
 
