@@ -56,9 +56,13 @@ FINAL_TOP_SPEF ?= $(SIGNOFF_OUT)/kf_top/parasitics/CORNER.spef
 FINAL_TILE_CHAINS ?= $(BUILD)/kf_tile/scan_chains.txt
 FINAL_TOP_CHAINS ?= $(BUILD)/kf_top/scan_chains.txt
 
-# The flat timing reads OpenROAD's timing commands; the router runs them
-# several times faster than the open tool on the whole block.
-FLAT_STA ?= $(PNR_TOOL)
+# The flat timing and the model comparison run in OpenSTA, which times every
+# cell by its tables as sign-off does. The router's timer adds delay where a
+# gate's inputs switch together (tools/README.rst), and read the tile 50 ps
+# worse than sign-off in the functional mode. The clock figures stay with the
+# router, whose clock arrivals match OpenSTA's within 0.2 ps.
+FLAT_STA ?= sta
+CLOCK_STA ?= $(PNR_TOOL)
 
 .PHONY: own-checks flat-timing model-flat clock-figures floorplan-final scan-shift
 own-checks: flat-timing model-flat clock-figures floorplan-final scan-shift
@@ -77,7 +81,7 @@ FLAT_INPUTS = $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) \
 	constraints/kf_top.sdc constraints/kf_top_func.sdc constraints/kf_top_shift.sdc \
 	$(SIGNOFF_SCRIPTS)/load_design.tcl
 
-# run folder, script, view
+# run folder, script, view, timer
 define own_timing
 	@mkdir -p $(1)
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) REPORT_DIR=$(1) VIEW=$(3) \
@@ -87,21 +91,21 @@ define own_timing
 	TOP_SPEF=$(subst CORNER,$(lastword $(subst _, ,$(notdir $(1)))),$(FINAL_TOP_SPEF)) \
 	TILE_SPEF=$(subst CORNER,$(lastword $(subst _, ,$(notdir $(1)))),$(FINAL_TILE_SPEF)) \
 	TILE_LIB=$(KF_TILE_VIEWS)/kf_tile_$(call view_corner,$(lastword $(subst _, ,$(notdir $(1))))).lib \
-	$(FLAT_STA) -no_init -exit $(2) > $(1)/$(3)_$(basename $(notdir $(2))).log 2>&1 \
+	$(4) -no_init -exit $(2) > $(1)/$(3)_$(basename $(notdir $(2))).log 2>&1 \
 	|| { tail -n 20 $(1)/$(3)_$(basename $(notdir $(2))).log; exit 1; }
 endef
 
 $(OWN_CHECKS)/%/flat.txt: $(FLAT_INPUTS) $(SIGNOFF_SCRIPTS)/flat_timing.tcl
 	rm -f $@
-	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/flat_timing.tcl,flat)
+	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/flat_timing.tcl,flat,$(FLAT_STA))
 
 $(OWN_CHECKS)/%/model.txt: $(FLAT_INPUTS) $(SIGNOFF_SCRIPTS)/flat_timing.tcl
 	rm -f $@
-	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/flat_timing.tcl,model)
+	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/flat_timing.tcl,model,$(FLAT_STA))
 
 $(OWN_CHECKS)/%/clocks.txt: $(FLAT_INPUTS) $(SIGNOFF_SCRIPTS)/clock_tree.tcl
 	rm -f $@
-	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/clock_tree.tcl,flat)
+	$(call own_timing,$(@D),$(SIGNOFF_SCRIPTS)/clock_tree.tcl,flat,$(CLOCK_STA))
 
 flat-timing: $(foreach run,$(TIMING_RUNS),$(OWN_CHECKS)/$(run)/flat.txt)
 	tclsh $(SIGNOFF_SCRIPTS)/judge.tcl flat_timing $(FIGURES)/flat_timing.txt $(addprefix $(OWN_CHECKS)/,$(TIMING_RUNS))

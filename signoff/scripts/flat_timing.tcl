@@ -59,34 +59,39 @@ proc loads_beyond {pin tile} {
     return $loads
 }
 
-# Worst path through any of the pins, as "slack start end", where start and
-# end say whether the path begins or ends at a port of the top. The port
-# budgets count from the mean clock arrival over the registers that each
-# view sees, so paths from and to ports differ between the views by design
-# and are not compared.
+# Worst slack through any of the pins, as "slack start end". A pin's own
+# slack is that of the worst path through it, so one search serves all pins.
 proc worst {pins side} {
     if {[llength $pins] == 0} {
         return {untimed - -}
     }
     set slack ""
-    set start -
-    set end -
-    foreach path_end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        set value [get_property $path_end slack]
+    foreach pin $pins {
+        set value [get_property $pin slack_$side]
         if {![string is double -strict $value] || abs($value) > 1e20} {
             continue
         }
         if {$slack eq "" || $value < $slack} {
             set slack $value
-            set start [expr {[get_property [get_property $path_end startpoint] is_port] ? "port" : "register"}]
-            set end [expr {[get_property [get_property $path_end endpoint] is_port] ? "port" : "register"}]
         }
     }
     if {$slack eq ""} {
         return {untimed - -}
     }
-    return [list [format %.1f $slack] $start $end]
+    return [list [format %.1f $slack] register register]
 }
+
+# The port budgets count from the mean clock arrival over the registers that
+# each view sees, so paths from and to ports differ between the views by
+# design. Once the figures above are taken, those paths are cut, and every
+# pin is judged by its paths between registers.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
+# The open timer's early pin slacks leave out the credit for the clock path
+# that launch and capture share, so both views are compared without it. A
+# path through a tile pin shares only the top's tree, which both views hold.
+set sta_crpr_enabled 0
 
 set boundary_pins 0
 foreach tile $tiles {

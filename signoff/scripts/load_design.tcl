@@ -5,7 +5,7 @@ set view $::env(VIEW)
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
-set_thread_count $::env(THREADS)
+sta::set_thread_count $::env(THREADS)
 
 # A missing input stops the run, never an empty report.
 proc need_file {path} {
