@@ -58,14 +58,17 @@ Clocks and timing
 The port budgets count from the mean clock arrival at the block's registers:
 hits, seeds and ``bx_start`` arrive at most 350 ps after it, the track port
 must be captured with 540 ps of output delay, and the ring ports have 8 ns each
-way. Scan shift runs both clocks at 100 MHz with ``scan_en`` high.
+way. Scan shift runs both clocks at 100 MHz with ``scan_en`` high, and the
+transitions of ``scan_en`` are timed at that clock.
 
 Physical
 --------
 
 * The block is an L-shaped outline, 725.8 um by 241.9 um in its bounding box,
   with the northeast notch (35% by 30%) left free for the link receiver. Hit
-  pins face the notch's west side and seed pins its south side.
+  pins face the notch's west side and seed pins its south side, each set back
+  72 nm from the notch edge (the M4 and M5 spacing to wide metal), so the
+  receiver's wires must reach that far inside the notch.
 * ``trk_*`` leaves on the south edge under the merge unit at the east end.
   ``ring_*``, ``ring_clk``, ``ring_rst_n`` and ``scan_*`` are on the west edge.
 * Signals use M1 to M7. The chip's power mesh must reach the block's M8 and M9
@@ -82,3 +85,7 @@ There are 96 scan chains on ``clk`` and one on ``ring_clk``, each entering at
 ``scan_in[c]`` and leaving at ``scan_out[c]`` on the west edge. Every ASAP7 scan
 flop has an inverting output, so a chain inverts at every flop: a pattern
 shifted through a chain of n flops comes out inverted when n is odd.
+
+The ring chain starts with the ring bridge's falling-edge registers, so
+``scan_in[96]`` is taken on the falling edge of ``ring_clk`` and the chain
+still moves by one flop a cycle.

@@ -155,11 +155,41 @@ slack, routing, lvs and grid. Three fail:
   the worst places are the queues, whose drop is mostly local. Tiles at
   full power are still to be seen in a whole run.
 
+Straps of at most 2 um (TR11)
+-----------------------------
+
+Layout TR11 is TR7's floorplan and flow with the new grid. The deck allows
+no M9 wire wider than 2 um, so each 10 um bump strap became a
+group of five 2 um straps at a 3 um pitch, 14 um across, centred under its
+bump column: 135 straps in 27 groups, with the same 10 um of M9 in each
+column. The 1 um gap is the least that M9.S.8 allows. One pdngen call draws
+each group, because straps of separate calls that came within about 2 um of
+each other were dropped without a warning (83 of 135 drawn). The M8 straps
+and the V8 cut pitch stay.
+
+Sign-off turns each source point into a square as wide as the wire under it,
+so with the old list only the middle strap of each group was fed, and its V8
+arrays carried 22 to 24 mA a column while the outer straps were reached only
+sideways through M8. Each bump's 16 um pad covers all five straps, so every
+source point is now given on each of them.
+
+=============================================  ========  ========  =======================
+IR drop at full power (172.2 mW)               VDD       VSS       worst place
+=============================================  ========  ========  =======================
+TR7, 10 um straps                              1.86%     1.64%     queue 1, queue 0
+five 2 um straps, middle strap fed             1.99%     1.73%     queue 1, queue 0
+five 2 um straps, every strap fed (TR11)       1.77%     1.58%     queue 1, queue 0
+=============================================  ========  ========  =======================
+
+The last row is sign-off's own ir check, with the tiles at their own 15.12 mW
+each; the middle row used sign-off's IR script by hand with the same powers.
+Sign-off's drc passed on its sample of 336 of the 1,680 windows (297 of them
+with M9) with no M9 or V8 marker, and grid and routing passed. pdngen gives
+no warning, and the earlier M8 to M9 overlap without a via (PDN-0110) is gone.
+
 Open
 ----
 
-- M9 straps of at most 2 um (drc, above).
 - The power of the memories is the estimate of the specification, and that
   of the tiles comes from the tile's own workload.
-- pdngen reports one M8 to M9 overlap of 20 nm at (516.5, 157 um) on VDD
-  with no via (PDN-0110). It carries no current of note.
+- drc ran on sampled windows, as at every run of the top.
