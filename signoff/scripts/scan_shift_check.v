@@ -97,10 +97,12 @@ module scan_shift_check #(
         flushed = scan_out;
 
         // SHIFT
+        // scan_in changes 1 ns after the falling edge, clear of both edges,
+        // because the ring chain starts with falling-edge flops.
         for (cycle = 0; cycle < shift_cycles; cycle = cycle + 1) begin
+            #1;
             for (chain = 0; chain < CHAINS; chain = chain + 1)
                 scan_in[chain] = sent[chain][cycle];
-            #1;
             for (chain = 0; chain < CHAINS; chain = chain + 1)
                 seen[chain][cycle] = scan_out[chain];
             @(negedge clk);
