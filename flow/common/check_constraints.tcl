@@ -5,7 +5,8 @@ set stage $::env(CHECK_STAGE)
 # constraint that matches no object ends the run with an error.
 read_libraries
 read_db $results/$stage.odb
-foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
-    read_sdc $sdc
+foreach mode {func shift} {
+    set sdc $::env([string toupper $mode]_SDC)
+    read_sdc -mode $mode $sdc
     puts "CONSTRAINTS $design $stage: every object named in $sdc exists"
 }
