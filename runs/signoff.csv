@@ -1,31 +1,33 @@
 name,figure,value
 kf_tile,bench_seeds_per_crossing,1
 kf_tile,bench_tile_latency_cycles,59
-kf_tile,cell_area_um2,5878.13
+kf_tile,cell_area_um2,5516.65
 kf_tile,core_area_um2,9704.45
 kf_tile,die_area_um2,10161.7
 kf_tile,excepted_endpoints,0
-kf_tile,exceptions,2
-kf_tile,hold_slack_ns,0.009634
+kf_tile,exceptions,1
+kf_tile,height_over_width,2
+kf_tile,hold_slack_ns,0.00975
 kf_tile,period_ns,0.998
-kf_tile,power_mw,15.1206
-kf_tile,setup_slack_ns,0.030271
+kf_tile,power_mw,13.4793
+kf_tile,setup_slack_ns,0.029279
 kf_tile,synth_cells,30773
-kf_tile,timed_endpoints,27524
-kf_tile,wire_length_um,213271
+kf_tile,timed_endpoints,34245
+kf_tile,wire_length_um,208151
 kf_top,bench_latency_cycles,93
 kf_top,bench_latency_spread_cycles,0
 kf_top,bench_seeds_per_crossing,8
-kf_top,cell_area_um2,5614.87
+kf_top,cell_area_um2,5138.11
 kf_top,core_area_um2,159246
 kf_top,die_area_um2,163259
-kf_top,excepted_endpoints,536
-kf_top,exceptions,9
-kf_top,hold_slack_ns,0.008637
+kf_top,excepted_endpoints,768
+kf_top,exceptions,8
+kf_top,hold_slack_ns,0.013301
 kf_top,max_delays_ns,15.998
 kf_top,period_ns,0.998
-kf_top,power_mw,51.2439
-kf_top,setup_slack_ns,0.033669
-kf_top,synth_cells,20795
-kf_top,timed_endpoints,38496
-kf_top,wire_length_um,424154
+kf_top,power_mw,158.778
+kf_top,setup_slack_ns,0.041953
+kf_top,synth_cells,20369
+kf_top,timed_endpoints,45916
+kf_top,width_over_height,3
+kf_top,wire_length_um,422781
