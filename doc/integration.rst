@@ -64,8 +64,9 @@ transitions of ``scan_en`` are timed at that clock.
 Physical
 --------
 
-* The block is an L-shaped outline, 725.8 um by 241.9 um in its bounding box,
-  with the northeast notch (35% by 30%) left free for the link receiver. Hit
+* The block is an L-shaped outline, 699.84 um by 233.28 um in its bounding box
+  (layout TR12), with the northeast notch, 244.94 um by 69.93 um (35% by 30%),
+  left free for the link receiver. Hit
   pins face the notch's west side and seed pins its south side, each set back
   72 nm from the notch edge (the M4 and M5 spacing to wide metal), so the
   receiver's wires must reach that far inside the notch.

@@ -50,6 +50,46 @@ Levels and clocks
      - 10 ns
      - 3% of the period, both
 
+The size estimates were made before synthesis. The laid-out design is larger,
+mostly because of hold and timing buffers, and we plan with the figures of the
+layouts T3 and TR12 (logic cells, with taps and fill left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``kf_tile``
+     - ``kf_top`` own
+   * - cells from synthesis
+     - 30,773
+     - 20,369 (and 16 macros)
+   * - synthesis cells in the layout
+     - 30,459
+     - 20,272
+   * - hold buffers
+     - 2,661
+     - 6,394
+   * - setup, slew and wire-length buffers
+     - 1,550
+     - 3,675
+   * - port buffers
+     - 1,000
+     - 522
+   * - clock tree
+     - 296
+     - 391
+   * - tie cells at tile pins
+     - 0
+     - 107
+   * - placed in all
+     - 35,966
+     - 31,361
+
+The block therefore holds 8 x 35,966 + 31,361 = 319,089 placed logic cells,
+against the estimate of about 231,000. Most of the difference is hold
+padding: the tile's chain inputs, and in the top the ring domain's 600 ps
+hold uncertainty on its scan links and ports (record: Hold padding).
+
 The ring passes through the tiles on ``clk``, so a tile has one clock and no
 crossing. The only clock-domain crossing is the ring bridge in the top. Timing is
 signed off with 5% on-chip variation, setup at SS and hold at SS and FF. The SRAM
@@ -534,17 +574,21 @@ Power
 The static IR drop limit of 3% per rail is shared as 0.5% inside a tile and 2.5%
 in the top, because the drops of the two levels add. The SRAM power is taken as
 2.0 mW per ``fakeram7_256x32`` and 0.8 mW per ``fakeram7_64x28``. Each bump feeds
-the M9 strap segment under its pad. SLVT cells are at most 25% of the cells of
+the segments of the five 2 um M9 straps under its pad, since M9 allows no wider
+wire. SLVT cells are at most 25% of the cells of
 each tile and of the top.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 05b65d1, after both levels were routed and signed
-off once. The outline is then derived again from the routed cell areas (tile
-5,878 um2 of cells, 61.0% of its rows): 1:2 at 58% gives a tile core of about
-71.2 x 142.4 um, and the block's bounding box grows with the tile width. A later
-RTL change needs a reason from a report, a review or a failing test.
+off once. The outline was then to be derived again from the routed cell areas
+(tile 5,878 um2 of cells, 61.0% of its rows). Cutting the hold padding took the
+routed tile to 58% of its rows in the present outline (record: Hold padding),
+so the outline stays: a tile die of 71.28 x 142.56 um (10,162 um2, 1:2) with a
+core of 69.12 x 140.40 um, and the block as the floorplan derives it from the
+tile. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 Since the freeze one RTL change has been made, for a reason from a report: the
 ring bridge loads its request word and chooses its output register's read

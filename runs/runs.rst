@@ -455,5 +455,94 @@ clocks.
      - 3.2%
      - bump columns 3.5 um west, M8 straps across the seed queues, a bump row under the notch, M7 every 10.8 um, M5 offset; top synthesized again on the tile's newer slow view (20,795 cells); whole sign-off: ir VDD 1.86%, VSS 1.64%, drc fails on the 10 um M9 straps (M9.W.5), levels on the tile's GDS (record: Top IR drop)
 
+   * - T1
+     - kf_tile
+     - final
+     - +20.2
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 5619
+     - 9.0%
+     - chain input hold margin 60 ps from the routed block, delay cells in hold repair; 2,688 hold buffers (record: Hold padding)
+   * - T2
+     - kf_tile
+     - final, views
+     - +11.5
+     - 0
+     - +11.0
+     - not read
+     - 0
+     - 5598
+     - 8.9%
+     - func and shift modes in one session, shift mode with scan_en free, views in func; sign-off +29.7 / +9.4 ps, whole run S3 passes (record: Timing modes)
+   * - T3
+     - kf_tile
+     - final, views
+     - +22.9
+     - 0
+     - +9.7
+     - not read
+     - 0
+     - 5562
+     - 8.1%
+     - router's joint-input delay off, views from OpenROAD's extraction (record: Timing modes)
+   * - TR8
+     - kf_top
+     - final
+     - +7.5
+     - 0
+     - +2.0
+     - 0.025, routes 0
+     - 0
+     - not read
+     - not read
+     - hit and seed pins set back 72 nm from the notch; sign-off +19.7 / +7.0 ps (record: Routing at the notch)
+   * - TR9
+     - kf_top
+     - final
+     - +64.5
+     - 0
+     - +12.6
+     - not read
+     - 0
+     - 5411
+     - 2.6%
+     - T2's views, modes, global-route hold margin 10 ps with delay cells, ECO stage; sign-off +70.5 / +7.9 ps, two slew misses (record: Hold padding)
+   * - TR10
+     - kf_top
+     - final
+     - +42.5
+     - 0
+     - +15.8
+     - not read
+     - 0
+     - 5212
+     - 2.9%
+     - ring bridge on the falling edge, slew repair after the ECO's hold repair; sign-off +48.4 / +13.4 ps (record: Hold padding)
+   * - TR11
+     - kf_top
+     - final, GDS
+     - +25.4
+     - 0
+     - +17.1
+     - not read
+     - 514
+     - 5843
+     - 3.2%
+     - TR7 with each M9 strap split into five 2 um straps; sign-off drc passes, ir VDD 1.77%, VSS 1.58% (record: Top IR drop)
+   * - TR12
+     - kf_top
+     - final, GDS
+     - +34.7
+     - 0
+     - +13.3
+     - not read
+     - 0
+     - 5366
+     - 2.8%
+     - TR10 with T3's views and the split straps (record: Closure run)
+
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).
