@@ -54,10 +54,11 @@ RTL_HEADERS = $(wildcard rtl/*.vh)
 KF_TILE_NETLIST = $(BUILD)/kf_tile/synth/kf_tile.v
 KF_TOP_NETLIST = $(BUILD)/kf_top/synth/kf_top.v
 
-# The top takes the tile's slow timing view once the tile has been laid out,
-# and times the tile as a black box with guessed pin times until then.
+# The top is synthesized against the tile's slow timing view, so the tile is
+# laid out first. A view that make looked for before the tile's layout would
+# leave the top timed against a black box, with another netlist.
 KF_TILE_VIEWS = $(BUILD)/kf_tile/views
-KF_TILE_SLOW_LIB = $(wildcard $(KF_TILE_VIEWS)/kf_tile_slow.lib)
+KF_TILE_SLOW_LIB = $(KF_TILE_VIEWS)/kf_tile_slow.lib
 
 synth_env = SYNTH_OUT=$(@D) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
     SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
