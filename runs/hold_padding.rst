@@ -67,29 +67,35 @@ Figures are the flow's own after its last stage, and sign-off's slack for
 the same layout (``--only`` runs). Hold buffers are the cells that hold
 repair named ``hold*``.
 
-=====================================  ============  ============  ============
-kf_tile                                S2            T1            T2
-=====================================  ============  ============  ============
-chain input hold offset                100 ps        60 ps         60 ps
-delay cells in hold repair             no            yes           yes
-flow modes                             merged        merged        func, shift
-hold buffers                           5,514         2,688         2,715
-placed cells (taps left out)           39,032        36,563        36,220
-cell area                              5,923.7 um2   5,618.5 um2   5,597.9 um2
-sign-off setup (SS) / hold (FF)        +30.3 / +9.6  +28.6 / +12.2 +29.7 / +9.4
-=====================================  ============  ============  ============
+=====================================  ============  ============  ============  ============
+kf_tile                                S2            T1            T2            T3
+=====================================  ============  ============  ============  ============
+chain input hold offset                100 ps        60 ps         60 ps         60 ps
+delay cells in hold repair             no            yes           yes           yes
+flow modes                             merged        merged        func, shift   func, shift
+hold buffers                           5,514         2,688         2,715         2,661
+placed cells (taps left out)           39,032        36,563        36,220        35,966
+cell area                              5,923.7 um2   5,618.5 um2   5,597.9 um2   5,562.2 um2
+sign-off setup (SS) / hold (FF)        +30.3 / +9.6  +28.6 / +12.2 +29.7 / +9.4  +29.3 / +9.8
+=====================================  ============  ============  ============  ============
 
-=====================================  ============  ============  ============
-kf_top                                 TR7           TR9           TR10
-=====================================  ============  ============  ============
-global-route hold margin, delay cells  30 ps, no     10 ps, yes    10 ps, yes
-ECO on extracted routes                no            yes           yes
-ring bridge                            rising edge   rising edge   falling-edge word and address
-hold buffers                           11,619        6,777         5,573
-placed cells (taps left out)           36,612        31,914        30,157
-cell area                              5,843.0 um2   5,410.5 um2   5,211.7 um2
-sign-off setup (SS) / hold (FF)        +33.7 / +8.6  +70.5 / +7.9  +48.4 / +13.4
-=====================================  ============  ============  ============
+=====================================  ============  ============  ============  ============
+kf_top                                 TR7           TR9           TR10          TR12
+=====================================  ============  ============  ============  ============
+global-route hold margin, delay cells  30 ps, no     10 ps, yes    10 ps, yes    10 ps, yes
+ECO on extracted routes                no            yes           yes           yes
+ring bridge                            rising edge   rising edge   falling edge  falling edge
+hold buffers                           11,619        6,777         5,573         6,394
+placed cells (taps left out)           36,612        31,914        30,157        31,361
+cell area                              5,843.0 um2   5,410.5 um2   5,211.7 um2   5,366.2 um2
+sign-off setup (SS) / hold (FF)        +33.7 / +8.6  +70.5 / +7.9  +48.4 / +13.4 +42.0 / +13.3
+=====================================  ============  ============  ============  ============
+
+TR12 takes the views of T3, whose clock-to-output arcs come from OpenROAD's
+extraction and are about 15 ps faster than those of T2 that TR10 read, and its
+flow times without the router's joint-input delay (record: Timing modes).
+Hold repair at the top put in 821 more buffers than on TR10, mostly in the
+global-route and ECO stages; we did not sort them by cause.
 
 TR9's sign-off run failed electrical on two pins whose slew a hold buffer of
 the ECO had raised to 362 ps (limit 320 ps). The ECO stage now repairs slew
