@@ -92,8 +92,8 @@ $(TILE_LAYOUT)/final.gds: $(TILE_LAYOUT)/final.def flow/common/gds.py
 # The router's extraction made the tile's clock-to-output arcs about 15 ps
 # slower than OpenROAD's, which the flat timing and sign-off use, so the views
 # take OpenROAD's.
-$(TILE_LAYOUT)/final.spef: $(TILE_LAYOUT)/final.def flow/tile/extract.tcl
-	$(call run_logged,$(TILE_LAYOUT),extract,$(call layout_env,kf_tile,$(TILE_LAYOUT),,) $(OPENROAD) -no_init -exit flow/tile/extract.tcl)
+$(TILE_LAYOUT)/final.spef: $(TILE_LAYOUT)/final.def flow/common/extract.tcl
+	$(call run_logged,$(TILE_LAYOUT),extract,$(call layout_env,kf_tile,$(TILE_LAYOUT),,) $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
 # Each corner's timing view is written in a session of its own, so that no
 # corner takes another's delays.

@@ -1,0 +1,91 @@
+# HAND-OFF VIEWS
+# make handoff builds what chip integration takes, from the routed levels:
+#   build/handoff/kf_tile: GDS, LEF abstract, Liberty at SS, TT and FF,
+#                          netlist, SPEF, and the SDC of each mode
+#   build/handoff/kf_top:  GDS with the tiles and cells merged, netlist with
+#                          the tile as a macro, the tile's netlist, SPEF, and
+#                          the SDC of each mode
+# and build/handoff/manifest.txt, which names the commit and gives each file's
+# size and SHA-256 sum.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_TILE = $(HANDOFF)/kf_tile
+HANDOFF_TOP = $(HANDOFF)/kf_top
+HANDOFF_MODES = func shift
+
+# The layout flow writes the tile's parasitics for its timing views; the top's
+# are extracted the same way, by OpenROAD with the kit's rules.
+$(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/final.def $(TILE_VIEW_FILES) flow/common/extract.tcl
+	$(call run_logged,$(TOP_LAYOUT),extract,$(call layout_env,kf_top,$(TOP_LAYOUT),,) $(OPENROAD) -no_init -exit flow/common/extract.tcl)
+
+# The stages write their netlists beside their databases.
+$(TILE_LAYOUT)/11_fill.v $(TOP_LAYOUT)/final.v: %.v: %.odb
+	@test -f $@
+
+# file, source
+define handoff_copy
+	@mkdir -p $(dir $(1))
+	cp $(2) $(1)
+	@test -s $(1)
+endef
+
+# Views that the layout flow has written already.
+$(HANDOFF_TILE)/kf_tile.gds: $(TILE_LAYOUT)/final.gds
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_TILE)/kf_tile.lef: $(TILE_VIEWS)/kf_tile.lef
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_TILE)/kf_tile_%.lib: $(TILE_VIEWS)/kf_tile_%.lib
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_TILE)/kf_tile.v $(HANDOFF_TOP)/kf_tile.v: $(TILE_LAYOUT)/11_fill.v
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_TILE)/kf_tile.spef: $(TILE_LAYOUT)/final.spef
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_TOP)/kf_top.gds: $(TOP_LAYOUT)/final.gds
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_TOP)/kf_top.v: $(TOP_LAYOUT)/final.v
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_TOP)/kf_top.spef: $(TOP_LAYOUT)/final.spef
+	$(call handoff_copy,$@,$<)
+
+# CONSTRAINTS
+# Each mode's constraints, read on the routed and extracted level at the slow
+# corner and written out as plain SDC (flow/handoff/constraints.tcl).
+# level, layout folder, constraints prefix, mode, output
+define handoff_constraints
+	@mkdir -p $(dir $(5))
+	$(call run_logged,$(2),handoff_$(4),$(call layout_env,$(1),$(2),,$(3)) HANDOFF_MODE=$(4) HANDOFF_SDC=$(5) \
+		$(pnr_run) -no_init -exit flow/handoff/constraints.tcl)
+	@test -s $(5)
+endef
+
+$(HANDOFF_TILE)/kf_tile_%.sdc: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
+		$(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) flow/handoff/constraints.tcl
+	$(call handoff_constraints,kf_tile,$(TILE_LAYOUT),$(TILE_SDC),$*,$@)
+
+$(HANDOFF_TOP)/kf_top_%.sdc: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
+		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) flow/handoff/constraints.tcl
+	$(call handoff_constraints,kf_top,$(TOP_LAYOUT),$(TOP_SDC),$*,$@)
+
+HANDOFF_FILES = \
+	$(addprefix $(HANDOFF_TILE)/,kf_tile.gds kf_tile.lef $(foreach corner,$(VIEW_CORNERS),kf_tile_$(corner).lib) \
+		kf_tile.v kf_tile.spef $(foreach mode,$(HANDOFF_MODES),kf_tile_$(mode).sdc)) \
+	$(addprefix $(HANDOFF_TOP)/,kf_top.gds kf_top.v kf_tile.v kf_top.spef $(foreach mode,$(HANDOFF_MODES),kf_top_$(mode).sdc))
+
+# The manifest is written last, so a hand-off folder without one is
+# incomplete.
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
+	@rm -f $@
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
+	  cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); do \
+	    echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done; } > $@.partial
+	mv $@.partial $@
+	@cat $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.txt
