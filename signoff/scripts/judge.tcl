@@ -97,6 +97,9 @@ switch $kind {
             set port_paths 0
             set worst 0.0
             set worst_pin ""
+            array unset differences
+            set differences(setup) {}
+            set differences(hold) {}
             dict for {pin sides} $model {
                 if {![dict exists $flat $pin]} {
                     puts "ERROR: $run: $pin is missing in the flat view"
@@ -118,6 +121,7 @@ switch $kind {
                     }
                     incr compared
                     set difference [expr {abs($model_slack - $flat_slack)}]
+                    lappend differences($side) [list $difference $pin $model_slack $flat_slack]
                     if {$difference > $model_tolerance} {
                         incr over
                     }
@@ -137,6 +141,15 @@ switch $kind {
             figure model_flat_unmatched_${mode}_$corner $unmatched
             figure model_flat_port_paths_${mode}_$corner $port_paths
             puts "$mode $corner: worst difference [format %.1f $worst] ps at $worst_pin"
+            # The three pins of each side with the largest difference.
+            foreach side {setup hold} {
+                figure model_flat_worst_${side}_ps_${mode}_$corner \
+                    [format %.1f [lindex [lsort -real -decreasing -index 0 $differences($side)] 0 0]]
+                foreach entry [lrange [lsort -real -decreasing -index 0 $differences($side)] 0 2] {
+                    lassign $entry difference pin model_slack flat_slack
+                    puts [format "  %-5s %5.1f ps  %-28s model %8.1f  flat %8.1f" $side $difference $pin $model_slack $flat_slack]
+                }
+            }
             if {$over > 0 || $unmatched > 0} {
                 miss model_flat "[format %.1f $worst] ps at $corner $mode, $over of $compared slacks over 10 ps, $unmatched timed in one view only"
             }
