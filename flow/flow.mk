@@ -220,3 +220,10 @@ layout-check: layout-flow-checks floorplan-check
 floorplan-check: $(TILE_LAYOUT)/6_detail_place.odb $(TOP_LAYOUT)/6_detail_place.odb
 	$(check_env) DESIGN=kf_tile RESULTS=$(TILE_LAYOUT) DEF=$(TILE_LAYOUT)/6_detail_place.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 	$(check_env) DESIGN=kf_top RESULTS=$(TOP_LAYOUT) DEF=$(TOP_LAYOUT)/6_detail_place.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+
+# The integration notes' pin table, from the block's routed DEF. RUN names the
+# layout in the run table that the DEF comes from.
+.PHONY: doc-pins
+doc-pins: $(TOP_LAYOUT)/final.def scripts/pin_table.py
+	@test -n "$(RUN)" || { echo "make doc-pins RUN=<layout run>"; exit 1; }
+	$(PYTHON) scripts/pin_table.py $< $(RUN) doc/pin_table.rst
