@@ -89,3 +89,20 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/manifest.txt
+
+# READ-BACK
+# Each level timed in OpenSTA from its hand-off views alone, at SS and FF in
+# both modes, for comparison with sign-off's slacks.
+READBACK_RUNS = $(foreach level,kf_tile kf_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
+
+$(HANDOFF)/readback/%.txt: $(HANDOFF)/manifest.txt flow/handoff/readback.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) \
+		MODE=$(word 3,$(subst _, ,$*)) CORNER=$(word 4,$(subst _, ,$*)) \
+		$(FLAT_STA) -no_init -exit flow/handoff/readback.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -n 20 $(@D)/$*.log; exit 1; }
+	grep '^READBACK' $(@D)/$*.log > $@
+
+.PHONY: handoff-readback
+handoff-readback: $(foreach run,$(READBACK_RUNS),$(HANDOFF)/readback/$(run).txt)
+	@cat $^
