@@ -38,6 +38,14 @@ signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/fin
 signoff-top: $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_top.toml -j $(SIGNOFF_JOBS)
 
+# RELEASE
+# The release bars on the closed layouts: the same runs with nothing open.
+.PHONY: signoff-release
+signoff-release: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds \
+		$(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(KF_TILE_VIEW_FILES)
+	$(SIGNOFF) run signoff/kf_tile.toml --release -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/kf_top.toml --release -j $(SIGNOFF_JOBS)
+
 # OWN CHECKS
 # What the sign-off command does not measure is checked on the outputs of its
 # whole runs: the final netlists and parasitics under build/signoff/LEVEL.
