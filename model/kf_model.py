@@ -591,8 +591,10 @@ class Block:
                                      "candidates": candidates}
         self.last_activity = cycle
 
-    def run(self, stim, requests):
-        """stim: list of StimLine; requests: list of (cycle, word). Returns responses."""
+    def run(self, stim, requests, unfenced=()):
+        """stim: list of StimLine; requests: list of (cycle, word). Returns responses.
+        Requests at the cycles in unfenced need no quiet window, because the case makes
+        the frames around them give the same tracks whichever frame the request reaches."""
         responses = []
         pending = list(requests)
         seed_frames = []
@@ -620,7 +622,7 @@ class Block:
 
         if pending:
             raise ValueError("%d ring requests after the last stimulus cycle" % len(pending))
-        self.check_quiet_windows(requests, seed_frames)
+        self.check_quiet_windows([r for r in requests if r[0] not in unfenced], seed_frames)
         return responses
 
     def check_quiet_windows(self, requests, seed_frames):

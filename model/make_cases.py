@@ -320,6 +320,15 @@ def extreme_loads(rng, requests, tile):
                                                  rng.choice(EXTREMES["noise"]))))
 
 
+def saturating_loads(requests, tile):
+    """Full-scale position process noise at station 1 and a window that takes no hit there,
+    so that the station 2 prediction of p starts from a saturated P_pp and its first sum
+    passes the upper clamp."""
+    for bin in range(4):
+        requests.append((0, km.ring_word(0, tile + 1, 0x021 + 4 * bin, km.S18_MAX)))
+        requests.append((0, km.ring_word(0, tile + 1, 2 * bin, 0)))
+
+
 def tile_loads(case):
     for s in range(km.NUM_STATIONS):
         case.write(0, 0x061 + 2 * s, VT_LOAD)
@@ -354,6 +363,7 @@ class BlockCase:
         self.stats = Statistics()
         self.top_counter_reads = ALL_TOP_COUNTERS
         self.tile_counter_reads = True
+        self.unfenced = {}        # request cycle -> the latest cycle at which the request may land
         self.requests.append((0, km.ring_word(0, 0, 0x000, a_value)))
         table_loads(self.requests)
         self.requests.append((0, km.ring_word(1, 0, 0x000, 0)))
@@ -438,7 +448,18 @@ class BlockCase:
                               for v, d in line.seeds]
 
         block = km.Block()
-        responses = block.run(self.lines, self.requests)
+        responses = block.run(self.lines, self.requests, self.unfenced)
+        if self.unfenced:
+            # the bridge's delay must not matter: the same result with the request landing late
+            late = km.Block()
+            moved = sorted(((self.unfenced.get(cycle, cycle), word) for cycle, word in self.requests),
+                           key=lambda request: request[0])
+            late_responses = late.run(self.lines, moved, set(self.unfenced.values()))
+            if (late_responses != responses or late.counters != block.counters
+                    or [(t.frame_cycle, t.rank, t.track) for t in late.tracks]
+                    != [(t.frame_cycle, t.rank, t.track) for t in block.tracks]):
+                raise ValueError("%s: an unfenced request changes the result with its landing frame"
+                                 % self.name)
         for frame, info in sorted(block.frame_results.items()):
             for tile, result in enumerate(info["results"]):
                 if info["slots"][tile][0]:
@@ -501,6 +522,7 @@ def case_workload(rng):
 
 def case_slots(rng):
     case = BlockCase("slots", rng, a_value=2)
+    saturating_loads(case.requests, 7)
     for n in range(64):
         crossing = random_crossing(rng, 1, (2, 6))
         case.place_hits(n, crossing)
@@ -656,12 +678,30 @@ def case_table_writes(rng):
             case.request(cycle, word)
         window(cycle)
 
+    # A rises from 1 to 2 under seeds, so that two seed frames read one crossing. The
+    # crossing of the write's frame repeats the one before it, so the tracks are the same
+    # whichever frame the write reaches. Its own station 1 hits, and those of the next
+    # crossing, arrive in a burst that waits out the station 1 read window of the buffer.
+    double = 175
+    burst = 14
+    cycle = start(double) + 7
+    case.request(cycle, km.ring_word(0, 0, 0x000, 2))
+    case.unfenced[cycle] = start(double + 1) + 10
+    a_after[double + 1] = 2
+
     frames = 190
     crossings = {}
     for n in range(frames):
         crossing = random_crossing(rng, 8, (8, 8))
+        if n == double:
+            crossing = crossings[n - 1]   # drawn all the same, so that later crossings keep their hits
         crossings[n] = crossing
-        case.place_hits(n, crossing)
+        if n in (double, double + 1):
+            cycles = [sorted(rng.sample(range(FRAME), len(words))) for words in crossing.streams]
+            cycles[0] = list(range(burst, burst + len(crossing.streams[0])))
+            case.place_hits(n, crossing, cycles)
+        else:
+            case.place_hits(n, crossing)
     a_value = 2
     for f in range(frames):
         if f in a_after:
