@@ -2,16 +2,357 @@ Integration notes
 =================
 
 These notes are for the chip team that places the Kalman track finder block
-(``kf_top``) in the sector chip. The ports, word formats and registers are in
-the interface document, and the function in the specification.
+(``kf_top``) in the sector chip and connects it. The ports, word formats and
+registers are in the interface document (Kalman track finder: interface), and
+the function in the specification.
 
-Start-up
---------
+Figures name the run that made them. The layouts are T3 (the tile) and TR12
+(the block), described in the run table. The sign-off figures come from the
+release runs S6 (``kf_tile``) and TS3 (``kf_top``) on those layouts, and the
+model and flat timing figures from the project's own checks on the same runs.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed levels into
+``build/handoff/``, and writes ``build/handoff/manifest.txt`` last, with the
+commit and each file's size and SHA-256 sum. Nothing built is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+     - run
+   * - tile GDS
+     - ``kf_tile/kf_tile.gds``
+     - the routed tile's DEF streamed by KLayout with the kit's cell layouts
+       (``flow/common/gds.py``)
+     - T3
+   * - tile LEF abstract
+     - ``kf_tile/kf_tile.lef``
+     - the router's abstract of the routed tile: pins on M4 (west and east
+       edges) and M5 (``clk``, and the supply straps), and one obstruction
+       over the whole outline on each of M1 to M5 and on the threshold-voltage
+       layers, so the top crosses a tile on M6 and M7 only
+     - T3
+   * - tile Liberty, SS, TT and FF
+     - ``kf_tile/kf_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the router's timing model of the routed tile with OpenROAD's
+       extraction, in the functional mode, one session a corner, from the
+       constraints without input drivers; the clock pin's insertion delay is
+       inside every arc (clock to output 418 ps at SS for ``hout_frame`` at
+       the smallest load and slew)
+     - T3
+   * - tile netlist
+     - ``kf_tile/kf_tile.v``, also ``kf_top/kf_tile.v``
+     - the final netlist of the tile, without the fill and tap cells
+     - T3
+   * - tile SPEF
+     - ``kf_tile/kf_tile.spef``
+     - OpenROAD's extraction of the routed tile with the platform's rules
+       (``flow/common/extract.tcl``); the same file serves every corner
+     - T3
+   * - tile SDC, func and shift
+     - ``kf_tile/kf_tile_func.sdc``, ``kf_tile_shift.sdc``
+     - the mode's constraints read on the routed, extracted tile and written
+       out as plain SDC (``flow/handoff/constraints.tcl``), with the port
+       budgets referred to the register clock pin at the mean clock arrival
+     - T3
+   * - block GDS
+     - ``kf_top/kf_top.gds``
+     - the top's DEF streamed by KLayout with the kit's cell layouts and the
+       tile GDS merged in (``flow/top/stream.py``); the SRAM cells are empty,
+       since the kit gives the fakeram macros a LEF only
+     - TR12
+   * - block netlist
+     - ``kf_top/kf_top.v`` with ``kf_top/kf_tile.v``
+     - the top's final netlist, with ``kf_tile`` as a macro, and the tile's
+     - TR12, T3
+   * - block SPEF
+     - ``kf_top/kf_top.spef``
+     - OpenROAD's extraction of the routed top, with the tiles as abstracts
+     - TR12
+   * - block SDC, func and shift
+     - ``kf_top/kf_top_func.sdc``, ``kf_top_shift.sdc``
+     - as for the tile, on the routed, extracted top
+     - TR12
+
+The block's timing with the tile's Liberty views agrees with flat timing
+(below). For flat timing of the whole block, read both netlists with each
+tile's SPEF under its instance (``read_spef -path u_tileN``).
+
+``make handoff-readback`` times each level in OpenSTA from its hand-off views
+alone. Against sign-off's slacks in the release runs:
+
+.. list-table:: Worst setup / hold slack in ps, hand-off views against sign-off
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - hand-off views
+     - sign-off
+   * - ``kf_tile``
+     - func
+     - SS
+     - +29.3 / +24.4
+     - +29.3 / +24.4
+   * - ``kf_tile``
+     - func
+     - FF
+     - +225.5 / +8.5
+     - +226.8 / +9.8
+   * - ``kf_tile``
+     - shift
+     - SS
+     - +123.3 / +24.4
+     - +128.3 / +24.4
+   * - ``kf_tile``
+     - shift
+     - FF
+     - +225.5 / +8.5
+     - +226.8 / +9.8
+   * - ``kf_top``
+     - func
+     - SS
+     - +42.0 / +38.5
+     - +42.0 / +38.5
+   * - ``kf_top``
+     - func
+     - FF
+     - +302.4 / +13.3
+     - +303.7 / +13.3
+   * - ``kf_top``
+     - shift
+     - SS
+     - +608.4 / +38.5
+     - +608.4 / +38.5
+   * - ``kf_top``
+     - shift
+     - FF
+     - +651.9 / +13.3
+     - +651.9 / +13.3
+
+The views use OpenROAD's extraction, and their SDC fixes each budget's
+reference on the one register clock pin nearest the mean arrival, where
+sign-off takes the mean itself. The tile's setup in the shift mode at SS is
+set by an output port's budget, and there the fixed reference reads 5 ps
+tighter.
+
+Model against flat
+------------------
+
+The project's own check (``make model-flat``) times the block twice in
+OpenSTA: flat, with both netlists and every tile's parasitics, and with the
+tile's Liberty view. It compares the worst setup and hold slack through every
+signal pin of every tile (1,000 a tile, 8,000 in all; an input judged on the
+tile's side, an output on the loads outside it) at SS and FF in both modes:
+15,086 slacks in each run, the rest being untimed in both views or reached
+from ports only, such as ``scan_en`` and the chain inputs that tile 0 ties
+off. Port paths are cut
+in both views, since port budgets count from the mean clock arrival over
+registers that each view sees differently, and the shared-path credit is off
+in both, since the open timer's early pin slacks leave it out.
+
+.. list-table:: Model against flat on the release runs S6 and TS3 (limit 10 ps)
+   :header-rows: 1
+
+   * - mode and corner
+     - slacks compared
+     - worst difference
+     - worst setup pins
+     - worst hold pins
+   * - func SS
+     - 15,086
+     - 2.0 ps
+     - ``u_tile0/hout_data[0]`` (model 385.7, flat 387.7 ps),
+       ``u_tile1/hin_data[0]``, ``u_tile2/hout_data[0]``
+     - ``u_tile0/hout_data[0]`` (model 319.6, flat 318.2 ps),
+       ``u_tile1/hin_data[0]``, ``u_tile1/hout_data[0]``, 1.4 ps
+   * - func FF
+     - 15,086
+     - 1.9 ps
+     - ``u_tile7/ring_out_data[15]`` (model 658.7, flat 656.8 ps),
+       ``u_tile7/ring_out_data[10]``, ``u_tile7/scan_out[52]``
+     - ``u_tile7/ring_out_data[15]`` (model 182.0, flat 183.8 ps),
+       ``u_tile7/scan_out[52]``, ``u_tile7/ring_out_data[33]``, 1.8 ps
+   * - shift SS
+     - 15,086
+     - 2.0 ps
+     - as func SS, 9,000 ps later at the 10 ns shift period
+     - as func SS
+   * - shift FF
+     - 15,086
+     - 1.9 ps
+     - as func FF, at the shift period
+     - as func FF
+
+No slack is timed in one view only, and none differs by more than 10 ps.
+Flat timing of the whole block, paths inside the tiles included, gives setup
++29.3 ps at SS and hold +9.7 ps at FF in both modes.
+
+Outline
+-------
+
+The block is an L-shaped outline (layout TR12), in um from its lower left
+corner:
+
+    (0, 0), (0, 233.28), (454.896, 233.28), (454.896, 163.35),
+    (699.84, 163.35), (699.84, 0)
+
+so its bounding box is 699.84 x 233.28 um (163,259 um2, 3:1) and the
+northeast notch, 244.944 x 69.93 um (35% of the width by 30% of the height),
+is left free for the link receiver. The core is inset by 2.16 um on every
+side. The eight tiles stand in a row along the south edge, all R0, tile k at
+(27.216 + 79.488 k, 2.16) um, each 71.28 x 142.56 um with 8.208 um channels
+between them. The two seed queues stand just below the notch at (466.992,
+149.04) and (493.776, 149.04) um, and the six hit buffers along the band at y =
+170.64 um.
+
+Pins
+----
+
+Signal pins are 0.084 x 0.024 um rectangles on M4 (the west edge and the
+notch's west side) or M5 (the south edge and the notch's south side), on the
+routing tracks. The hit and seed pins on the notch's inner edges are set
+back 72 nm from the edge (the M4 and M5 spacing to wide metal), so the
+receiver's wires must reach that far inside the notch. The table is generated
+from the routed DEF.
+
+.. include:: pin_table.rst
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period, func
+     - period, shift
+     - uncertainty
+     - notes
+   * - compute
+     - ``clk``
+     - 0.998 ns
+     - 10 ns
+     - setup 30 ps, hold 8 ps
+     - south edge at x = 341.052 um, between tiles 3 and 4
+   * - ring
+     - ``ring_clk``
+     - 20 ns
+     - 10 ns
+     - 3% of the period both ways (600 ps in func)
+     - west edge, asynchronous to ``clk``
+
+Both modes derate every delay by 5% (early 0.95, late 1.05), and the SRAM
+cells by 10%, since their views are typical only.
+
+The clock trees are built inside the block. Their figures, from the own check
+on the release runs S6 and TS3 (root at the port, all registers, the tiles'
+included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - ``clk`` port to any flop, latest
+     - 442.5 ps
+     - 291.3 ps
+     - 595 ps
+   * - ``clk`` skew over all flops
+     - 37.1 ps
+     - 40.6 ps
+     - 100 ps
+   * - tile insertion, pin to its flops (worst tile)
+     - 252.8 ps
+     - 143.2 ps
+     - 350 ps
+   * - skew inside a tile
+     - 23.6 ps
+     - 16.3 ps
+     - 80 ps
+   * - ``ring_clk`` port to any flop, latest
+     - 74.6 ps
+     - 47.2 ps
+     -
+   * - ``ring_clk`` skew
+     - 3.0 ps
+     - 2.8 ps
+     -
+
+The chip's clock must arrive at ``clk`` and ``ring_clk`` with its own skew
+counted in its budgets; the block adds the figures above. ``ring_clk`` and
+``clk`` have no phase relation: every path between them goes through the ring
+bridge's synchronizers or its Gray-coded queue and is bounded by one compute
+period of data delay, with no hold check.
+
+Port timing budgets
+-------------------
+
+Port budgets count from the mean clock arrival at the block's registers
+(``clk`` registers for the compute ports, ``ring_clk`` registers for the ring
+ports). The chip's clock tree delivers the clock to those registers, so a
+budget does not move with the block's insertion delay. In the hand-off SDC
+each budget is referred to the register clock pin that stands at the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``hit_*``, ``seed*``, ``bx_start`` (inputs)
+     - ``clk``
+     - arrive at most 350 ps after the mean arrival, hold 0
+     - the same
+   * - ``trk_*`` (outputs)
+     - ``clk``
+     - captured with 540 ps of output delay, hold 0
+     - the same
+   * - ``ring_in*`` and ``ring_out*``
+     - ``ring_clk``
+     - 40% of the period each way (8 ns), hold 0
+     - 40% (4 ns)
+   * - ``scan_in[95:0]``, ``scan_out[95:0]``
+     - ``clk``
+     - 40% of the period (399 ps), hold 0
+     - 40% (4 ns)
+   * - ``scan_in[96]``, ``scan_out[96]``
+     - ``ring_clk``
+     - 40% of the period (8 ns)
+     - 40% (4 ns)
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 40% of the period (4 ns) from the tester; the tile pins get half the
+       period
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - at most one compute period (998 ps) from the pin to the first
+       synchronizer stage, without the clock trees; no hold check
+     - 10 ns
+
+All outputs leave from registers. The budgets above were met with a
+``BUFx4_ASAP7_75t_L`` driving every input and 4 fF on every output.
+
+Reset order
+-----------
 
 We expect the following order after power-up:
 
 1. Hold ``rst_n`` and ``ring_rst_n`` low for at least 80 ns with both clocks
-   running.
+   running: four ``ring_clk`` periods, so that the compute side sees the ring
+   reset through its synchronizer, and more than the compute-domain ring
+   (about 30 cycles), so that every word in flight has drained.
 2. Release both resets. The ring accepts a request in the first ``ring_clk``
    cycle after ``ring_rst_n`` rises. Requests made while the compute side is
    still in reset are answered with status 1 and must be repeated.
@@ -21,72 +362,106 @@ We expect the following order after power-up:
 4. Start ``bx_start``. The first pulse starts the crossing counter, and the
    block takes hits and seeds from that crossing on.
 
-Every track leaves 93 clock cycles after cycle 0 of the frame in which its seed
-arrived, so the global trigger can align the four track slots of a crossing by a
-fixed delay.
-
-Changing tables in operation
-----------------------------
+Every track leaves 93 clock cycles after cycle 0 of the frame in which its
+seed arrived, so the global trigger can align the four track slots of a
+crossing by a fixed delay.
 
 A table write reaches every seed slot from the next frame marker on, at all
 three stations, and never a seed already in flight. Because the ring crosses
-into the compute clock through synchronizers, the marker at which a write takes
-effect is known only to within one crossing. When every track must be
+into the compute clock through synchronizers, the marker at which a write
+takes effect is known only to within one crossing. When every track must be
 reproducible offline, leave the seed slots empty for the crossings around the
 write, or read the write's response and count from there. A change of A takes
 effect from the next seed frame on.
 
-Clocks and timing
------------------
+Scan
+----
+
+There are 97 scan chains, each entering at ``scan_in[c]`` and leaving at
+``scan_out[c]`` on the west edge, with ``scan_en`` high during shift. Chains 0
+to 95 run on ``clk``, through tiles 0 to 7 (68 or 69 flops each) and the top's
+own segment, 625 or 626 flops in all. Chain 96 runs on ``ring_clk`` through
+the ring bridge, 116 flops, starting with its falling-edge registers, so
+``scan_in[96]`` is taken on the falling edge of ``ring_clk`` and the chain
+still moves by one flop a cycle. Shift runs both clocks at 100 MHz. Every
+ASAP7 scan flop has an inverting output, so a chain inverts at every flop: a
+pattern shifted through a chain of n flops comes out inverted when n is odd.
+The own scan check shifted a pattern through all 97 chains of the final
+netlists (runs S6 and TS3).
+
+Clock gates are the kit's ICG with the test enable on ``scan_en``, so every
+gated register shifts.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 0.7 V, whose pins are
+the M9 straps. Each bump column stands over a group of five 2 um M9 straps at
+3 um pitch (14 um across), since the deck allows no M9 wire over 2 um. The
+columns are 25 um apart, VDD and VSS in turn:
+
+* VDD columns at x = 21.5 + 50 i um (i = 0 to 13), VSS columns at x = 46.5 +
+  50 i um (i = 0 to 12).
+* West of the notch (x below 454.9 um) the bump rows are at y = 25, 75, 125,
+  175 and 224 um; the columns under the notch have rows at y = 25, 75, 125
+  and 150 um.
+* Sign-off fed each bump at three points 8 um apart along each strap of its
+  group (975 points on VDD, 915 on VSS), for a 16 um pad.
+
+M8 carries 2 um straps, one VDD and one VSS every 10.8 um, and M5 to M7 take
+the supply down to the rails, the tiles' M5 supply straps and the SRAMs.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - port
-     - period
-     - notes
-   * - compute
-     - ``clk``
-     - 0.998 ns
-     - enters at the south edge between tiles 3 and 4
-   * - ring
-     - ``ring_clk``
-     - 20 ns
-     - asynchronous to ``clk``, west edge
+   * - figure
+     - budget
+     - measured
+     - run
+   * - static IR drop inside a tile
+     - 0.5%
+     - 0.27%
+     - S6
+   * - static IR drop in the top, with each tile at its own power
+     - 2.5%
+     - VDD 1.76%, VSS 1.58%
+     - TS3
+   * - block power at TT, sign-off's workload
+     -
+     - 158.8 mW
+     - TS3
+   * - one tile, its own workload
+     -
+     - 13.48 mW
+     - S6
 
-The port budgets count from the mean clock arrival at the block's registers:
-hits, seeds and ``bx_start`` arrive at most 350 ps after it, the track port
-must be captured with 540 ps of output delay, and the ring ports have 8 ns each
-way. Scan shift runs both clocks at 100 MHz with ``scan_en`` high, and the
-transitions of ``scan_en`` are timed at that clock.
+The two levels' drops add, so the block's budget of 3% per rail is shared as
+0.5% inside a tile and 2.5% in the top. The SRAM power is an estimate: 2.0 mW
+per ``fakeram7_256x32`` (six hit buffers) and 0.8 mW per ``fakeram7_64x28``
+(two seed queues), since the kit gives them no power view.
 
-Physical
---------
+Layers
+------
 
-* The block is an L-shaped outline, 699.84 um by 233.28 um in its bounding box
-  (layout TR12), with the northeast notch, 244.94 um by 69.93 um (35% by 30%),
-  left free for the link receiver. Hit
-  pins face the notch's west side and seed pins its south side, each set back
-  72 nm from the notch edge (the M4 and M5 spacing to wide metal), so the
-  receiver's wires must reach that far inside the notch.
-* ``trk_*`` leaves on the south edge under the merge unit at the east end.
-  ``ring_*``, ``ring_clk``, ``ring_rst_n`` and ``scan_*`` are on the west edge.
-* Signals use M1 to M7. The chip's power mesh must reach the block's M8 and M9
-  straps, and the static drop budget inside the block is 2.5% of the top level
-  plus 0.5% inside each tile.
-* Hand-off views are built by ``make`` (GDS, LEF, Liberty at SS, TT and FF,
-  netlist, SPEF and SDC of both levels). The SRAM views are typical only, so
-  figures that rest on them are estimates.
+* The tiles use M1 to M5: signals on M2 to M5, supply rails on M1 and M2, and
+  M5 supply straps, which are their pins.
+* The top routes signals on M2 to M7, and over the tiles on M6 and M7 only.
+* M5 to M8 carry the top's supply mesh, and M9 its straps under the bumps.
+* No layer is left free over the block. Above it, the chip may use only the
+  gaps between the M9 strap groups (11 um every 25 um) and between the M8
+  strap pairs (4.8 um every 10.8 um), and nothing may land on the straps but
+  the bumps' own vias.
 
-Scan
-----
+What rests on estimates
+-----------------------
 
-There are 96 scan chains on ``clk`` and one on ``ring_clk``, each entering at
-``scan_in[c]`` and leaving at ``scan_out[c]`` on the west edge. Every ASAP7 scan
-flop has an inverting output, so a chain inverts at every flop: a pattern
-shifted through a chain of n flops comes out inverted when n is odd.
-
-The ring chain starts with the ring bridge's falling-edge registers, so
-``scan_in[96]`` is taken on the falling edge of ``ring_clk`` and the chain
-still moves by one flop a cycle.
+* The SRAM views are typical only. Their timing takes a 10% derate in both
+  directions, and their power is the estimate above, so the top's timing into
+  and out of the SRAMs, its power and its IR drop are estimates.
+* The kit's fakeram macros have no layout, so the SRAM cells in the block GDS
+  are empty and LVS and DRC inside them are not checked.
+* DRC runs on sampled windows at both levels (36 of 120 for the tile, 336 of
+  1,680 for the top); the windows that were not run are not checked.
+* The tile's views come from OpenROAD's extraction of the tile, and the flat
+  timing from sign-off's; the two agree to the model-against-flat figures
+  above.
