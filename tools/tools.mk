@@ -100,6 +100,17 @@ equiv-tile: $(KF_TILE_NETLIST) tools/eqcheck/kf_tile.yaml tools/remove_ports.py
 	$(PYTHON) tools/remove_ports.py scan_out < $(KF_TILE_EQUIV_NETLIST) > $(tile_real)/equiv/net.v
 	cd $(tile_real) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_tile.yaml
 
+# The same proof on the signed-off tile: the final netlist of the last whole
+# sign-off run (build/signoff/kf_tile/layout/final.v), with the clock tree,
+# hold buffers and ECO cells of the routed layout. It writes the same folder as
+# equiv-tile, so build/kf_tile/equiv holds whichever ran last.
+SIGNED_TILE_NETLIST = $(BUILD)/signoff/kf_tile/layout/final.v
+
+.PHONY: equiv-tile-final
+equiv-tile-final:
+	test -f $(SIGNED_TILE_NETLIST)
+	$(MAKE) equiv-tile KF_TILE_EQUIV_NETLIST=$(SIGNED_TILE_NETLIST)
+
 # LAYOUT CHECKS
 # In strict mode the router stops with an error at any message of something
 # dropped or guessed, such as an SDC command whose object list matches nothing
