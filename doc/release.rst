@@ -37,6 +37,7 @@ From a clean checkout, with the tools that the tool notes (Tools) list installed
    make signoff THREADS=8           # both levels to GDS, sign-off, own checks
    make handoff THREADS=8           # the hand-off views and their manifest
    make handoff-readback            # each level timed from its views alone
+   make equiv-tile-final            # the signed-off tile proved against the RTL
    make signoff-release THREADS=8   # the release bars on the closed layouts
 
 ``make signoff`` runs synthesis and layout of the tile, its timing views, the
@@ -47,7 +48,9 @@ give the same layouts at any thread count.
 Run times
 ---------
 
-On 8 threads of this machine:
+On 8 threads. The machine of the clean run of the release commit ran the
+sign-off checks about 1.5 to 2 times slower than the one of the earlier runs
+(record: Release runs), so both are given where both were measured.
 
 .. list-table::
    :header-rows: 1
@@ -56,20 +59,25 @@ On 8 threads of this machine:
      - time
      - run
    * - ``make signoff`` from an empty build folder
-     - 64 minutes
-     - clean run of commit fdb6939
+     - 131 minutes (tile 21, top 72, own checks 38); 64 minutes on the
+       earlier machine
+     - clean run of the release commit 4434393; clean run of commit fdb6939
    * - ``make handoff`` once the layouts exist
-     - 36 s on 4 threads
-     - working build of T3 and TR12
+     - 50 s; 36 s on 4 threads on the earlier machine
+     - clean run of the release commit; working build of T3 and TR12
    * - ``make handoff-readback``
-     - 63 s with 4 jobs
-     - working build of T3 and TR12
+     - 83 s with 4 jobs; 63 s on the earlier machine
+     - clean run of the release commit; working build of T3 and TR12
+   * - ``make equiv-tile-final``
+     - 25 s
+     - clean run of the release commit
    * - ``make signoff-release``
-     - 602 s for the tile, 2,043 s for the top
+     - 602 s for the tile, 2,043 s for the top, on the earlier machine
      - release runs S6 and TS3
    * - ``make ci``
-     - 23 minutes with ``CI_JOBS=4``
-     - CI on commit 810da4a
+     - 34 minutes with ``CI_JOBS=4`` beside the clean run; 23 minutes on the
+       earlier machine
+     - CI on the release commit; CI on commit 810da4a
 
 Known limits
 ------------
@@ -81,8 +89,11 @@ Known limits
 * DRC runs on sampled windows (36 of 120 for the tile, 336 of 1,680 for the
   top). LVS traces metal and vias to the cells' pins, since the kit has no
   LVS deck.
-* The tile's equivalence proof settles 753 of 20,304 compare points by
-  random simulation (20,000 cycles), not by proof.
+* The sign-off command's equivalence check of the tile settles 753 of 20,304
+  compare points by random simulation (20,000 cycles), not by proof. The
+  equivalence tool proves the signed-off tile netlist against the RTL with
+  ``scan_en`` at 0 (``make equiv-tile-final``); the top's netlist has no
+  proof of its own beyond the sign-off command's check.
 * Four mutants survive, and no legal input that shows them at a port was
   found (record: Release runs).
 * The ring chain's scan links carry the functional 600 ps hold uncertainty

@@ -84,7 +84,9 @@ equals the one above.
    SCAN kf_tile PASS: 96 chains, longest 69 flops
    SCAN kf_top PASS: 97 chains, longest 626 flops
 
-The check lists of both levels are in runs/signoff/. CI (``.ci/run``) passed
+The check lists of that run were replaced in runs/signoff/ by those of the
+clean run of the release commit (record: Release runs), whose figures are
+the same. CI (``.ci/run``) passed
 all nine steps on a fresh clone of the same commit. Not run or left out: drc
 ran on sampled windows (36 of 120 at the tile, 336 of 1,680 at the top); the
 kit has no antenna rules; LVS traces metal to the cells' pins with no device

@@ -121,3 +121,69 @@ alone in 63 s with 4 jobs. The views agree with sign-off within 1.3 ps, but
 for the tile's shift-mode setup at SS (123.3 against 128.3 ps), where an
 output port's budget counts from the one register that the written SDC names
 in place of the mean arrival (integration notes, Hand-off views).
+
+Clean run of the release commit
+-------------------------------
+
+The release commit 4434393 was cloned afresh into an empty folder, with an
+empty build folder and a home folder of its own that held nothing, and these
+ran one after the other on 8 threads:
+
+.. code-block:: text
+
+   signoff   rc=0 s=7837   make signoff THREADS=8
+   handoff   rc=0 s=50     make handoff THREADS=8
+   readback  rc=0 s=83     make -j 4 handoff-readback
+
+``make signoff`` took 131 minutes: synthesis and layout of the tile 3, the
+tile's sign-off and timing views 18, synthesis and layout of the top 6, the
+top's sign-off 66 and the own checks 38. CI (``.ci/run`` with ``CI_JOBS=4``)
+ran on another fresh clone of the same commit during its first 34 minutes and
+passed all nine steps in 2,023 s. The sign-off checks ran about 1.5 to 2 times
+slower than in S6 and TS3 on the earlier machine (the top's lvs 1,109 against
+659 s, its drc ending at 3,981 against 2,043 s), so the run times in the
+release notes give both.
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT_TIMING PASS
+   MODEL_FLAT PASS
+   CLOCK_TREE PASS
+   FLOORPLAN kf_tile PASS
+   FLOORPLAN kf_top PASS
+   SCAN kf_tile PASS: 96 chains, longest 69 flops
+   SCAN kf_top PASS: 97 chains, longest 626 flops
+
+Both sign-off figure lines equal those of the working build (setup +29.3 and
++42.0 ps at SS, hold +9.8 and +13.3 ps at FF), and so does every own-check
+figure of S6 and TS3 above (tile insertion 252.5 ps for tile 0 and 252.8 ps
+for tiles 6 and 7, the worst). The check
+lists are in runs/signoff/ (``kf_tile.txt``, ``kf_top.txt``).
+
+The hand-off manifest names commit 4434393 and gives the GDS sums
+
+.. code-block:: text
+
+   eaa062dde32337160da29c198f6a4c781fc44b1d9ee4c85d15b6d437ccfaad44  52666910  kf_tile/kf_tile.gds
+   4bc85ca9412c06df3e075bc2db09ab47ef84905a3eea6b3867fea7dce3a13962 204395024  kf_top/kf_top.gds
+
+which are those of the working build's hand-off, so the clean run rebuilt T3
+and TR12 byte for byte. Its readback from the views alone:
+
+=================  ==================  ==================
+level, mode        SS setup / hold     FF setup / hold
+=================  ==================  ==================
+kf_tile, func      +29.3 / +24.4 ps    +225.5 / +8.5 ps
+kf_tile, shift     +123.3 / +24.4 ps   +225.5 / +8.5 ps
+kf_top, func       +42.0 / +38.5 ps    +302.4 / +13.3 ps
+kf_top, shift      +608.4 / +38.5 ps   +651.9 / +13.3 ps
+=================  ==================  ==================
+
+The equivalence tool then proved the signed-off tile netlist of this run equal
+to the RTL with ``scan_en`` at 0 (``make equiv-tile-final``, 25 s; none of the
+compare points open, broken or skipped). One AND2x2 of that netlist changed
+into an OR2x2 made the same job fail. The sign-off command's own equivalence
+check of the tile still settles 753 of its 20,304 compare points by random
+cycles only.
