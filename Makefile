@@ -23,7 +23,7 @@ include signoff/signoff.mk
 # CONTINUOUS INTEGRATION
 # Each step is a make target; scripts/ci_steps.sh runs them all and prints the
 # closing count.
-CI_STEPS = model-test bench-tile bench-top sim-x layout-ci equiv-tile early-tile early-top floorplan-check
+CI_STEPS = bump-sources-check model-test bench-tile bench-top sim-x layout-ci equiv-tile early-tile early-top floorplan-check
 
 .PHONY: ci bench-tile bench-top
 ci:

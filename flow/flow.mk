@@ -110,10 +110,13 @@ $(TILE_VIEWS)/kf_tile_typical.lib $(TILE_VIEWS)/kf_tile_fast.lib: $(TILE_VIEWS)/
 TILE_VIEW_FILES = $(TILE_VIEWS)/kf_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib)
 
 # TOP
+# The power stage and sign-off's supply sources both read the bump plan.
+BUMP_PLAN = flow/top/bump_plan.tcl
+
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) $(TILE_VIEW_FILES) flow/top/floorplan.tcl flow/top/settings.tcl flow/top/query.tcl $(LAYOUT_COMMON)
 	$(call top_stage,1_floorplan,flow/top/floorplan.tcl)
 
-$(TOP_LAYOUT)/2_power.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/top/power.tcl
+$(TOP_LAYOUT)/2_power.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/top/power.tcl $(BUMP_PLAN)
 	$(call top_stage,2_power,flow/top/power.tcl)
 
 $(TOP_LAYOUT)/3_scan_swap.odb: $(TOP_LAYOUT)/2_power.odb flow/common/scan_swap.tcl

@@ -18,6 +18,19 @@ early-tile: $(KF_TILE_EARLY)
 early-top: $(KF_TOP_EARLY)
 	$(SIGNOFF) run signoff/kf_top.toml --early $(KF_TOP_EARLY) -j $(SIGNOFF_JOBS)
 
+# SUPPLY SOURCES
+# The top's static IR is fed at its bumps. Their points in the configuration
+# are generated from the bump plan, and a top run stops while they are stale.
+TOP_CONFIG = signoff/kf_top.toml
+BUMP_SOURCES = $(PYTHON) scripts/bump_sources.py $(BUMP_PLAN) $(TOP_CONFIG)
+
+.PHONY: bump-sources bump-sources-check
+bump-sources:
+	$(BUMP_SOURCES)
+
+bump-sources-check:
+	$(BUMP_SOURCES) --check
+
 # FULL SIGN-OFF
 # The top's check of its levels needs a passing tile run on the same GDS, so
 # the tile is signed off first. The top runs in a make of its own, which sees
@@ -35,13 +48,13 @@ signoff:
 signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds
 	$(SIGNOFF) run signoff/kf_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
+signoff-top: bump-sources-check $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_top.toml -j $(SIGNOFF_JOBS)
 
 # RELEASE
 # The release bars on the closed layouts: the same runs with nothing open.
 .PHONY: signoff-release
-signoff-release: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds \
+signoff-release: bump-sources-check $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds \
 		$(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(KF_TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_tile.toml --release -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/kf_top.toml --release -j $(SIGNOFF_JOBS)

@@ -17,16 +17,34 @@ foreach {layer width spacing pitch offset} $straps {
     add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+# BUMP PLAN
+# The sign-off's supply sources are generated from the same plan, so a core
+# that no longer matches the plan's edges stops the stage.
+source $flow_dir/top/bump_plan.tcl
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set floorplan_edges [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+foreach point [die_outline] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+        lappend floorplan_edges [expr {$x - [dbu $core_margin]}] [expr {$y - [dbu $core_margin]}]
+    }
+}
+set plan_edges {}
+foreach edge [list $core_left $core_bottom $core_right $core_top $notch_left $notch_bottom] {
+    lappend plan_edges [dbu $edge]
+}
+if {$floorplan_edges ne $plan_edges} {
+    error "core edges and notch corner (dbu) are $floorplan_edges in the floorplan and $plan_edges in the bump plan:\
+        correct flow/top/bump_plan.tcl and run make bump-sources"
+}
+
 # BUMP STRAPS
 # The deck allows no M9 wire over 2 um wide, so each bump column gets a
 # group of straps centred under its pad. One call draws each group, because
 # pdngen drops a strap that comes within about 2 um of a strap drawn by
 # another call.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set microns [$block getDbUnitsPerMicron]
-set core_left [expr {double([$core xMin]) / $microns}]
-set core_right [expr {double([$core xMax]) / $microns}]
 set m9_pitch [expr {$m9_width + $m9_spacing}]
 set group_half [expr {($m9_straps - 1) * $m9_pitch / 2}]
 set column 0

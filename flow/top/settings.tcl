@@ -37,10 +37,8 @@ set feeder_pins {hin_* sin_*}
 set asynchronous_inputs {rst_n ring_rst_n}
 
 # POWER
-# Bumps of each rail stand 50 um apart, VDD and VSS interleaved. Every M9
-# strap group runs under one column of bumps.
-set bump_pitch  50.0
-set bump_offset 21.5            ;# first VDD column from the west edge, so that the VSS column at 446.5 um clears the notch
+# The bumps and the M9 straps under them are set in bump_plan.tcl, which the
+# sign-off's supply sources are generated from.
 # Layer, width, spacing, pitch and offset of the core straps. The M5 offset
 # puts a pair at 24 um, beside the clock leaves at the west end of tile 0's
 # rows, and the M8 offset lays one VSS and one VDD strap across each seed
@@ -51,9 +49,6 @@ set straps {
     M7 0.544 0.544 10.8 5.4
     M8 2.0   2.0   10.8 7.48
 }
-set m9_width    2.0             ;# widest M9 wire of the deck
-set m9_spacing  1.0             ;# M9 spacing beside wires over 1 um long
-set m9_straps   5               ;# straps under each bump column, 14 um across
 set macro_strap_pitch 2.16      ;# M5 over the fakeram M4 supply pins
 set queue_strap_pitch 2.16      ;# M6 and M7 over the seed queues
 
