@@ -111,6 +111,35 @@ equiv-tile-final:
 	test -f $(SIGNED_TILE_NETLIST)
 	$(MAKE) equiv-tile KF_TILE_EQUIV_NETLIST=$(SIGNED_TILE_NETLIST)
 
+# The top is proved the same way, with the tiles and the SRAMs as macros of
+# their Liberty views, compared at their pins, as synthesis sees them. The
+# tile's view replaces the text of kf_tile in the reference.
+# The job turns the control rule off, because the checker gives no answer for
+# free registers beside two clocks (clk and ring_clk) under it. Pulses on
+# clocks and resets, and the crossings between the clocks, go unchecked here.
+KF_TOP_EQUIV_NETLIST ?= $(KF_TOP_NETLIST)
+EQUIV_MACRO_LIBS = $(LIB_BUILD)/fakeram7_256x32.lib $(LIB_BUILD)/fakeram7_64x28.lib $(KF_TILE_SLOW_LIB)
+
+top_real = $(realpath $(BUILD))/kf_top
+
+.PHONY: equiv-top
+equiv-top: $(KF_TOP_NETLIST) $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
+	test -f $(KF_TOP_EQUIV_NETLIST)
+	rm -rf $(top_real)/equiv
+	mkdir -p $(top_real)/equiv
+	$(SYNTH_TOOL) ref --top kf_top -I rtl $(addprefix --lib ,$(SYNTH_LIBS) $(EQUIV_MACRO_LIBS)) --blackbox kf_tile \
+	    --remove-port scan_out --findings $(top_real)/equiv/ref.findings -o $(top_real)/equiv/ref.v $(RTL_FILES)
+	$(PYTHON) tools/remove_ports.py scan_out < $(KF_TOP_EQUIV_NETLIST) > $(top_real)/equiv/net.v
+	cd $(top_real) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml
+
+# The signed-off top: the final netlist of the last whole sign-off run.
+SIGNED_TOP_NETLIST ?= $(BUILD)/signoff/kf_top/layout/final.v
+
+.PHONY: equiv-top-final
+equiv-top-final:
+	test -f $(SIGNED_TOP_NETLIST)
+	$(MAKE) equiv-top KF_TOP_EQUIV_NETLIST=$(SIGNED_TOP_NETLIST)
+
 # LAYOUT CHECKS
 # In strict mode the router stops with an error at any message of something
 # dropped or guessed, such as an SDC command whose object list matches nothing
