@@ -42,21 +42,24 @@ set_load 2 [all_outputs]
 # CHAIN PINS
 # Each chain output comes straight from a register and reaches its pin within
 # 400 ps of the tile's mean clock arrival. The neighbour's input register gets
-# the rest of the period. Input hold carries 60 ps for the skew between the
-# registers of two neighbouring tiles, as the specification derives it under
-# Clocking.
+# the rest of the period. The 60 ps hold margin between the registers of two
+# neighbouring tiles is shared: the launching tile's outputs hold their data
+# 10 ps past the mean arrival, which their registers and output buffers give
+# unpadded, and the capturing tile's inputs take the other 50 ps. The
+# specification derives both under Clocking.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set chain_budget 400
 set tile_skew 60
+set output_hold 10
 
 set chain_inputs [get_ports {hin_* sin_* tin_* ring_in_* scan_in*}]
 set_input_delay {*}$outside -max $chain_budget $chain_inputs
-set_input_delay {*}$outside -min [expr {-$tile_skew}] $chain_inputs
+set_input_delay {*}$outside -min [expr {$output_hold - $tile_skew}] $chain_inputs
 
 set chain_outputs [get_ports {hout_* sout_* tout_* ring_out_* scan_out*}]
 set_output_delay {*}$outside -max [expr {$clk_period - $chain_budget}] $chain_outputs
-set_output_delay {*}$outside -min 0 $chain_outputs
+set_output_delay {*}$outside -min [expr {-$output_hold}] $chain_outputs
 
 # RESET
 # rst_n comes from a reset distribution register of the top, so it takes the

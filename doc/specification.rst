@@ -551,9 +551,17 @@ with sign-off's extraction, the top's tree reaches neighbouring tile clock pins
 within 6.7 ps of each other at SS and 6.5 ps at FF. With the 5% derates on the
 whole path from the clock port, the early arrival at one pin and the late
 arrival at the next differ by up to 29.2 ps at SS and 22.9 ps at FF. Inside a
-tile the registers spread by 26.7 ps at SS and 15.0 ps at FF. Every tile input
-therefore carries 60 ps of hold margin at both corners (29.2 + 26.7 ps, rounded
+tile the registers spread by 26.7 ps at SS and 15.0 ps at FF. The hold margin
+across a channel is therefore 60 ps at both corners (29.2 + 26.7 ps, rounded
 up), and flat timing of the whole block judges the real paths.
+
+The margin is shared between the two tiles. Every chain output comes from a
+register through one output buffer, and on the routed tile of layout T3 the
+earliest of them reaches its pin 28.1 ps after the late mean clock arrival at
+FF and 51.4 ps after it at SS, against the 8 ps hold uncertainty. The outputs
+therefore take 10 ps of the margin as a minimum output delay of -10 ps, which
+leaves them 10 ps of slack at FF without padding. The inputs take the other
+50 ps as a minimum input delay of -50 ps.
 
 Scan and clock gating
 ---------------------
