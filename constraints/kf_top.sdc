@@ -129,3 +129,16 @@ set_max_delay -ignore_clock_latency -from [get_cells u_ring_bridge.u_response_fi
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same from ring_clk to clk.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# RING CHAIN SCAN DATA
+# In the functional mode scan_en holds every scan flop on its data input, so
+# the ring chain's scan data pins select nothing there, as the equivalence
+# proof of the final netlist with scan_en at 0 shows (make equiv-top-final).
+# Their hold is timed in the shift mode, at that mode's 300 ps uncertainty,
+# and not against the functional 600 ps.
+if {$kf_mode eq "func"} {
+    set ring_scan_data [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SI"]
+    if {[llength $ring_scan_data] > 0} {
+        set_false_path -hold -to $ring_scan_data
+    }
+}

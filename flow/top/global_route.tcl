@@ -11,11 +11,11 @@ estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED ESTIMATES
 # The routes lengthen the clock tree's wires more than the data's, so setup
-# and hold are repaired again on them, hold at both corners.
+# is repaired again on them. Hold is not: these estimates put the top's
+# registers up to 100 ps later against the tiles than extraction does, and
+# the ECO stage repairs hold on the extracted routes.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
 join_regions [dbu $region_reach]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/9_global_route_incremental.rpt

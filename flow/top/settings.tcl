@@ -83,7 +83,6 @@ set clock_max_slew     45.0       ;# ps at the slow corner, against 60 at typica
 set clock_cluster_size 24
 set hold_margin        10.0       ;# ps, at the slow and the fast corner
 set route_setup_margin 15.0       ;# ps on global routes, against the 10 to 15 ps that sign-off reads worse
-set route_hold_margin  10.0       ;# ps on global routes; the ECO stage mends what extraction takes
 set hold_delay_cells   {*/HB*xp67_ASAP7_75t_R}
 
 # ECO
@@ -91,6 +90,7 @@ set eco_input        10_detail_route
 set eco_stage        11_eco
 set eco_setup_margin 5.0        ;# ps, on extracted wires
 set eco_hold_margin  10.0       ;# ps, at both corners
+set recovery_guard   6.0        ;# ps kept above the margin when a hold buffer is taken out
 
 # FINISH
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
