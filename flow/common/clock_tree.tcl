@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/scan.tcl
 open_stage 6_detail_place both
 set block [ord::get_db_block]
 
@@ -14,6 +15,19 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 join_regions [dbu $region_reach]
 detailed_placement
+
+# SCAN ORDER
+set segments {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set input [$block findBTerm [format $scan_in_pattern $chain]]
+    set output [$block findBTerm [format $scan_out_pattern $chain]]
+    lappend segments [chain_segment [$input getNet] [bterm_center $input] $output]
+    lappend scan_outputs [$output getName]
+}
+cut_by_leaf $segments {}
+remove_idle_drivers
+name_port_nets $scan_outputs
 
 # CONSTRAINTS BEHIND THE TREE
 # Port delays count from the mean clock arrival, which exists only once the

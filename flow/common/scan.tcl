@@ -218,3 +218,350 @@ proc write_chain_report {file lengths} {
     }
     close $channel
 }
+
+# ORDER BY CLOCK LEAF
+# Once the tree stands, neighbours in a chain that hang on different leaf
+# nets see the skew between those leaves, and shift hold is padded for it.
+# Each run of linked flops of one edge keeps its two ends and takes its inner
+# flops leaf by leaf, nearest leaf first, walking each leaf's flops from the
+# last point.
+proc scan_edge {flop} {
+    return [string index [[$flop getMaster] getName] 3]
+}
+
+proc clock_leaf {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net == "NULL"} {
+        return ""
+    }
+    return [$net getName]
+}
+
+proc scan_runs {} {
+    set block [ord::get_db_block]
+    set successor [dict create]
+    set linked [dict create]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} {
+            continue
+        }
+        lappend flops $inst
+        set source [net_source [[$inst findITerm SI] getNet]]
+        if {$source == "NULL" || [is_bterm $source]} {
+            continue
+        }
+        set driver [$source getInst]
+        if {![is_scan_flop $driver] || [[$source getMTerm] getName] ne "QN"} {
+            continue
+        }
+        if {[scan_edge $driver] ne [scan_edge $inst]} {
+            continue
+        }
+        dict set successor [$driver getName] $inst
+        dict set linked [$inst getName] 1
+    }
+    set runs {}
+    foreach flop $flops {
+        if {[dict exists $linked [$flop getName]] || ![dict exists $successor [$flop getName]]} {
+            continue
+        }
+        set run [list $flop]
+        while {[dict exists $successor [[lindex $run end] getName]]} {
+            lappend run [dict get $successor [[lindex $run end] getName]]
+        }
+        lappend runs $run
+    }
+    return $runs
+}
+
+proc leaf_changes {run} {
+    set changes 0
+    set previous [clock_leaf [lindex $run 0]]
+    foreach flop [lrange $run 1 end] {
+        set leaf [clock_leaf $flop]
+        if {$leaf ne $previous} {
+            incr changes
+        }
+        set previous $leaf
+    }
+    return $changes
+}
+
+proc order_by_leaf {run} {
+    set first [lindex $run 0]
+    set last [lindex $run end]
+    set groups [dict create]
+    foreach flop [lrange $run 1 end-1] {
+        dict lappend groups [clock_leaf $flop] $flop
+    }
+    set last_leaf [clock_leaf $last]
+    set current [clock_leaf $first]
+    lassign [inst_center $first] x y
+    set order [list $first]
+    while {[dict size $groups] > 0} {
+        if {![dict exists $groups $current]} {
+            set best_distance -1
+            dict for {leaf members} $groups {
+                if {$leaf eq $last_leaf && [dict size $groups] > 1} {
+                    continue
+                }
+                foreach flop $members {
+                    lassign [inst_center $flop] fx fy
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$best_distance < 0 || $distance < $best_distance} {
+                        set best_distance $distance
+                        set current $leaf
+                    }
+                }
+            }
+        }
+        set walk [walk_from $x $y [dict get $groups $current]]
+        dict unset groups $current
+        lappend order {*}$walk
+        lassign [inst_center [lindex $walk end]] x y
+    }
+    lappend order $last
+    return $order
+}
+
+proc order_chains_by_leaf {} {
+    set before 0
+    set after 0
+    set moved 0
+    foreach run [scan_runs] {
+        incr before [leaf_changes $run]
+        if {[llength $run] < 4} {
+            incr after [leaf_changes $run]
+            continue
+        }
+        set order [order_by_leaf $run]
+        incr after [leaf_changes $order]
+        set previous [lindex $order 0]
+        foreach flop [lrange $order 1 end] {
+            set scan_input [$flop findITerm SI]
+            set net [output_net $previous QN "[$previous getName]_scan_out"]
+            if {[$scan_input getNet] ne $net} {
+                $scan_input disconnect
+                $scan_input connect $net
+                incr moved
+            }
+            set previous $flop
+        }
+    }
+    set removed [remove_idle_drivers]
+    puts "SCAN ORDER [set ::design]: links across clock leaves $before before, $after after, $moved scan inputs moved, $removed idle buffers removed"
+}
+
+# CHAINS CUT BY CLOCK LEAF
+# Where a chain's segments all run between fixed ends through one pool of
+# flops, the pool is dealt out again by leaf: leaves in order of height to the
+# segments in order of their heads' height, each segment keeping its length.
+# A segment then walks its leaves from head to tail, so that it changes leaf
+# only a few times.
+proc chain_tail_pin {bterm} {
+    set net [$bterm getNet]
+    set sink $bterm
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL"} {
+            error "[$bterm getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} {
+            return [list $sink $driver]
+        }
+        set sink [$inst findITerm A]
+        set net [$sink getNet]
+    }
+}
+
+# Scan flop whose SI hangs on a net, directly or behind repeaters.
+proc next_scan_flop {net} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+                return $inst
+            }
+            if {[is_repeater $inst]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+proc segment_of {head_net tail_driver} {
+    set flops {}
+    set net $head_net
+    while {1} {
+        set next [next_scan_flop $net]
+        if {$next == "NULL"} {
+            error "segment from [$head_net getName] breaks after [llength $flops] flops"
+        }
+        lappend flops $next
+        set output [$next findITerm QN]
+        if {$output eq $tail_driver} {
+            return $flops
+        }
+        set net [$output getNet]
+    }
+}
+
+proc leaf_centers {flops} {
+    set sums [dict create]
+    foreach flop $flops {
+        lassign [inst_center $flop] x y
+        set leaf [clock_leaf $flop]
+        if {[dict exists $sums $leaf]} {
+            lassign [dict get $sums $leaf] sx sy count
+            dict set sums $leaf [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+        } else {
+            dict set sums $leaf [list $x $y 1]
+        }
+    }
+    set centers [dict create]
+    dict for {leaf sum} $sums {
+        lassign $sum sx sy count
+        dict set centers $leaf [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+    return $centers
+}
+
+# Each segment: head net, head point, tail sink, tail point and flops.
+proc cut_by_leaf {segments avoided} {
+    set pool {}
+    foreach segment $segments {
+        lappend pool {*}[dict get $segment flops]
+    }
+    set centers [leaf_centers $pool]
+
+    # The flops nearest each segment's head and tail pins end the segment,
+    # since the scan ports are timed at the functional clock's period.
+    set ends [dict create]
+    set reserved [dict create]
+    foreach segment $segments {
+        set pair {}
+        foreach point [list [dict get $segment head] [dict get $segment tail]] {
+            lassign $point x y
+            set best NULL
+            set best_distance -1
+            foreach flop $pool {
+                if {[dict exists $reserved $flop] || $flop in $avoided} {
+                    continue
+                }
+                lassign [inst_center $flop] fx fy
+                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $flop
+                    set best_distance $distance
+                }
+            }
+            dict set reserved $best 1
+            lappend pair $best
+        }
+        dict set ends [dict get $segment head_net] $pair
+    }
+
+    set keyed {}
+    foreach flop $pool {
+        if {[dict exists $reserved $flop]} {
+            continue
+        }
+        lassign [dict get $centers [clock_leaf $flop]] cx cy
+        lassign [inst_center $flop] x y
+        lappend keyed [list $cy [clock_leaf $flop] $y $flop]
+    }
+    set keyed [lsort -real -index 2 $keyed]
+    set keyed [lsort -index 1 $keyed]
+    set keyed [lsort -real -index 0 $keyed]
+    set ordered [lsort -real -index 0 [lmap segment $segments {list [lindex [dict get $segment head] 1] $segment}]]
+    set start 0
+    set before 0
+    set after 0
+    foreach entry $ordered {
+        set segment [lindex $entry 1]
+        set flops [dict get $segment flops]
+        incr before [leaf_changes $flops]
+        set count [expr {[llength $flops] - 2}]
+        set members [lmap item [lrange $keyed $start [expr {$start + $count - 1}]] {lindex $item 3}]
+        incr start $count
+
+        lassign [dict get $segment head] x y
+        set direction [expr {[lindex [dict get $segment tail] 0] >= $x ? 1 : -1}]
+        set groups [dict create]
+        foreach flop $members {
+            dict lappend groups [clock_leaf $flop] $flop
+        }
+        lassign [dict get $ends [dict get $segment head_net]] first last
+        set first_leaf [clock_leaf $first]
+        set last_leaf [clock_leaf $last]
+        set leaves [lsort -real -index 0 [lmap leaf [dict keys $groups] {
+            set rank [expr {$direction * [lindex [dict get $centers $leaf] 0]}]
+            if {$leaf eq $first_leaf} {
+                set rank -1e12
+            } elseif {$leaf eq $last_leaf} {
+                set rank 1e12
+            }
+            list $rank $leaf
+        }]]
+        set order [list $first]
+        lassign [inst_center $first] x y
+        foreach item $leaves {
+            set walk [walk_from $x $y [dict get $groups [lindex $item 1]]]
+            lappend order {*}$walk
+            lassign [inst_center [lindex $walk end]] x y
+        }
+        lappend order $last
+        set order [keep_ends_off $order $avoided]
+        incr after [leaf_changes $order]
+
+        set net [dict get $segment head_net]
+        foreach flop $order {
+            set scan_input [$flop findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $net
+            set net [output_net $flop QN "[$flop getName]_scan_out"]
+        }
+        set tail_sink [dict get $segment tail_sink]
+        $tail_sink disconnect
+        $tail_sink connect $net
+    }
+    puts "SCAN CUT [set ::design]: [llength $pool] flops in [llength $segments] segments, leaf changes $before before, $after after"
+}
+
+# First net behind a chain's head pin, through repeaters, that feeds an SI.
+proc chain_head_net {net} {
+    while {1} {
+        set repeater NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $net
+            }
+            if {[is_repeater [$iterm getInst]]} {
+                set repeater [$iterm getInst]
+            }
+        }
+        if {$repeater == "NULL"} {
+            error "no scan input behind [$net getName]"
+        }
+        set net [[$repeater getFirstOutput] getNet]
+    }
+}
+
+proc chain_segment {head_net head_point tail_bterm} {
+    set head_net [chain_head_net $head_net]
+    lassign [chain_tail_pin $tail_bterm] tail_sink tail_driver
+    return [dict create head_net $head_net head $head_point tail [bterm_center $tail_bterm] \
+        tail_sink $tail_sink flops [segment_of $head_net $tail_driver]]
+}

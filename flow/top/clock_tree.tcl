@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/top/query.tcl
 source $flow_dir/top/clock.tcl
+source $flow_dir/common/scan.tcl
 open_stage 6_detail_place
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -50,6 +51,29 @@ foreach memory $memories {
 }
 global_connect
 detailed_placement
+
+# SCAN ORDER
+# The compute segments run from tile 7's scan outputs to the scan output
+# ports, and are cut again from their flops by leaf. The ring chain keeps its
+# flops and its edge order.
+set sync_stages {}
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [is_sync_first_stage $inst $asynchronous_inputs]} {
+        lappend sync_stages $inst
+    }
+}
+set segments {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set head [[lindex $tiles end] findITerm [format $scan_out_pattern $chain]]
+    set output [$block findBTerm [format $scan_out_pattern $chain]]
+    lappend segments [chain_segment [$head getNet] [iterm_center $head] $output]
+    lappend scan_outputs [$output getName]
+}
+cut_by_leaf $segments $sync_stages
+order_chains_by_leaf
+name_port_nets $scan_outputs
+
 set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
