@@ -62,6 +62,73 @@ detailed_route \
     -top_routing_layer [lindex $signal_layers end] \
     -output_drc $results/${eco_stage}_drc.rpt \
     -verbose 1
+# HOLD RECOVERY
+# Hold repair times the nets that it changes without their wires, so the
+# data seems faster than it is and the padding overshoots the margin by tens
+# of picoseconds. Once the new wires are extracted, every hold buffer whose
+# path keeps the margin without it is taken out. The merged net is timed
+# without its wire as well, which errs on the safe side.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/${eco_stage}_padded.spef
+read_spef $results/${eco_stage}_padded.spef
+global_route -start_incremental
+set neighbours [dict create]
+set recovered 0
+foreach name [lsort -decreasing -dictionary [lmap inst [$block getInsts] {
+    expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}
+}]] {
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set slack [get_property $output slack_min]
+    if {$slack eq "" || $slack > 1e6} {
+        continue
+    }
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {$slack - $delay < $eco_hold_margin + $recovery_guard} {
+        continue
+    }
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                dict set neighbours [[$other getInst] getName] 1
+            }
+        }
+    }
+    remove_buffers $name
+    incr recovered
+}
+repair_design
+set rerouted [dict create]
+foreach name [dict keys $neighbours] {
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
+            dict set rerouted [$net getName] 1
+            set wire [$net getWire]
+            if {$wire != "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+puts "ECO $design: $recovered hold buffers taken out, [dict size $rerouted] nets routed again"
+global_route -end_incremental
+detailed_route \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $results/${eco_stage}_drc.rpt \
+    -verbose 1
+
 set antenna_violations [check_antennas -report_file $results/${eco_stage}_antenna.rpt]
 puts "ANTENNA $design: $antenna_violations violations"
 

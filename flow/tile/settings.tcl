@@ -60,6 +60,7 @@ set eco_input        9_detail_route
 set eco_stage        10_eco
 set eco_setup_margin 5.0        ;# ps, on extracted wires
 set eco_hold_margin  10.0       ;# ps, at both corners
+set recovery_guard   6.0        ;# ps kept above the margin when a hold buffer is taken out
 
 # FILL
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
