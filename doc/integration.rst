@@ -60,7 +60,8 @@ repository.
      - ``kf_tile/kf_tile_func.sdc``, ``kf_tile_shift.sdc``
      - the mode's constraints read on the routed, extracted tile and written
        out as plain SDC (``flow/handoff/constraints.tcl``), with the port
-       budgets referred to the register clock pin at the mean clock arrival
+       budgets referred to the register clock pin nearest the mean clock
+       arrival at SS, TT and FF together
      - T3
    * - block GDS
      - ``kf_top/kf_top.gds``
@@ -104,17 +105,17 @@ alone. Against sign-off's slacks in the release runs:
    * - ``kf_tile``
      - func
      - FF
-     - +225.5 / +8.5
+     - +226.7 / +9.7
      - +226.8 / +9.8
    * - ``kf_tile``
      - shift
      - SS
-     - +123.3 / +24.4
+     - +128.4 / +24.4
      - +128.3 / +24.4
    * - ``kf_tile``
      - shift
      - FF
-     - +225.5 / +8.5
+     - +226.7 / +9.7
      - +226.8 / +9.8
    * - ``kf_top``
      - func
@@ -124,24 +125,29 @@ alone. Against sign-off's slacks in the release runs:
    * - ``kf_top``
      - func
      - FF
-     - +302.4 / +13.3
+     - +303.5 / +13.3
      - +303.7 / +13.3
    * - ``kf_top``
      - shift
      - SS
-     - +608.4 / +38.5
+     - +608.5 / +38.5
      - +608.4 / +38.5
    * - ``kf_top``
      - shift
      - FF
-     - +651.9 / +13.3
+     - +652.0 / +13.3
      - +651.9 / +13.3
 
-The views use OpenROAD's extraction, and their SDC fixes each budget's
-reference on the one register clock pin nearest the mean arrival, where
-sign-off takes the mean itself. The tile's setup in the shift mode at SS is
-set by an output port's budget, and there the fixed reference reads 5 ps
-tighter.
+The views use OpenROAD's extraction, as sign-off does. Sign-off refers the
+port budgets to the register nearest the mean clock arrival at the one corner
+that each of its sessions times, and in T3 that is a different register at SS
+(``u_core.station[1].covariance_update.updated_qq[4]``) and at FF
+(``track_in_data[71]``). A plain SDC names one register for every corner, so
+the hand-off SDC takes the register that is nearest the mean at SS, TT and FF
+together, which in T3 is ``u_tables.gen_noise[38].u_noise.value[17]``, within
+0.14 ps of the mean at each corner. The tile's setup at FF, and in the shift
+mode at SS, is set by an output port's budget, so those figures show the
+reference most directly.
 
 Model against flat
 ------------------
@@ -302,7 +308,8 @@ Port budgets count from the mean clock arrival at the block's registers
 (``clk`` registers for the compute ports, ``ring_clk`` registers for the ring
 ports). The chip's clock tree delivers the clock to those registers, so a
 budget does not move with the block's insertion delay. In the hand-off SDC
-each budget is referred to the register clock pin that stands at the mean.
+each budget is referred to the register clock pin nearest the mean at every
+corner (section Hand-off views).
 
 .. list-table::
    :header-rows: 1
