@@ -87,7 +87,11 @@ The block's timing with the tile's Liberty views agrees with flat timing
 tile's SPEF under its instance (``read_spef -path u_tileN``).
 
 ``make handoff-readback`` times each level in OpenSTA from its hand-off views
-alone. Against sign-off's slacks in the release runs:
+alone and sets every slack beside the one in the report of the level's
+sign-off run (``build/signoff/LEVEL/report.json``, or the folder that
+``HANDOFF_SIGNOFF`` names), which must have judged the same routed DEF. It
+fails where a slack is more than 1 ps away from sign-off's. Against sign-off's
+slacks in the release runs:
 
 .. list-table:: Worst setup / hold slack in ps, hand-off views against sign-off
    :header-rows: 1

@@ -36,7 +36,7 @@ From a clean checkout, with the tools that the tool notes (Tools) list installed
 
    make signoff THREADS=8           # both levels to GDS, sign-off, own checks
    make handoff THREADS=8           # the hand-off views and their manifest
-   make handoff-readback            # each level timed from its views alone
+   make handoff-readback            # each level timed from its views, against sign-off
    make equiv-tile-final            # the signed-off tile proved against the RTL
    make signoff-release THREADS=8   # the release bars on the closed layouts
 

@@ -92,7 +92,11 @@ handoff: $(HANDOFF)/manifest.txt
 
 # READ-BACK
 # Each level timed in OpenSTA from its hand-off views alone, at SS and FF in
-# both modes, for comparison with sign-off's slacks.
+# both modes, and set beside the slacks in the report of the level's sign-off
+# run, which must have judged the same layout. A slack more than the tolerance
+# (ps) away from sign-off's fails.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+READBACK_TOLERANCE = 1.0
 READBACK_RUNS = $(foreach level,kf_tile kf_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
 
 $(HANDOFF)/readback/%.txt: $(HANDOFF)/manifest.txt flow/handoff/readback.tcl
@@ -104,5 +108,6 @@ $(HANDOFF)/readback/%.txt: $(HANDOFF)/manifest.txt flow/handoff/readback.tcl
 	grep '^READBACK' $(@D)/$*.log > $@
 
 .PHONY: handoff-readback
-handoff-readback: $(foreach run,$(READBACK_RUNS),$(HANDOFF)/readback/$(run).txt)
-	@cat $^
+handoff-readback: $(foreach run,$(READBACK_RUNS),$(HANDOFF)/readback/$(run).txt) flow/handoff/compare.tcl
+	tclsh flow/handoff/compare.tcl $(HANDOFF_SIGNOFF) $(READBACK_TOLERANCE) \
+		"kf_tile $(TILE_LAYOUT)/final.def kf_top $(TOP_LAYOUT)/final.def" $(filter %.txt,$^)
