@@ -35,6 +35,8 @@ bump-sources-check:
 # The top's check of its levels needs a passing tile run on the same GDS, so
 # the tile is signed off first. The top runs in a make of its own, which sees
 # the tile's new views and synthesizes the top against them.
+# SIGNOFF_FLAGS=--release gives the whole runs the release bars as well.
+SIGNOFF_FLAGS ?=
 KF_TILE_VIEW_FILES = $(addprefix $(KF_TILE_VIEWS)/,kf_tile.lef kf_tile_slow.lib kf_tile_typical.lib kf_tile_fast.lib)
 
 .PHONY: signoff signoff-tile signoff-top
@@ -46,10 +48,10 @@ signoff:
 	exit $$status
 
 signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds
-	$(SIGNOFF) run signoff/kf_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/kf_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-top: bump-sources-check $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
-	$(SIGNOFF) run signoff/kf_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/kf_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # RELEASE
 # The release bars on the closed layouts: the same runs with nothing open.
