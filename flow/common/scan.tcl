@@ -359,9 +359,13 @@ proc order_chains_by_leaf {} {
 # segments in order of their heads' height, each segment keeping its length.
 # A segment then walks its leaves from head to tail, so that it changes leaf
 # only a few times.
+# The pin that takes a segment's tail, and the QN that drives it now. The pin
+# is the port, or the first repeater back from it whose input net feeds
+# nothing else, so that moving it moves no functional load.
 proc chain_tail_pin {bterm} {
     set net [$bterm getNet]
     set sink $bterm
+    set fixed 0
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver == "NULL"} {
@@ -371,8 +375,18 @@ proc chain_tail_pin {bterm} {
         if {![is_repeater $inst]} {
             return [list $sink $driver]
         }
-        set sink [$inst findITerm A]
-        set net [$sink getNet]
+        set loads [$net getBTermCount]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$fixed && $loads == 1} {
+            set sink [$inst findITerm A]
+        } else {
+            set fixed 1
+        }
+        set net [[$inst findITerm A] getNet]
     }
 }
 
