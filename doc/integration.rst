@@ -34,10 +34,11 @@ repository.
    * - tile LEF abstract
      - ``kf_tile/kf_tile.lef``
      - the router's abstract of the routed tile: pins on M4 (west and east
-       edges) and M5 (``clk``, and the supply straps), and one obstruction
-       over the whole outline on each of M1 to M5 and on the cut layers V1 to
-       V4 between them, so the top crosses a tile on M6 and M7 only and
-       reaches the supply straps through V5
+       edges) and M5 (``clk``, and the supply straps), one obstruction over
+       the whole outline on each of M1 to M5, and one on each of the cut
+       layers V1 to V4 over the box that the tile's cuts fill (V3 from 0.036
+       um inside the west and east edges), so the top crosses a tile on M6 and
+       M7 only and reaches the supply straps through V5
      - T3
    * - tile Liberty, SS, TT and FF
      - ``kf_tile/kf_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
