@@ -120,7 +120,9 @@ s on 4 threads, and ``make handoff-readback`` timed each level from its views
 alone in 63 s with 4 jobs. The views agree with sign-off within 1.3 ps, but
 for the tile's shift-mode setup at SS (123.3 against 128.3 ps), where an
 output port's budget counts from the one register that the written SDC names
-in place of the mean arrival (integration notes, Hand-off views).
+in place of the mean arrival (integration notes, Hand-off views). That
+reference was corrected afterwards (record: Hand-off abstract and
+constraints).
 
 Clean run of the release commit
 -------------------------------
