@@ -21,16 +21,22 @@ include flow/handoff/handoff.mk
 include signoff/signoff.mk
 
 # CONTINUOUS INTEGRATION
-# Each step is a make target; scripts/ci_steps.sh runs them all and prints the
-# closing count.
-CI_STEPS = bump-sources-check model-test bench-tile bench-top sim-x layout-ci equiv-tile early-tile early-top floorplan-check
+# Each step is a make target; scripts/ci_steps.sh runs them side by side and
+# prints the closing count. A step after a colon is a prerequisite. The top's
+# function checks take longest, so they start first, beside the layout steps.
+# top-place builds the tile through its views and the top through detailed
+# placement, which early-top and floorplan-check then share.
+CI_STEPS = bump-sources-check model-test sim-x bench-top layout-ci top-place:layout-ci early-tile:layout-ci equiv-tile:layout-ci \
+	early-top:top-place floorplan-check:top-place bench-tile
+
+# CI_JOBS processors for the whole run, and steps side by side on them.
+CI_JOBS ?= 12
+CI_LANES ?= 2
 
 .PHONY: ci bench-tile bench-top
 ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+	CI_JOBS=$(CI_JOBS) CI_LANES=$(CI_LANES) scripts/ci_steps.sh $(CI_STEPS)
 
-# The function checks run alone in CI, so they take most of the machine.
-CI_JOBS ?= 12
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 bench-tile:
