@@ -23,15 +23,16 @@ include signoff/signoff.mk
 # CONTINUOUS INTEGRATION
 # Each step is a make target; scripts/ci_steps.sh runs them side by side and
 # prints the closing count. A step after a colon is a prerequisite. The top's
-# function checks take longest, so they start first, beside the layout steps.
-# top-place builds the tile through its views and the top through detailed
-# placement, which early-top and floorplan-check then share.
-CI_STEPS = bump-sources-check model-test sim-x bench-top layout-ci top-place:layout-ci early-tile:layout-ci equiv-tile:layout-ci \
-	early-top:top-place floorplan-check:top-place bench-tile
+# function checks take longest, so they start first, beside the tile's and the
+# layout steps. top-place builds the tile through its views and the top
+# through detailed placement, which early-top and floorplan-check then share.
+CI_STEPS = bump-sources-check model-test sim-x bench-top layout-ci bench-tile top-place:layout-ci early-tile:layout-ci \
+	equiv-tile:layout-ci early-top:top-place floorplan-check:top-place
 
-# CI_JOBS processors for the whole run, and steps side by side on them.
+# CI_JOBS processors for the whole run, shared by CI_LANES steps at a time
+# (one fewer than the processors unless set).
 CI_JOBS ?= 12
-CI_LANES ?= 2
+CI_LANES ?=
 
 .PHONY: ci bench-tile bench-top
 ci:

@@ -3,10 +3,11 @@ cd "$(dirname "$0")/.."
 
 # A step is a make target, or TARGET:AFTER,... for one that starts only once
 # those steps have passed. Steps start in the order given, at most CI_LANES at
-# a time, and keep going after a failure; a step whose prerequisite failed
-# fails unrun. The run ends with the count line.
+# a time (one fewer than CI_JOBS, and at least two, unless set), and keep
+# going after a failure; a step whose prerequisite failed fails unrun. The run
+# ends with the count line.
 jobs_limit=${CI_JOBS:-4}
-lanes=${CI_LANES:-2}
+lanes=${CI_LANES:-$(( jobs_limit > 3 ? jobs_limit - 1 : 2 ))}
 mkdir -p build/ci
 
 # PROCESSORS
