@@ -30,13 +30,15 @@ CI_STEPS = bump-sources-check model-test sim-x bench-top layout-ci bench-tile to
 	equiv-tile:layout-ci early-top:top-place floorplan-check:top-place
 
 # CI_JOBS processors for the whole run, shared by CI_LANES steps at a time
-# (one fewer than the processors unless set).
+# (one fewer than the processors unless set). The steps of CI_LEAD keep their
+# priority, and the others take what they leave idle.
 CI_JOBS ?= 12
 CI_LANES ?=
+CI_LEAD = bench-top
 
 .PHONY: ci bench-tile bench-top
 ci:
-	CI_JOBS=$(CI_JOBS) CI_LANES=$(CI_LANES) scripts/ci_steps.sh $(CI_STEPS)
+	CI_JOBS=$(CI_JOBS) CI_LANES=$(CI_LANES) CI_LEAD="$(CI_LEAD)" scripts/ci_steps.sh $(CI_STEPS)
 
 CI_FUNCTION = lock,design,bench,coverage,mutants
 

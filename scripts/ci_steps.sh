@@ -43,9 +43,13 @@ run_start=$(date +%s)
 set -m
 trap 'for pid in "${!step_of[@]}"; do kill -- -"$pid" 2> /dev/null; done; exit 1' INT TERM
 
+# Steps in CI_LEAD keep their priority, and the others run niced on what
+# they leave idle, so that the longest step is never slowed.
 run_step() {
     local TIMEFORMAT='%0R %0U %0S'
-    { time make --no-print-directory "$1" > "build/ci/$1.log" 2>&1; } 2> "build/ci/$1.time"
+    local niceness=10
+    [[ " $CI_LEAD " == *" $1 "* ]] && niceness=0
+    { time nice -n "$niceness" make --no-print-directory "$1" > "build/ci/$1.log" 2>&1; } 2> "build/ci/$1.time"
 }
 
 fail_unrun() {
