@@ -1,11 +1,6 @@
 #!/bin/bash
 cd "$(dirname "$0")/.."
 
-# A step is a make target, or TARGET:AFTER,... for one that starts only once
-# those steps have passed. Steps start in the order given, at most CI_LANES at
-# a time (one fewer than CI_JOBS, and at least two, unless set), and keep
-# going after a failure; a step whose prerequisite failed fails unrun. The run
-# ends with the count line.
 jobs_limit=${CI_JOBS:-4}
 lanes=${CI_LANES:-$(( jobs_limit > 3 ? jobs_limit - 1 : 2 ))}
 mkdir -p build/ci
@@ -19,11 +14,15 @@ for range in $(taskset -c -p $$ | sed 's/.*: //; s/,/ /g'); do
 done
 if [ "${#cpus[@]}" -gt "$jobs_limit" ]; then
     cpus=("${cpus[@]:0:$jobs_limit}")
-    taskset -c -p "$(IFS=,; echo "${cpus[*]}")" $$ > /dev/null || exit 1
+    taskset -c -p "$(IFS=,; echo "${cpus[*]}")" $$ > /dev/null || { echo "ci: the run can't be held to $jobs_limit processors"; exit 1; }
 fi
 echo "ci: $# steps, at most $lanes at a time, on processors $(IFS=,; echo "${cpus[*]}")"
 
 # STEPS
+# A step is a make target, or TARGET:AFTER,... for one that starts once those
+# steps have passed. Steps start in the order given, at most CI_LANES at a
+# time (one fewer than CI_JOBS, and at least two, unless set). A step whose
+# prerequisite failed fails unrun.
 names=()
 declare -A after state
 for spec in "$@"; do
@@ -85,6 +84,7 @@ while :; do
     wait -n -p pid
     status=$?
     name=${step_of[$pid]}
+    [ -n "$name" ] || continue
     unset "step_of[$pid]"
     running=$((running - 1))
     read -r seconds user system < "build/ci/$name.time" || seconds=0
