@@ -1,0 +1,102 @@
+CI run time
+===========
+
+CI ran its nine steps one after the other and took 2,059 s and 1,890 s in two
+runs from a fresh clone of commit 2a3d1fb with ``CI_JOBS=4``, against an aim
+of 20 minutes. Each run was held to four processors, and its processor time
+was counted for the whole run.
+
+Cause
+-----
+
+The top's function checks (``bench-top``) took 1,051 to 1,090 s alone. Most
+of it is the sign-off command's mutant analysis, whose proofs run four at a
+time with ``-j 4``, each up to 20 s of processor time. Before the first proof
+the command builds its proof model in one process for about six minutes,
+and at the end the last mutants go one or two at a time. The layout steps
+and the early sign-off runs mostly use one to three processors. Run in turn,
+the nine steps kept 2.7 of the four processors busy on average.
+
+No step did the work of another. The tile is synthesized once, in
+``layout-ci``, and the top once, in ``early-top``, which also laid out the
+tile through its views and the top through detailed placement. The
+``signoff-ci`` target repeats lock, design and bench, but CI does not run it,
+since ``bench-tile`` and ``bench-top`` hold those checks.
+
+Fix
+---
+
+- scripts/ci_steps.sh runs the steps side by side, at most one fewer than
+  ``CI_JOBS`` at a time (``CI_LANES``), and holds the whole run to
+  ``CI_JOBS`` processors. A step that names others after a colon starts
+  once they have passed, and fails unrun if one of them failed.
+- ``bench-top`` starts first at full priority (``CI_LEAD``). The other steps
+  run niced, so they take only the processors that it leaves idle and never
+  stretch it.
+- ``top-place`` is a step of its own, so ``early-top`` and
+  ``floorplan-check`` start together on the top's placement.
+- Each step's line gives its processor time beside its run time.
+
+Result
+------
+
+The runs before are of commit 2a3d1fb, the run after of commit f97afaa,
+each from a fresh clone with an empty home folder. A step's run time after
+is longer where it shares the processors, and the whole run is shorter.
+All figures are in seconds. The processor times of the second run before
+are read from the run's count at the step boundaries, to within about 10 s.
+
+==================  ==========  ==========  ==========  ==========  ==========
+step                before 1    before 2    cpu 2       after       cpu after
+==================  ==========  ==========  ==========  ==========  ==========
+model-test          0           0           0           0           0
+sim-x               1           0           2           0           1
+bench-top           1,090       1,051       2,985       1,119       2,927
+bench-tile          276         297         890         1,037       788
+layout-ci           44          41          66          203         63
+equiv-tile          32          27          61          52          53
+early-tile          186         140         355         194         336
+top-place                                               825         413
+early-top           417         322         748         168         325
+floorplan-check     13          12          10          20          9
+whole run           2,059       1,890       5,120       1,260       4,924
+==================  ==========  ==========  ==========  ==========  ==========
+
+Before ``top-place`` was a step, ``early-top`` included its work. The run
+after kept the four processors 3.9 busy on average. The check results are
+unchanged, with the same mutant verdicts, coverage and early sign-off figures
+at both levels, and the same stitched tile netlist and placed top DEF.
+
+.. code-block:: text
+
+   ci: 10 steps, at most 3 at a time, on processors 11,12,13,14
+   PASS 1119 s  bench-top  (cpu 2927 s)
+   PASS  168 s  early-top  (cpu 325 s)
+   ci: 1260 s in all
+   ci: 10 passed, 0 failed
+
+Three earlier arrangements took 1,330 s (two steps at a time), 1,611 s
+(three at a time, all at one priority, where ``bench-top`` ended alone on
+one or two processors for four minutes) and 1,460 s (three at a time with
+``bench-top`` leading, on a busier machine). The processor time of the same
+steps varied by up to 30% between runs with the other load on the machine,
+so runs are best compared by their processor totals.
+
+Bound
+-----
+
+On four processors a run cannot take less than its processor time over four,
+1,231 s for the run after. The 20 minute aim would need at most about 4,800
+processor seconds. The two function runs of the sign-off command take 3,715
+of the 4,924, and ``bench-top`` alone takes 1,051 to 1,119 s at ``-j 4``, so
+it is the longest step.
+
+Not checked
+-----------
+
+CI with the default ``CI_JOBS=12`` was not run, since these runs were held to
+four processors. A step's failure was seen to end CI with an error once
+(``make ci CI_JOBS=1 CI_STEPS="model-test sim-x floorplan-check:sim-x"
+SIM_X_RUN=false``), with sim-x failed, floorplan-check failed unrun and
+``ci: 1 passed, 2 failed``. A step name with no make target fails in the
+same way.
