@@ -16,26 +16,28 @@ sdc = ["constraints/kf_tile_shift.sdc"]
 
 # CHAIN PINS
 # Register to register across the channel: outputs within 0.4 ns of the mean
-# clock arrival, inputs with 0.06 ns of hold margin for the skew between tiles.
+# clock arrival. The 0.06 ns hold margin for the skew between tiles is shared:
+# outputs hold their data 0.01 ns past the mean arrival, inputs take 0.05 ns.
+# rst_n comes from a register of the top and keeps the whole margin.
 [[timing.port]]
 name = "hin_*"
-input_ns = [-0.06, 0.4]
+input_ns = [-0.05, 0.4]
 
 [[timing.port]]
 name = "sin_*"
-input_ns = [-0.06, 0.4]
+input_ns = [-0.05, 0.4]
 
 [[timing.port]]
 name = "tin_*"
-input_ns = [-0.06, 0.4]
+input_ns = [-0.05, 0.4]
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [-0.06, 0.4]
+input_ns = [-0.05, 0.4]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [-0.06, 0.4]
+input_ns = [-0.05, 0.4]
 
 [[timing.port]]
 name = "rst_n"
@@ -49,23 +51,23 @@ input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "hout_*"
-output_ns = [0.0, 0.598]
+output_ns = [-0.01, 0.598]
 
 [[timing.port]]
 name = "sout_*"
-output_ns = [0.0, 0.598]
+output_ns = [-0.01, 0.598]
 
 [[timing.port]]
 name = "tout_*"
-output_ns = [0.0, 0.598]
+output_ns = [-0.01, 0.598]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 0.598]
+output_ns = [-0.01, 0.598]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.598]
+output_ns = [-0.01, 0.598]
 
 [[timing.port]]
 name = "*"
