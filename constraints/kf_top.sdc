@@ -135,10 +135,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the ring chain's scan data pins select nothing there, as the equivalence
 # proof of the final netlist with scan_en at 0 shows (make equiv-top-final).
 # Their hold is timed in the shift mode, at that mode's 300 ps uncertainty,
-# and not against the functional 600 ps.
+# and not against the functional 600 ps. The link from scan_in[96] keeps its
+# check, so that the port's hold stays timed in both modes.
 if {$kf_mode eq "func"} {
-    set ring_scan_data [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SI"]
+    set ring_registers [all_registers -clock ring_clk]
+    set ring_scan_data [get_pins -quiet -of_objects $ring_registers -filter "lib_pin_name == SI"]
     if {[llength $ring_scan_data] > 0} {
-        set_false_path -hold -to $ring_scan_data
+        set_false_path -hold -from $ring_registers -to $ring_scan_data
     }
 }
