@@ -13,21 +13,21 @@ kf_tile,power_mw,13.4793
 kf_tile,setup_slack_ns,0.029279
 kf_tile,synth_cells,30773
 kf_tile,timed_endpoints,34245
-kf_tile,wire_length_um,208151
+kf_tile,wire_length_um,215912
 kf_top,bench_latency_cycles,93
 kf_top,bench_latency_spread_cycles,0
 kf_top,bench_seeds_per_crossing,8
-kf_top,cell_area_um2,5138.11
+kf_top,cell_area_um2,4846.61
 kf_top,core_area_um2,159246
 kf_top,die_area_um2,163259
-kf_top,excepted_endpoints,768
-kf_top,exceptions,8
-kf_top,hold_slack_ns,0.013301
+kf_top,excepted_endpoints,884
+kf_top,exceptions,9
+kf_top,hold_slack_ns,0.005892
 kf_top,max_delays_ns,15.998
 kf_top,period_ns,0.998
-kf_top,power_mw,158.778
-kf_top,setup_slack_ns,0.041953
-kf_top,synth_cells,20369
+kf_top,power_mw,157.81
+kf_top,setup_slack_ns,0.130972
+kf_top,synth_cells,20438
 kf_top,timed_endpoints,45916
 kf_top,width_over_height,3
-kf_top,wire_length_um,422781
+kf_top,wire_length_um,423623
