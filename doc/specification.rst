@@ -52,7 +52,8 @@ Levels and clocks
 
 The size estimates were made before synthesis. The laid-out design is larger,
 mostly because of hold and timing buffers, and we plan with the figures of the
-layouts T3 and TR12 (logic cells, with taps and fill left out):
+layouts T10 and TR25 of release 1.1 (logic cells, with taps and fill left
+out, each counted by the name that its step gives it):
 
 .. list-table::
    :header-rows: 1
@@ -62,33 +63,34 @@ layouts T3 and TR12 (logic cells, with taps and fill left out):
      - ``kf_top`` own
    * - cells from synthesis
      - 30,773
-     - 20,369 (and 16 macros)
+     - 20,438 (and 16 macros)
    * - synthesis cells in the layout
-     - 30,459
-     - 20,272
+     - 30,548
+     - 20,349
    * - hold buffers
-     - 2,661
-     - 6,394
+     - 1,699
+     - 2,555
    * - setup, slew and wire-length buffers
-     - 1,550
-     - 3,675
+     - 1,568
+     - 3,887
    * - port buffers
      - 1,000
-     - 522
+     - 521
    * - clock tree
-     - 296
-     - 391
+     - 303
+     - 386
    * - tie cells at tile pins
      - 0
      - 107
    * - placed in all
-     - 35,966
-     - 31,361
+     - 35,118
+     - 27,805
 
-The block therefore holds 8 x 35,966 + 31,361 = 319,089 placed logic cells,
-against the estimate of about 231,000. Most of the difference is hold
-padding: the tile's chain inputs, and in the top the ring domain's 600 ps
-hold uncertainty on its scan links and ports (record: Hold padding).
+The block therefore holds 8 x 35,118 + 27,805 = 308,749 placed logic cells,
+against the estimate of about 231,000. Hold padding is 16,147 of them, down
+from 27,682 in release 1.0: the tile's chain inputs, and in the top the ring
+domain's 300 ps and 600 ps hold uncertainty on its scan links and ports
+(record: Hold padding by cause).
 
 The ring passes through the tiles on ``clk``, so a tile has one clock and no
 crossing. The only clock-domain crossing is the ring bridge in the top. Timing is
@@ -571,7 +573,13 @@ Scan is full. Chain c enters tile 0 at ``scan_in[c]``, leaves each tile at
 the west edge. The number of chains is set from the flop count so that eight
 tile segments plus the top's part stay under 900 flops (10% under the 1,000
 limit). The ring domain has a chain of its own, with its falling-edge registers
-first so that no bit is lost where the edges meet. Clock gates are the kit's ICG
+first so that no bit is lost where the edges meet. Once the clock tree
+stands, every chain segment takes its flops again leaf by leaf, so that
+neighbours share a leaf buffer, with its length unchanged and the flops
+nearest its scan ports at its ends. In the functional mode the ring chain's
+scan data pins have no hold check, because scan_en at 0 selects the data
+input, as the top's equivalence proof with scan_en at 0 shows. They are
+timed in the shift mode at that mode's 300 ps uncertainty. Clock gates are the kit's ICG
 behind the project's wrapper, with the test enable tied to ``scan_en``. The tile's
 per-station work registers, the table snapshots, the ring tables and the top's
 hit counts are gated.

@@ -131,10 +131,29 @@ cell area                              5,562.2 um2   5,498.3 um2   5,366.2 um2  
 setup (SS) / hold (FF), flow           +22.9 / +9.7  +21.9 / +12.8 +34.7 / +13.3 +112.2 / +5.4
 =====================================  ============  ============  ============  ============
 
-Sign-off's figures for the same layouts follow in the record of the release
-runs. The block of eight tiles and the top goes from 27,682 hold buffers to
+The block of eight tiles and the top goes from 27,682 hold buffers to
 8 x 1,699 + 2,555 = 16,147, and from 319,089 placed cells to
-8 x 35,118 + 27,805 = 308,749.
+8 x 35,118 + 27,805 = 308,749. Sign-off's figures, at TT on the sign-off
+workloads for power, come from the release runs S6 and TS3 and, for T10 and
+TR25, from a whole run of the tile and a run of the top's figure checks
+(``--only``) on the layouts that the clean run of release 1.1 rebuilt:
+
+=====================================  ============  ============  ============  ============
+                                       T3            T10           TR12          TR25
+=====================================  ============  ============  ============  ============
+cell area                              5,516.6 um2   5,452.8 um2   5,138.1 um2   4,846.6 um2
+power, own cells and SRAMs             13.48 mW      13.35 mW      50.94 mW      51.05 mW
+leakage                                0.040 mW      0.040 mW      1.060 mW      1.071 mW
+setup (SS) / hold (FF)                 +29.3 / +9.8  +30.6 / +12.8 +42.0 / +13.3 +131.0 / +5.9
+=====================================  ============  ============  ============  ============
+
+The block's cell area falls from 49,271 to 48,469 um2, and its power from
+158.8 to 157.8 mW. Leakage barely moves (1.376 to 1.391 mW, most of it the
+SRAMs' at the top), because the layouts also use more SLVT cells (tile 8.1%,
+top 4.7%) and most hold buffers are RVT delay cells. The top's own power rose
+by 0.1 mW: its hold buffers sat mostly on ring_clk and scan paths, which the
+workload hardly toggles. TR12's power without the tiles comes from a run of the
+power check alone, since the release run counted the tiles into it.
 
 The classes of T10 and TR25:
 

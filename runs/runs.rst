@@ -543,6 +543,242 @@ clocks.
      - 5366
      - 2.8%
      - TR10 with T3's views and the split straps (record: Closure run)
+   * - T4
+     - kf_tile
+     - final, views
+     - +23.8
+     - 0
+     - +11.9
+     - not read
+     - 0
+     - 5543
+     - 6.7%
+     - 2306 hold buffers; scan chains reordered leaf by leaf inside each chain after the tree (record: Hold padding by cause)
+   * - T5
+     - kf_tile
+     - final, views
+     - +24.4
+     - 0
+     - +12.8
+     - not read
+     - 0
+     - 5534
+     - 7.6%
+     - 2114 hold buffers; T4 with the inter-tile hold margin shared, -10 ps on the chain outputs and -50 ps on the inputs
+   * - T6
+     - kf_tile
+     - final, views
+     - +12.6
+     - 0
+     - +11.7
+     - not read
+     - 0
+     - 5511
+     - 7.4%
+     - 1843 hold buffers; chains cut again by clock leaf after the tree
+   * - T7
+     - kf_tile
+     - final, views
+     - +10.5
+     - 0
+     - +12.8
+     - not read
+     - 0
+     - 5512
+     - 7.3%
+     - 1854 hold buffers; T6 with each segment's nearest flops to its ports at its ends
+   * - T8
+     - kf_tile
+     - final, views
+     - +26.2
+     - 0
+     - +12.3
+     - not read
+     - 0
+     - 5512
+     - 6.6%
+     - 1877 hold buffers; T7 with the end flops reserved for the ports before the leaves are dealt
+   * - T9
+     - kf_tile
+     - final, views
+     - +23.9
+     - 0
+     - +12.3
+     - not read
+     - 0
+     - 5501
+     - 6.7%
+     - 1682 hold buffers; T8 with the ECO stage's hold recovery at a 6 ps guard
+   * - TR13
+     - kf_top
+     - final
+     - +34.2
+     - 0
+     - +12.2
+     - not read
+     - 0
+     - 5301
+     - 2.8%
+     - 5391 hold buffers; TR12 without hold repair at the global-route stage
+   * - TR14
+     - kf_top
+     - final
+     - +61.3
+     - 0
+     - +11.9
+     - not read
+     - 0
+     - 5208
+     - 3.1%
+     - 4443 hold buffers; TR13 with the ring chain's SI hold timed in the shift mode only
+   * - TR15
+     - kf_top
+     - final
+     - +56.2
+     - 0
+     - +15.4
+     - not read
+     - 0
+     - 5238
+     - 2.6%
+     - 5613 hold buffers; TR12 with T4's views and the scan order inside each chain
+   * - TR16
+     - kf_top
+     - final
+     - +55.5
+     - 0
+     - +15.8
+     - not read
+     - 0
+     - 5217
+     - 3.0%
+     - 5557 hold buffers; TR15 with T5's views
+   * - TR17
+     - kf_top
+     - final
+     - -71.8
+     - -692
+     - +15.8
+     - not read
+     - 0
+     - 5125
+     - 6.1%
+     - 3503 hold buffers; T6's views, chains cut by leaf, TR14's changes; scan_out ports far from the segment ends
+   * - TR18
+     - kf_top
+     - final
+     - -51.6
+     - -439
+     - +13.6
+     - not read
+     - 0
+     - 5109
+     - 5.7%
+     - 3333 hold buffers; T7's views and nearest end flops, still far from some ports
+   * - TR19
+     - kf_top
+     - final
+     - +95.9
+     - 0
+     - +14.5
+     - not read
+     - 0
+     - 5148
+     - 4.6%
+     - 3908 hold buffers; T8's views, end flops reserved for the ports
+   * - TR20
+     - kf_top
+     - ECO
+     - +95.9
+     - 0
+     - +13.5
+     - not read
+     - 0
+     - 5127
+     - 4.6%
+     - 3569 hold buffers; TR19 with a 4 ps ECO hold margin
+   * - TR21
+     - kf_top
+     - ECO
+     - +95.9
+     - 0
+     - +14.5
+     - not read
+     - 0
+     - 5134
+     - 4.6%
+     - 3591 hold buffers; TR19 with the router's repair on extracted routes in the ECO stage
+   * - TR22
+     - kf_top
+     - ECO
+     - +95.9
+     - 0
+     - +12.6
+     - not read
+     - 0
+     - 5123
+     - 4.6%
+     - 3507 hold buffers; TR21 with a 4 ps ECO hold margin
+   * - TR23
+     - kf_top
+     - ECO
+     - +96.2
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - 5062
+     - 4.8%
+     - 2500 hold buffers; TR19 with the ECO stage's hold recovery at a 3 ps guard
+   * - TR24
+     - kf_top
+     - final, GDS
+     - +35.2
+     - 0
+     - +12.8
+     - not read
+     - 0
+     - 5033
+     - 4.2%
+     - 2577 hold buffers; T9's views and the hold recovery at a 6 ps guard
+   * - T10
+     - kf_tile
+     - final, views
+     - +21.9
+     - 0
+     - +12.8
+     - not read
+     - 0
+     - 5498
+     - 8.1%
+     - 1699 hold buffers; T9 with the scan tail fault mended, proved equal to the RTL
+   * - TR25
+     - kf_top
+     - final, GDS
+     - +112.2
+     - 0
+     - +5.4
+     - not read
+     - 0
+     - 5075
+     - 4.7%
+     - 2555 hold buffers; T10's views, proved equal to the RTL
+   * - TR10b
+     - kf_top
+     - final
+     - +39.5
+     - 0
+     - +12.4
+     - not read
+     - 0
+     - 5321
+     - 3.4%
+     - 6047 hold buffers; commit 93433a7, the flow of TR10, built again (TR10 had 5,573)
+
+Layouts T4 to T10, TR13 to TR25 and TR10b are sorted by cause in the record
+Hold padding by cause. The netlists of T6 to T9 and TR17 to TR24 were not
+equal to the RTL, because the chain cut moved a shared scan tail; T10 and
+TR25 are the layouts of release 1.1.
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).
