@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # make handoff builds what chip integration takes, from the routed levels:
 #   build/handoff/kf_tile: GDS, LEF abstract, Liberty at SS, TT and FF,
-#                          netlist, SPEF, and the SDC of each mode
+#                          netlist, SPEF, and the SDC of each mode and corner
 #   build/handoff/kf_top:  GDS with the tiles and cells merged, netlist with
 #                          the tile as a macro, the tile's netlist, SPEF, and
-#                          the SDC of each mode
+#                          the SDC of each mode and corner
 # and build/handoff/manifest.txt, which names the commit and gives each file's
 # size and SHA-256 sum.
 HANDOFF = $(BUILD)/handoff
@@ -54,28 +54,37 @@ $(HANDOFF_TOP)/kf_top.spef: $(TOP_LAYOUT)/final.spef
 	$(call handoff_copy,$@,$<)
 
 # CONSTRAINTS
-# Each mode's constraints, read on the routed and extracted level at the slow
-# corner and written out as plain SDC (flow/handoff/constraints.tcl).
-# level, layout folder, constraints prefix, mode, output
+# Each mode's constraints, read on the routed and extracted level at one
+# corner and written out as plain SDC (flow/handoff/constraints.tcl), one file
+# for each mode and corner (kf_top_func_slow.sdc).
+# The port budgets refer to the register nearest the mean clock arrival, which
+# the router's timer finds by another search than OpenSTA's and which it put
+# 1.8 ps away from sign-off's at SS in TR25. The files are therefore written in
+# OpenROAD, as sign-off times them, from the routed DEF, since OpenROAD does not
+# read the router's database.
+# level, layout folder, constraints prefix, mode_corner, output
 define handoff_constraints
 	@mkdir -p $(dir $(5))
-	$(call run_logged,$(2),handoff_$(4),$(call layout_env,$(1),$(2),,$(3)) HANDOFF_MODE=$(4) HANDOFF_SDC=$(5) \
-		$(pnr_run) -no_init -exit flow/handoff/constraints.tcl)
+	$(call run_logged,$(2),handoff_$(4),$(call layout_env,$(1),$(2),,$(3)) \
+		HANDOFF_MODE=$(word 1,$(subst _, ,$(4))) HANDOFF_CORNER=$(word 2,$(subst _, ,$(4))) HANDOFF_SDC=$(5) \
+		$(OPENROAD) -no_init -exit flow/handoff/constraints.tcl)
 	@test -s $(5)
 endef
 
-$(HANDOFF_TILE)/kf_tile_%.sdc: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
-		$(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) flow/handoff/constraints.tcl
+$(HANDOFF_TILE)/kf_tile_%.sdc: $(TILE_LAYOUT)/final.def $(TILE_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
+		$(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) flow/common/setup.tcl flow/handoff/constraints.tcl
 	$(call handoff_constraints,kf_tile,$(TILE_LAYOUT),$(TILE_SDC),$*,$@)
 
-$(HANDOFF_TOP)/kf_top_%.sdc: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
-		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) flow/handoff/constraints.tcl
+$(HANDOFF_TOP)/kf_top_%.sdc: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
+		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) flow/common/setup.tcl flow/handoff/constraints.tcl
 	$(call handoff_constraints,kf_top,$(TOP_LAYOUT),$(TOP_SDC),$*,$@)
+
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)_$(mode)_$(corner).sdc))
 
 HANDOFF_FILES = \
 	$(addprefix $(HANDOFF_TILE)/,kf_tile.gds kf_tile.lef $(foreach corner,$(VIEW_CORNERS),kf_tile_$(corner).lib) \
-		kf_tile.v kf_tile.spef $(foreach mode,$(HANDOFF_MODES),kf_tile_$(mode).sdc)) \
-	$(addprefix $(HANDOFF_TOP)/,kf_top.gds kf_top.v kf_tile.v kf_top.spef $(foreach mode,$(HANDOFF_MODES),kf_top_$(mode).sdc))
+		kf_tile.v kf_tile.spef $(call handoff_sdc,kf_tile)) \
+	$(addprefix $(HANDOFF_TOP)/,kf_top.gds kf_top.v kf_tile.v kf_top.spef $(call handoff_sdc,kf_top))
 
 # The manifest is written last, so a hand-off folder without one is
 # incomplete.
@@ -91,13 +100,13 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 handoff: $(HANDOFF)/manifest.txt
 
 # READ-BACK
-# Each level timed in OpenSTA from its hand-off views alone, at SS and FF in
-# both modes, and set beside the slacks in the report of the level's sign-off
+# Each level timed in OpenSTA from its hand-off views alone, at SS, TT and FF
+# in both modes, and set beside the slacks in the report of the level's sign-off
 # run, which must have judged the same layout. A slack more than the tolerance
 # (ps) away from sign-off's fails.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 READBACK_TOLERANCE = 1.0
-READBACK_RUNS = $(foreach level,kf_tile kf_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
+READBACK_RUNS = $(foreach level,kf_tile kf_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(level)_$(mode)_$(corner))))
 
 $(HANDOFF)/readback/%.txt: $(HANDOFF)/manifest.txt flow/handoff/readback.tcl
 	@mkdir -p $(@D)

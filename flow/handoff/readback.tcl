@@ -5,6 +5,7 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set view_corner [dict get {SS slow TT typical FF fast} $corner]
 
 # LIBRARIES
 foreach vt {LVT RVT SLVT} {
@@ -17,14 +18,14 @@ foreach vt {LVT RVT SLVT} {
 if {$level eq "kf_top"} {
     read_liberty $lib_dir/fakeram7_256x32.lib
     read_liberty $lib_dir/fakeram7_64x28.lib
-    read_liberty $views/kf_tile/kf_tile_[dict get {SS slow TT typical FF fast} $corner].lib
+    read_liberty $views/kf_tile/kf_tile_$view_corner.lib
 }
 
 # DESIGN
 read_verilog $views/$level/$level.v
 link_design $level
 read_spef $views/$level/$level.spef
-read_sdc $views/$level/${level}_$mode.sdc
+read_sdc $views/$level/${level}_${mode}_$view_corner.sdc
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
