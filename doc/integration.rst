@@ -57,12 +57,13 @@ repository.
      - OpenROAD's extraction of the routed tile with the platform's rules
        (``flow/common/extract.tcl``); the same file serves every corner
      - T3
-   * - tile SDC, func and shift
-     - ``kf_tile/kf_tile_func.sdc``, ``kf_tile_shift.sdc``
-     - the mode's constraints read on the routed, extracted tile and written
-       out as plain SDC (``flow/handoff/constraints.tcl``), with the port
-       budgets referred to the register clock pin nearest the mean clock
-       arrival at SS, TT and FF together
+   * - tile SDC, func and shift, SS, TT and FF
+     - ``kf_tile/kf_tile_func_slow.sdc``, ``_func_typical.sdc``,
+       ``_func_fast.sdc``, and the same three for ``shift``
+     - the mode's constraints read by OpenROAD on the routed, extracted tile
+       at one corner and written out as plain SDC
+       (``flow/handoff/constraints.tcl``), with the port budgets referred to
+       the register clock pin nearest the mean clock arrival at that corner
      - T3
    * - block GDS
      - ``kf_top/kf_top.gds``
@@ -78,8 +79,9 @@ repository.
      - ``kf_top/kf_top.spef``
      - OpenROAD's extraction of the routed top, with the tiles as abstracts
      - TR12
-   * - block SDC, func and shift
-     - ``kf_top/kf_top_func.sdc``, ``kf_top_shift.sdc``
+   * - block SDC, func and shift, SS, TT and FF
+     - ``kf_top/kf_top_func_slow.sdc`` and the five others, named as for
+       the tile
      - as for the tile, on the routed, extracted top
      - TR12
 
@@ -88,8 +90,9 @@ The block's timing with the tile's Liberty views agrees with flat timing
 tile's SPEF under its instance (``read_spef -path u_tileN``).
 
 ``make handoff-readback`` times each level in OpenSTA from its hand-off views
-alone and sets every slack beside the one in the report of the level's
-sign-off run (``build/signoff/LEVEL/report.json``, or the folder that
+alone, at SS, TT and FF in both modes with the corner's SDC, and sets every
+slack beside the one in the report of the level's sign-off run
+(``build/signoff/LEVEL/report.json``, or the folder that
 ``HANDOFF_SIGNOFF`` names), which must have judged the same routed DEF. It
 fails where a slack is more than 1 ps away from sign-off's. Against sign-off's
 slacks in the release runs:
@@ -145,14 +148,14 @@ slacks in the release runs:
 
 The views use OpenROAD's extraction, as sign-off does. Sign-off refers the
 port budgets to the register nearest the mean clock arrival at the one corner
-that each of its sessions times, and in T3 that is a different register at SS
-(``u_core.station[1].covariance_update.updated_qq[4]``) and at FF
-(``track_in_data[71]``). A plain SDC names one register for every corner, so
-the hand-off SDC takes the register that is nearest the mean at SS, TT and FF
-together, which in T3 is ``u_tables.gen_noise[38].u_noise.value[17]``, within
-0.14 ps of the mean at each corner. The tile's setup at FF, and in the shift
-mode at SS, is set by an output port's budget, so those figures show the
-reference most directly.
+that each of its sessions times, and that register differs from corner to
+corner. A register that is nearest the mean at every corner together can
+still stand about 2 ps off sign-off's in its early or late latency, which a
+port path carries in full. The hand-off therefore holds one SDC for each mode
+and corner, written in OpenROAD by the same search as sign-off's, and each
+names exactly sign-off's register at its corner. The router's timer finds the
+register by another search, so it does not write them. An integrator who
+times a corner must read that corner's SDC.
 
 Model against flat
 ------------------

@@ -107,6 +107,77 @@ comparison, as it should:
 
    HANDOFF_READBACK FAIL: 6 slacks differ from sign-off, 8 runs, worst difference 5.0 ps against 1.0 ps allowed
 
+Read-back of T10 and TR25
+-------------------------
+
+On the release layouts T10 and TR25 the read-back failed for the top at SS,
+by 1.8 ps of setup in the functional mode and 1.6 ps of hold in both modes.
+Both worst paths start at a port whose budget counts from the reference
+register:
+
+- setup, ``scan_in[6]`` to ``u_tile0/scan_in[6]``, 399.2 ps of input budget on
+  the late clock latency of the reference
+- hold, ``hit_nbr2_data[27]`` to ``u_feeder.hit_data_in[155]``, no budget on
+  its early latency
+
+The views named ``u_ring_node.counter[6][15]``, which is nearest the mean at
+SS, TT and FF together, and sign-off at SS named
+``u_feeder.u_count_table.gen_entry[10].counts[0]``. Midway between early and
+late the two stand 0.1 ps apart, but their latencies spread differently:
+
+==============================================  ============  ============
+reference clock pin at SS                       early (ps)    late (ps)
+==============================================  ============  ============
+``u_ring_node.counter[6][15]``, views           371.5         429.4
+``gen_entry[10].counts[0]``, sign-off           369.9         431.2
+==============================================  ============  ============
+
+No single register can then match sign-off at every corner, so the hand-off
+now holds one SDC for each mode and corner (``kf_top_func_slow.sdc`` and so
+on), and the read-back times each corner with its own file, TT included. A
+single-corner session of the router still named another register at SS
+(``u_feeder.u_count_table.gen_entry[1].counts[2]``), because its timer finds
+the register by another search than OpenSTA's. The files are therefore written
+in OpenROAD from the routed DEF, as sign-off times the level, and all twelve
+name exactly the registers of sign-off's effective constraints for both
+clocks of both levels.
+
+=================  ========================  ========================  ========================
+level, mode        SS setup / hold, before   SS setup / hold, after    sign-off
+=================  ========================  ========================  ========================
+kf_tile, func      +30.7 / +35.8             +30.6 / +35.8             +30.6 / +35.8
+kf_tile, shift     +111.5 / +35.8            +111.7 / +35.8            +111.7 / +35.8
+kf_top, func       +132.8 / +36.0            +131.0 / +34.4            +131.0 / +34.4
+kf_top, shift      +602.5 / +36.0            +602.2 / +34.4            +602.2 / +34.4
+=================  ========================  ========================  ========================
+
+=================  ========================  ========================  ========================
+level, mode        FF setup / hold, before   FF setup / hold, after    sign-off
+=================  ========================  ========================  ========================
+kf_tile, func      +240.8 / +12.8            +240.2 / +12.8            +240.2 / +12.8
+kf_tile, shift     +240.8 / +12.8            +240.2 / +12.8            +240.2 / +12.8
+kf_top, func       +306.0 / +6.1             +306.0 / +5.9             +306.0 / +5.9
+kf_top, shift      +650.0 / +6.1             +649.7 / +5.9             +649.7 / +5.9
+=================  ========================  ========================  ========================
+
+At TT the views now read +196.7 / +22.7 ps for the tile and +258.8 / +17.8
+ps (func) and +633.3 / +17.8 ps (shift) for the top, as sign-off does.
+
+.. code-block:: text
+
+   before  HANDOFF_READBACK FAIL: 3 slacks differ from sign-off, 8 runs, worst difference 1.8 ps against 1.0 ps allowed
+   after   HANDOFF_READBACK PASS: 12 runs, worst difference 0.0 ps against 1.0 ps allowed
+
+A read-back whose hand-off folder lacks a corner's SDC stops with an error
+from OpenSTA.
+
+The sign-off figures are those of the release run on T10 and TR25, and
+``make handoff`` and ``make handoff-readback`` ran on a copy of that build.
+The layouts, the constraints, the Liberty views and the sign-off set-up are
+unchanged. The views of T3 and TR12 were not written again, and the read-back
+table of the integration notes (Hand-off views) still gives their SS and FF
+figures.
+
 Unchecked
 ---------
 
