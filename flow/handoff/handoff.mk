@@ -57,11 +57,11 @@ $(HANDOFF_TOP)/kf_top.spef: $(TOP_LAYOUT)/final.spef
 # Each mode's constraints, read on the routed and extracted level at one
 # corner and written out as plain SDC (flow/handoff/constraints.tcl), one file
 # for each mode and corner (kf_top_func_slow.sdc).
-# The port budgets refer to the register nearest the mean clock arrival, which
-# the router's timer finds by another search than OpenSTA's and which it put
-# 1.8 ps away from sign-off's at SS in TR25. The files are therefore written in
-# OpenROAD, as sign-off times them, from the routed DEF, since OpenROAD does not
-# read the router's database.
+# The port budgets refer to the register nearest the mean clock arrival at the
+# corner. The router's timer finds it by another search than OpenSTA's and
+# named another register than sign-off at SS in TR25, so the files are written
+# in OpenROAD, as sign-off times the level, from the routed DEF, since OpenROAD
+# does not read the router's database.
 # level, layout folder, constraints prefix, mode_corner, output
 define handoff_constraints
 	@mkdir -p $(dir $(5))
