@@ -6,10 +6,11 @@ These notes are for the chip team that places the Kalman track finder block
 registers are in the interface document (Kalman track finder: interface), and
 the function in the specification.
 
-Figures name the run that made them. The layouts are T3 (the tile) and TR12
-(the block), described in the run table. The sign-off figures come from the
-release runs S6 (``kf_tile``) and TS3 (``kf_top``) on those layouts, and the
-model and flat timing figures from the project's own checks on the same runs.
+Figures name the run that made them. The layouts are T10 (the tile) and TR25
+(the block) of release 1.1, described in the run table. The sign-off figures
+come from the runs S7 (``kf_tile``) and TS4 (``kf_top``) of the clean run of
+release 1.1 on those layouts, and the model and flat timing figures from the
+project's own checks on the same runs.
 
 Hand-off views
 --------------
@@ -30,7 +31,7 @@ repository.
      - ``kf_tile/kf_tile.gds``
      - the routed tile's DEF streamed by KLayout with the kit's cell layouts
        (``flow/common/gds.py``)
-     - T3
+     - T10
    * - tile LEF abstract
      - ``kf_tile/kf_tile.lef``
      - the router's abstract of the routed tile: pins on M4 (west and east
@@ -39,24 +40,24 @@ repository.
        layers V1 to V4 over the box that the tile's cuts fill (V3 from 0.036
        um inside the west and east edges), so the top crosses a tile on M6 and
        M7 only and reaches the supply straps through V5
-     - T3
+     - T10
    * - tile Liberty, SS, TT and FF
      - ``kf_tile/kf_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the router's timing model of the routed tile with OpenROAD's
        extraction, in the functional mode, one session a corner, from the
        constraints without input drivers; the clock pin's insertion delay is
-       inside every arc (clock to output 418 ps at SS for ``hout_frame`` at
+       inside every arc (clock to output 363 ps at SS for ``hout_frame`` at
        the smallest load and slew)
-     - T3
+     - T10
    * - tile netlist
      - ``kf_tile/kf_tile.v``, also ``kf_top/kf_tile.v``
      - the final netlist of the tile, without the fill and tap cells
-     - T3
+     - T10
    * - tile SPEF
      - ``kf_tile/kf_tile.spef``
      - OpenROAD's extraction of the routed tile with the platform's rules
        (``flow/common/extract.tcl``); the same file serves every corner
-     - T3
+     - T10
    * - tile SDC, func and shift, SS, TT and FF
      - ``kf_tile/kf_tile_func_slow.sdc``, ``_func_typical.sdc``,
        ``_func_fast.sdc``, and the same three for ``shift``
@@ -64,26 +65,26 @@ repository.
        at one corner and written out as plain SDC
        (``flow/handoff/constraints.tcl``), with the port budgets referred to
        the register clock pin nearest the mean clock arrival at that corner
-     - T3
+     - T10
    * - block GDS
      - ``kf_top/kf_top.gds``
      - the top's DEF streamed by KLayout with the kit's cell layouts and the
        tile GDS merged in (``flow/top/stream.py``); the SRAM cells are empty,
        since the kit gives the fakeram macros a LEF only
-     - TR12
+     - TR25
    * - block netlist
      - ``kf_top/kf_top.v`` with ``kf_top/kf_tile.v``
      - the top's final netlist, with ``kf_tile`` as a macro, and the tile's
-     - TR12, T3
+     - TR25, T10
    * - block SPEF
      - ``kf_top/kf_top.spef``
      - OpenROAD's extraction of the routed top, with the tiles as abstracts
-     - TR12
+     - TR25
    * - block SDC, func and shift, SS, TT and FF
      - ``kf_top/kf_top_func_slow.sdc`` and the five others, named as for
        the tile
      - as for the tile, on the routed, extracted top
-     - TR12
+     - TR25
 
 The block's timing with the tile's Liberty views agrees with flat timing
 (below). For flat timing of the whole block, read both netlists with each
@@ -95,9 +96,9 @@ slack beside the one in the report of the level's sign-off run
 (``build/signoff/LEVEL/report.json``, or the folder that
 ``HANDOFF_SIGNOFF`` names), which must have judged the same routed DEF. It
 fails where a slack is more than 1 ps away from sign-off's. Against sign-off's
-slacks in the release runs:
+slacks in the runs S7 and TS4 of release 1.1:
 
-.. list-table:: Worst setup / hold slack in ps, hand-off views against sign-off
+.. list-table:: Worst setup / hold slack in ps, hand-off views against sign-off (T10 and TR25)
    :header-rows: 1
 
    * - level
@@ -108,43 +109,63 @@ slacks in the release runs:
    * - ``kf_tile``
      - func
      - SS
-     - +29.3 / +24.4
-     - +29.3 / +24.4
+     - +30.6 / +35.8
+     - +30.6 / +35.8
+   * - ``kf_tile``
+     - func
+     - TT
+     - +196.7 / +22.7
+     - +196.7 / +22.7
    * - ``kf_tile``
      - func
      - FF
-     - +226.7 / +9.7
-     - +226.8 / +9.8
+     - +240.2 / +12.8
+     - +240.2 / +12.8
    * - ``kf_tile``
      - shift
      - SS
-     - +128.4 / +24.4
-     - +128.3 / +24.4
+     - +111.7 / +35.8
+     - +111.7 / +35.8
+   * - ``kf_tile``
+     - shift
+     - TT
+     - +196.7 / +22.7
+     - +196.7 / +22.7
    * - ``kf_tile``
      - shift
      - FF
-     - +226.7 / +9.7
-     - +226.8 / +9.8
+     - +240.2 / +12.8
+     - +240.2 / +12.8
    * - ``kf_top``
      - func
      - SS
-     - +42.0 / +38.5
-     - +42.0 / +38.5
+     - +131.0 / +34.4
+     - +131.0 / +34.4
+   * - ``kf_top``
+     - func
+     - TT
+     - +258.8 / +17.8
+     - +258.8 / +17.8
    * - ``kf_top``
      - func
      - FF
-     - +303.5 / +13.3
-     - +303.7 / +13.3
+     - +306.0 / +5.9
+     - +306.0 / +5.9
    * - ``kf_top``
      - shift
      - SS
-     - +608.5 / +38.5
-     - +608.4 / +38.5
+     - +602.2 / +34.4
+     - +602.2 / +34.4
+   * - ``kf_top``
+     - shift
+     - TT
+     - +633.3 / +17.8
+     - +633.3 / +17.8
    * - ``kf_top``
      - shift
      - FF
-     - +652.0 / +13.3
-     - +651.9 / +13.3
+     - +649.7 / +5.9
+     - +649.7 / +5.9
 
 The views use OpenROAD's extraction, as sign-off does. Sign-off refers the
 port budgets to the register nearest the mean clock arrival at the one corner
@@ -212,7 +233,7 @@ Flat timing of the whole block, paths inside the tiles included, gives setup
 Outline
 -------
 
-The block is an L-shaped outline (layout TR12), in um from its lower left
+The block is an L-shaped outline (layout TR25), in um from its lower left
 corner:
 
     (0, 0), (0, 233.28), (454.896, 233.28), (454.896, 163.35),
@@ -436,20 +457,20 @@ the supply down to the rails, the tiles' M5 supply straps and the SRAMs.
      - run
    * - static IR drop inside a tile
      - 0.5%
-     - 0.27%
-     - S6
+     - VDD 0.23%, VSS 0.21%
+     - S7
    * - static IR drop in the top, with each tile at its own power
      - 2.5%
-     - VDD 1.76%, VSS 1.58%
-     - TS3
+     - VDD 1.77%, VSS 1.58%
+     - TS4
    * - block power at TT, sign-off's workload
      -
-     - 158.8 mW
-     - TS3
+     - 157.8 mW
+     - TS4
    * - one tile, its own workload
      -
-     - 13.48 mW
-     - S6
+     - 13.35 mW
+     - S7
 
 The two levels' drops add, so the block's budget of 3% per rail is shared as
 0.5% inside a tile and 2.5% in the top. The SRAM power is an estimate: 2.0 mW
