@@ -457,31 +457,32 @@ proc cut_by_leaf {segments avoided} {
     }
     set centers [leaf_centers $pool]
 
-    # The flops nearest each segment's head and tail pins end the segment,
-    # since the scan ports are timed at the functional clock's period.
+    # Each segment keeps the flop that drives its tail now, so the path to
+    # the scan output, and the inversions on it, stay as stitched. The free
+    # flop nearest its head starts it, since the scan ports are timed at the
+    # functional clock's period.
     set ends [dict create]
     set reserved [dict create]
     foreach segment $segments {
-        set pair {}
-        foreach point [list [dict get $segment head] [dict get $segment tail]] {
-            lassign $point x y
-            set best NULL
-            set best_distance -1
-            foreach flop $pool {
-                if {[dict exists $reserved $flop] || $flop in $avoided} {
-                    continue
-                }
-                lassign [inst_center $flop] fx fy
-                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $flop
-                    set best_distance $distance
-                }
+        dict set reserved [lindex [dict get $segment flops] end] 1
+    }
+    foreach segment $segments {
+        lassign [dict get $segment head] x y
+        set best NULL
+        set best_distance -1
+        foreach flop $pool {
+            if {[dict exists $reserved $flop] || $flop in $avoided} {
+                continue
             }
-            dict set reserved $best 1
-            lappend pair $best
+            lassign [inst_center $flop] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $flop
+                set best_distance $distance
+            }
         }
-        dict set ends [dict get $segment head_net] $pair
+        dict set reserved $best 1
+        dict set ends [dict get $segment head_net] [list $best [lindex [dict get $segment flops] end]]
     }
 
     set keyed {}
@@ -544,9 +545,6 @@ proc cut_by_leaf {segments avoided} {
             $scan_input connect $net
             set net [output_net $flop QN "[$flop getName]_scan_out"]
         }
-        set tail_sink [dict get $segment tail_sink]
-        $tail_sink disconnect
-        $tail_sink connect $net
     }
     puts "SCAN CUT [set ::design]: [llength $pool] flops in [llength $segments] segments, leaf changes $before before, $after after"
 }
