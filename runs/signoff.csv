@@ -20,7 +20,7 @@ kf_top,bench_seeds_per_crossing,8
 kf_top,cell_area_um2,4846.61
 kf_top,core_area_um2,159246
 kf_top,die_area_um2,163259
-kf_top,excepted_endpoints,884
+kf_top,excepted_endpoints,883
 kf_top,exceptions,9
 kf_top,hold_slack_ns,0.005892
 kf_top,max_delays_ns,15.998
