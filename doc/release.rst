@@ -1,5 +1,119 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is the same block as release 1.0, with the same RTL,
+testbenches and limits, laid out again with far less hold padding. It is not
+released yet: its clean run did not pass (below), and the two faults that it
+found are mended on main without a clean run since.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold padding was sorted by cause and cut from 2,661 to 1,699 buffers in
+  each tile and from 6,394 to 2,555 in the top, 16,147 in the block against
+  27,682 (record: Hold padding by cause). The 60 ps inter-tile hold margin is
+  shared between the launching tile's outputs (10 ps) and the capturing
+  tile's inputs (50 ps); the scan chains are cut again by clock leaf once the
+  tree stands; the ring chain's scan data hold is timed in the shift mode
+  only; the top's global-route stage no longer repairs hold; and the ECO stage
+  takes out the hold buffers that its extracted routes do not need.
+* The tile's LEF obstructs M1 to M5 and the cuts V1 to V4, and no implant
+  layer. The hand-off SDC refers port budgets to the register nearest the
+  mean clock arrival at every corner, and ``make handoff-readback`` fails
+  when a slack of the views differs from sign-off's by more than 1 ps
+  (record: Hand-off abstract and constraints).
+* ``make equiv-top-final`` proves the signed-off top netlist equal to the RTL
+  with the tiles and SRAMs as black boxes and ``scan_en`` at 0.
+* The top's 1,890 supply source points for static IR drop are generated from
+  the bump plan that the power stage draws (``make bump-sources``), and CI and
+  the top's sign-off fail when the configuration is stale.
+* CI runs its steps side by side.
+* ``make signoff SIGNOFF_FLAGS=--release`` gives the whole runs the release
+  bars, so one clean run serves both.
+
+State
+~~~~~
+
+The clean run of commit 0d5e1d0 (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and
+an empty home folder, 144 minutes) built T10 and TR25 and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL kf_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   FLAT_TIMING PASS
+   MODEL_FLAT PASS
+   CLOCK_TREE PASS
+   FLOORPLAN kf_tile PASS
+   FLOORPLAN kf_top PASS
+   SCAN kf_tile FAIL: 16 of 96 chains
+
+The top's record failed on 883 excepted endpoints against the 884 recorded
+before the scan_in[96] exception changed, and the scan check on chains whose
+new last flop drove the scan output past a shared inverter (record: Release
+runs, section Release 1.1). Commit d2743a2 records 883, and commit 2727ca0
+keeps each segment's tail flop; the mended tile T11 passes the scan shift
+check on its flow netlist. The next step is one clean run of main.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit, with the tools that the tool
+notes (Tools) list installed:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release   # both levels, sign-off with the release bars, own checks
+   make handoff THREADS=8                           # the hand-off views and their manifest
+   make handoff-readback                            # each level timed from its views, against sign-off
+   make equiv-tile-final equiv-top-final            # the signed-off netlists proved against the RTL
+
+The clean run of 0d5e1d0 took 144 minutes on 8 threads beside other runs;
+``make handoff`` now writes one SDC per mode and corner and took about
+10 minutes on 4 threads, and CI took 1,700 s with ``CI_JOBS=4`` on commit
+ed39008 beside the clean run (all 11 steps passed).
+
+Known limits
+~~~~~~~~~~~~
+
+* Each tile keeps 1,699 hold buffers against the aim of 1,200, most of them
+  on the chain inputs (record: Hold padding by cause). The top's 2,555 meet
+  its aim of 3,500.
+* The flow's hold slack at the top is +5.4 ps (sign-off +5.9 ps), under the
+  flow's own 10 ps margin, because the ECO stage's hold recovery estimates a
+  removed buffer's path up to 11 ps too kindly.
+* The SRAM views are typical only, with a 10% derate on their delays, and
+  their power is the specification's estimate. The kit's fakeram macros have
+  no layout, so the SRAM cells in the GDS are empty, and DRC and LVS do not
+  look inside them.
+* DRC runs on sampled windows (36 of 120 for the tile, 336 of 1,680 for the
+  top). LVS traces metal and vias to the cells' pins, since the kit has no
+  LVS deck.
+* The sign-off command's equivalence check of the tile settles some compare
+  points by random simulation. The equivalence tool proves both signed-off
+  netlists against the RTL with ``scan_en`` at 0, the top with the tiles and
+  SRAMs as black boxes and with clock-domain crossings and glitches left to
+  the sign-off command.
+* Four mutants survive, and no legal input that shows them at a port was
+  found (record: Release runs).
+* Only the own scan shift check moves a pattern through the ring chain's
+  mixed edges.
+* TR10 cannot be rebuilt exactly, so part of the 821 hold buffers that TR12
+  had more than TR10 stays unexplained.
+* The lock's cell counts are twice the requirements' estimates, so the size
+  check does not guard the plan; the block has 308,749 placed cells against
+  an estimate of 231,000 (specification, Levels and clocks).
+
 Release 1.0
-===========
+-----------
+
+Release 1.0 stays buildable from its commit 4434393 (tag ``v1.0``): check
+it out into a clean folder and run the commands below. Its layouts are T3
+and TR12.
 
 Release 1.0 is the Kalman track finder block (``kf_top``) with its eight
 hardened fitter tiles (``kf_tile``), signed off on ASAP7 at 1.002 GHz. Both
@@ -8,7 +122,7 @@ nothing on the pending list, and the project's own checks pass (flat timing,
 model against flat, clock figures, final floorplan and scan shift).
 
 Contents
---------
+~~~~~~~~
 
 The repository holds everything that the views are built from:
 
@@ -28,7 +142,7 @@ merged GDS, netlists, SPEF and SDC by mode, with a manifest of SHA-256 sums.
 No built file is kept in the repository.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools that the tool notes (Tools) list installed:
 
@@ -36,9 +150,10 @@ From a clean checkout, with the tools that the tool notes (Tools) list installed
 
    make signoff THREADS=8           # both levels to GDS, sign-off, own checks
    make handoff THREADS=8           # the hand-off views and their manifest
-   make handoff-readback            # each level timed from its views, against sign-off
-   make equiv-tile-final            # the signed-off tile proved against the RTL
+   make handoff-readback            # each level timed from its views alone
    make signoff-release THREADS=8   # the release bars on the closed layouts
+
+``make equiv-tile-final`` came after the release commit, in commit b1a847a.
 
 ``make signoff`` runs synthesis and layout of the tile, its timing views, the
 sign-off command on the tile, then synthesis and layout of the top against
@@ -46,7 +161,7 @@ those views, the sign-off command on the top, and the own checks. The flows
 give the same layouts at any thread count.
 
 Run times
----------
+~~~~~~~~~
 
 On 8 threads. The machine of the clean run of the release commit ran the
 sign-off checks about 1.5 to 2 times slower than the one of the earlier runs
@@ -80,7 +195,7 @@ sign-off checks about 1.5 to 2 times slower than the one of the earlier runs
      - CI on the release commit; CI on commit 810da4a
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAM views are typical only, with a 10% derate on their delays, and
   their power is the specification's estimate (2.0 mW a hit buffer, 0.8 mW a

@@ -1,13 +1,104 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+Release 1.1 is judged by one clean ``make signoff`` with the release bars on
+(``SIGNOFF_FLAGS=--release``), on the layouts T10 (``kf_tile``) and TR25
+(``kf_top``) that it builds, and by the project's own checks on the outputs
+of those runs (S7 and TS4).
+
+First attempt
+~~~~~~~~~~~~~
+
+The first clean run, at commit dc56c17 with the chains cut by leaf, failed the tile's equivalence check (2,577 of 6,597 registers' next
+states differ) and every gate simulation of its final netlist
+(``hit bus valid out of reset``), since the cut had moved a shared repeater
+at the scan outputs. It was stopped after the tile, and the cut was mended
+(record: Hold padding by cause). The second, at commit 988c1a8, gave these
+tile lines and was stopped once the top's checks had run:
+
+.. code-block:: text
+
+   FAIL  sdc          18 of 20 items passed, 926 s
+           fail input_delay/func: hin_data[0], hin_data[100], hin_data[101] and 496 more: [-0.05, 0.4] ns against the mean clock arrival at SS (min at most -0.06, max at least 0.4)
+   FAIL  record       16 of 17 items passed, 0 s
+           fail wire_length_um: 2.1591e+05, recorded as 2.0815e+05 (within 4.16e+03)
+   FAIL  constrained  18 of 19 items passed, 2286 s
+           fail port_hold: 1 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): scan_in[96]
+
+The tile's sign-off configuration still held the chain inputs to the whole
+60 ps margin, which the constraints now share with the outputs, and it now
+takes -0.05 ns on the inputs and -0.01 ns on the outputs. The ring chain's
+exception had also cut the hold of the link from ``scan_in[96]``, and it now
+starts at the ring registers. The figures of both levels were recorded again
+on these layouts (``--only ... --record``), since the hold padding had moved
+them past the record's 2%. All other checks of both levels passed, among
+them the top's drc (4,746 s) and lvs.
+
+Clean run of 0d5e1d0 (S7 and TS4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 0d5e1d0 was cloned afresh, with an empty build folder and an empty
+home folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran for
+8,646 s (exit 2), beside CI and other runs. Its layouts T10 and TR25 are byte
+for byte those of the second attempt.
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   FAIL  record       18 of 19 items passed, 0 s
+           fail excepted_endpoints: 883, recorded as 884 (within 0.02)
+   SIGNOFF FAIL kf_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   FLAT_TIMING PASS
+   MODEL_FLAT PASS
+   CLOCK_TREE PASS
+   FLOORPLAN kf_tile PASS
+   FLOORPLAN kf_top PASS
+   SCAN FAIL chain 74: pattern after 68 cycles, expected 68, flushed output 1
+   SCAN FAIL chain 75: pattern after 69 cycles, expected 69, flushed output 0
+   SCAN kf_tile FAIL: 16 of 96 chains
+
+The figure lines: tile setup +30.6 ps at SS, hold +12.8 ps at FF, 13.35 mW,
+cell area 5,452.8 um2; top setup +131.0 ps, hold +5.9 ps, 157.8 mW with the
+tiles, cell area 4,846.6 um2. Flat timing gave setup +31.1 ps (func SS) and
+hold +8.9 ps (func and shift FF); the views stayed within 3.4 ps of flat at
+every tile pin; the clock reaches every flop within 464.2 ps of the port with
+46.7 ps of skew, and the worst tile insertion is 261.5 ps with 30.2 ps of
+skew inside it. The top's scan check did not run, since make stops the
+target at the tile's.
+
+The record counted the excepted endpoints before the exception on the ring
+chain's scan data started at the ring registers, which spares the link from
+``scan_in[96]``; commit d2743a2 records 883. The scan check found 16 chains
+that shift in the right number of cycles but flush the wrong value: the cut
+by leaf had hung the scan output's buffer on a new last flop past an inverter
+that the old last flop shared with its functional output, so those chains
+inverted once more than their flops do. Commit 2727ca0 keeps each segment's
+tail flop. The tile rebuilt with it (T11: 1,724 hold buffers, flow setup
++11.5 ps, hold +11.1 ps) passes the scan shift check on its flow netlist, and
+so does TR25's top netlist with it. Neither the mended tile nor a top built
+on its views has had a clean run, so release 1.1 is not signed off.
+
+On a copy of the second attempt's build, with the same layouts and the same
+sign-off slacks, ``make handoff`` and ``make handoff-readback`` with the
+hand-off writer of commit d476fc1 gave ``HANDOFF_READBACK PASS: 12 runs,
+worst difference 0.0 ps``. On the clean run's own outputs, ``make equiv-tile-final``
+(39 s) and ``make equiv-top-final`` (11 s) proved both signed-off netlists
+equal to the RTL with ``scan_en`` at 0.
+CI on commit ed39008 passed all 11 steps in 1,700 s with ``CI_JOBS=4``.
+
+Release 1.0
+-----------
+
 Release 1.0 is judged on the closed layouts T3 (``kf_tile``) and TR12
 (``kf_top``) by the sign-off command's release bars (``make
 signoff-release``), with nothing on the pending list, and by the project's
 own checks on the outputs of those runs.
 
 Rehearsal (S5 and TS2)
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The first release runs, before the tests below, passed at both levels: S5
 gave SIGNOFF PASS for the tile with 28 checks in 673 s, and TS2 for the top
@@ -17,7 +108,7 @@ minutes, with the figures of the clean run of fdb6939.
 Both runs listed surviving mutants: three at the tile and three at the top.
 
 Surviving mutants
------------------
+~~~~~~~~~~~~~~~~~
 
 A surviving mutant gets a better test. We traced each to the port behaviour
 that it changes and to the inputs under which it shows.
@@ -77,7 +168,7 @@ tile 7 takes no station 1 hit. The top's mutants went from 28 of 30 and 19 of
 100% and 99.8%).
 
 Release runs (S6 and TS3)
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff-release THREADS=8`` at commit 28e91fd, with the new tests,
 ran the tile and then the top, and ended with exit status 0 after 2,667 s:
@@ -113,7 +204,7 @@ scan shift                               97 chains, longest 626 flops
 They took 17 minutes, and every figure equals the one on S5 and TS2.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` built the views from the working layouts T3 and TR12 in 36
 s on 4 threads, and ``make handoff-readback`` timed each level from its views
@@ -125,7 +216,7 @@ reference was corrected afterwards (record: Hand-off abstract and
 constraints).
 
 Clean run of the release commit
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release commit 4434393 was cloned afresh into an empty folder, with an
 empty build folder and a home folder of its own that held nothing, and these
