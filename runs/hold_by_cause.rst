@@ -80,7 +80,13 @@ ECO stage's extracted routes in a few minutes) and sorted again.
   the first release run. The cut now moves only a repeater that feeds
   nothing but the chain, and T10 and TR25 are proved equal to the RTL with
   scan_en at 0 at both levels. The hold figures of the faulty layouts are
-  within 2% of the mended ones.
+  within 2% of the mended ones. The own scan shift check of the clean run
+  then failed on 16 of T10's chains, whose scan output buffer the cut had
+  moved past an inverter shared with a functional output, so they inverted
+  once more than their flops. Each segment now keeps the flop that drives
+  its tail (T11: 1,724 hold buffers, setup +11.5 ps and hold +11.1 ps in the
+  flow, scan shift check passed on its flow netlist); T11 and a top on its
+  views have not been signed off.
 - **Ring chain scan links.** With scan_en held at 0 the ring chain's SI pins
   select nothing, so their functional hold check with ring_clk's 600 ps is
   taken out and they are timed in the shift mode at 300 ps, with the top's

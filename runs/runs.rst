@@ -763,6 +763,17 @@ clocks.
      - 5075
      - 4.7%
      - 2555 hold buffers; T10's views, proved equal to the RTL
+   * - T11
+     - kf_tile
+     - final
+     - +11.5
+     - 0
+     - +11.1
+     - not read
+     - 0
+     - 5497
+     - 7.7%
+     - 1724 hold buffers; T10 with each segment's tail flop kept, scan shift check passed on the flow netlist; not signed off
    * - TR10b
      - kf_top
      - final
