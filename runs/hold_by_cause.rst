@@ -85,8 +85,9 @@ ECO stage's extracted routes in a few minutes) and sorted again.
   moved past an inverter shared with a functional output, so they inverted
   once more than their flops. Each segment now keeps the flop that drives
   its tail (T11: 1,724 hold buffers, setup +11.5 ps and hold +11.1 ps in the
-  flow, scan shift check passed on its flow netlist); T11 and a top on its
-  views have not been signed off.
+  flow, scan shift check passed on its flow netlist, and a whole sign-off in
+  a working folder passed with setup +23.1 ps and hold +8.9 ps). No top on
+  T11's views has been signed off.
 - **Ring chain scan links.** With scan_en held at 0 the ring chain's SI pins
   select nothing, so their functional hold check with ring_clk's 600 ps is
   taken out and they are timed in the shift mode at 300 ps, with the top's

@@ -78,8 +78,12 @@ that the old last flop shared with its functional output, so those chains
 inverted once more than their flops do. Commit 2727ca0 keeps each segment's
 tail flop. The tile rebuilt with it (T11: 1,724 hold buffers, flow setup
 +11.5 ps, hold +11.1 ps) passes the scan shift check on its flow netlist, and
-so does TR25's top netlist with it. Neither the mended tile nor a top built
-on its views has had a clean run, so release 1.1 is not signed off.
+so does TR25's top netlist with it. A whole sign-off of T11 in a
+working folder (not a clean run, and without the lock check, which that
+folder could not reach) gave SIGNOFF PASS with 27 checks: setup +23.1 ps at
+SS, hold +8.9 ps at FF, 13.35 mW. No top has been built on T11's views and
+signed off, and no clean run of main has been made, so release 1.1 is not
+signed off.
 
 On a copy of the second attempt's build, with the same layouts and the same
 sign-off slacks, ``make handoff`` and ``make handoff-readback`` with the

@@ -773,7 +773,7 @@ clocks.
      - 0
      - 5497
      - 7.7%
-     - 1724 hold buffers; T10 with each segment's tail flop kept, scan shift check passed on the flow netlist; not signed off
+     - 1724 hold buffers; T10 with each segment's tail flop kept, scan shift check passed on the flow netlist; sign-off in a working folder PASS, +23.1 / +8.9 ps
    * - TR10b
      - kf_top
      - final
