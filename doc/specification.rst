@@ -353,7 +353,7 @@ Seed and bin
 
 From the seed word: p = pos x 16, b = bend x 4, q = bend x 4, v = 4096 (v is in
 units of 1/4096). The initial covariance is diagonal with qq = 4096, pp = 1024,
-bb = 4096 and vv = 2048. The curvature bin is min(3, |q| >> 10), fixed for the
+bb = 4096 and vv = 2048. The curvature bin is min(3, abs(q) >> 10), fixed for the
 seed at all stations.
 
 Prediction
@@ -407,7 +407,7 @@ measurement variances Vp and Vt of the station:
 Each valid hit of the station is scored:
 
 * r_p = S18(16 pos - p') and r_t = S18(4 time - t)
-* in the window when |r_p| <= win_p and |r_t| <= win_t (station and bin)
+* in the window when abs(r_p) <= win_p and abs(r_t) <= win_t (station and bin)
 * u = S18(r_t - mulr(c, r_p, 12))
 * s_p = min(65535, (r_p r_p) >> 6) and s_u = min(65535, (u u) >> 6)
 * score = s_p + min(65535, max(0, (rho s_u + 2048) >> 12))
