@@ -6,11 +6,11 @@ These notes are for the chip team that places the Kalman track finder block
 registers are in the interface document (Kalman track finder: interface), and
 the function in the specification.
 
-Figures name the run that made them. The layouts are T10 (the tile) and TR25
+Figures name the run that made them. The layouts are T11 (the tile) and TR26
 (the block) of release 1.1, described in the run table. The sign-off figures
-come from the runs S7 (``kf_tile``) and TS4 (``kf_top``) of the clean run of
-release 1.1 on those layouts, and the model and flat timing figures from the
-project's own checks on the same runs.
+come from the runs S8 (``kf_tile``) and TS5 (``kf_top``) of the clean run of
+release 1.1 (commit 2bf1bcb) on those layouts, and the model and flat timing
+figures from the project's own checks on the same runs.
 
 Hand-off views
 --------------
@@ -31,7 +31,7 @@ repository.
      - ``kf_tile/kf_tile.gds``
      - the routed tile's DEF streamed by KLayout with the kit's cell layouts
        (``flow/common/gds.py``)
-     - T10
+     - T11
    * - tile LEF abstract
      - ``kf_tile/kf_tile.lef``
      - the router's abstract of the routed tile: pins on M4 (west and east
@@ -40,24 +40,24 @@ repository.
        layers V1 to V4 over the box that the tile's cuts fill (V3 from 0.036
        um inside the west and east edges), so the top crosses a tile on M6 and
        M7 only and reaches the supply straps through V5
-     - T10
+     - T11
    * - tile Liberty, SS, TT and FF
      - ``kf_tile/kf_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the router's timing model of the routed tile with OpenROAD's
        extraction, in the functional mode, one session a corner, from the
        constraints without input drivers; the clock pin's insertion delay is
-       inside every arc (clock to output 363 ps at SS for ``hout_frame`` at
+       inside every arc (clock to output 421 ps at SS for ``hout_frame`` at
        the smallest load and slew)
-     - T10
+     - T11
    * - tile netlist
      - ``kf_tile/kf_tile.v``, also ``kf_top/kf_tile.v``
      - the final netlist of the tile, without the fill and tap cells
-     - T10
+     - T11
    * - tile SPEF
      - ``kf_tile/kf_tile.spef``
      - OpenROAD's extraction of the routed tile with the platform's rules
        (``flow/common/extract.tcl``); the same file serves every corner
-     - T10
+     - T11
    * - tile SDC, func and shift, SS, TT and FF
      - ``kf_tile/kf_tile_func_slow.sdc``, ``_func_typical.sdc``,
        ``_func_fast.sdc``, and the same three for ``shift``
@@ -65,26 +65,26 @@ repository.
        at one corner and written out as plain SDC
        (``flow/handoff/constraints.tcl``), with the port budgets referred to
        the register clock pin nearest the mean clock arrival at that corner
-     - T10
+     - T11
    * - block GDS
      - ``kf_top/kf_top.gds``
      - the top's DEF streamed by KLayout with the kit's cell layouts and the
        tile GDS merged in (``flow/top/stream.py``); the SRAM cells are empty,
        since the kit gives the fakeram macros a LEF only
-     - TR25
+     - TR26
    * - block netlist
      - ``kf_top/kf_top.v`` with ``kf_top/kf_tile.v``
      - the top's final netlist, with ``kf_tile`` as a macro, and the tile's
-     - TR25, T10
+     - TR26, T11
    * - block SPEF
      - ``kf_top/kf_top.spef``
      - OpenROAD's extraction of the routed top, with the tiles as abstracts
-     - TR25
+     - TR26
    * - block SDC, func and shift, SS, TT and FF
      - ``kf_top/kf_top_func_slow.sdc`` and the five others, named as for
        the tile
      - as for the tile, on the routed, extracted top
-     - TR25
+     - TR26
 
 The block's timing with the tile's Liberty views agrees with flat timing
 (below). For flat timing of the whole block, read both netlists with each
@@ -96,9 +96,10 @@ slack beside the one in the report of the level's sign-off run
 (``build/signoff/LEVEL/report.json``, or the folder that
 ``HANDOFF_SIGNOFF`` names), which must have judged the same routed DEF. It
 fails where a slack is more than 1 ps away from sign-off's. Against sign-off's
-slacks in the runs S7 and TS4 of release 1.1:
+slacks in the runs S8 and TS5 of release 1.1, on the clean run's own build
+(``HANDOFF_READBACK PASS: 12 runs, worst difference 0.1 ps``):
 
-.. list-table:: Worst setup / hold slack in ps, hand-off views against sign-off (T10 and TR25)
+.. list-table:: Worst setup / hold slack in ps, hand-off views against sign-off (T11 and TR26)
    :header-rows: 1
 
    * - level
@@ -109,63 +110,63 @@ slacks in the runs S7 and TS4 of release 1.1:
    * - ``kf_tile``
      - func
      - SS
-     - +30.6 / +35.8
-     - +30.6 / +35.8
+     - +23.1 / +35.3
+     - +23.1 / +35.3
    * - ``kf_tile``
      - func
      - TT
-     - +196.7 / +22.7
-     - +196.7 / +22.7
+     - +193.1 / +21.5
+     - +193.1 / +21.5
    * - ``kf_tile``
      - func
      - FF
-     - +240.2 / +12.8
-     - +240.2 / +12.8
+     - +234.9 / +8.9
+     - +234.9 / +8.9
    * - ``kf_tile``
      - shift
      - SS
-     - +111.7 / +35.8
-     - +111.7 / +35.8
+     - +106.2 / +35.3
+     - +106.2 / +35.3
    * - ``kf_tile``
      - shift
      - TT
-     - +196.7 / +22.7
-     - +196.7 / +22.7
+     - +193.1 / +21.5
+     - +193.1 / +21.5
    * - ``kf_tile``
      - shift
      - FF
-     - +240.2 / +12.8
-     - +240.2 / +12.8
+     - +234.9 / +8.9
+     - +234.9 / +8.9
    * - ``kf_top``
      - func
      - SS
-     - +131.0 / +34.4
-     - +131.0 / +34.4
+     - +120.5 / +42.6
+     - +120.5 / +42.6
    * - ``kf_top``
      - func
      - TT
-     - +258.8 / +17.8
-     - +258.8 / +17.8
+     - +260.5 / +25.7
+     - +260.5 / +25.7
    * - ``kf_top``
      - func
      - FF
-     - +306.0 / +5.9
-     - +306.0 / +5.9
+     - +307.1 / +10.1
+     - +307.1 / +10.1
    * - ``kf_top``
      - shift
      - SS
-     - +602.2 / +34.4
-     - +602.2 / +34.4
+     - +601.7 / +42.6
+     - +601.7 / +42.6
    * - ``kf_top``
      - shift
      - TT
-     - +633.3 / +17.8
-     - +633.3 / +17.8
+     - +633.3 / +25.7
+     - +633.3 / +25.7
    * - ``kf_top``
      - shift
      - FF
-     - +649.7 / +5.9
-     - +649.7 / +5.9
+     - +650.0 / +10.8
+     - +650.0 / +10.8
 
 The views use OpenROAD's extraction, as sign-off does. Sign-off refers the
 port budgets to the register nearest the mean clock arrival at the one corner
@@ -193,7 +194,7 @@ in both views, since port budgets count from the mean clock arrival over
 registers that each view sees differently, and the shared-path credit is off
 in both, since the open timer's early pin slacks leave it out.
 
-.. list-table:: Model against flat on the release runs S6 and TS3 (limit 10 ps)
+.. list-table:: Model against flat on the release runs S8 and TS5 (limit 10 ps)
    :header-rows: 1
 
    * - mode and corner
@@ -203,37 +204,37 @@ in both, since the open timer's early pin slacks leave it out.
      - worst hold pins
    * - func SS
      - 15,086
-     - 2.0 ps
-     - ``u_tile0/hout_data[0]`` (model 385.7, flat 387.7 ps),
-       ``u_tile1/hin_data[0]``, ``u_tile2/hout_data[0]``
-     - ``u_tile0/hout_data[0]`` (model 319.6, flat 318.2 ps),
-       ``u_tile1/hin_data[0]``, ``u_tile1/hout_data[0]``, 1.4 ps
+     - 2.9 ps
+     - ``u_tile7/tout_data[21]`` (model 673.9, flat 676.8 ps),
+       ``u_tile7/tout_data[62]``, ``u_tile5/hin_data[90]``
+     - ``u_tile7/tin_data[21]`` (model 279.3, flat 276.8 ps),
+       ``u_tile6/tout_data[21]``, ``u_tile6/tin_data[21]``, 2.5 ps
    * - func FF
      - 15,086
-     - 1.9 ps
-     - ``u_tile7/ring_out_data[15]`` (model 658.7, flat 656.8 ps),
-       ``u_tile7/ring_out_data[10]``, ``u_tile7/scan_out[52]``
-     - ``u_tile7/ring_out_data[15]`` (model 182.0, flat 183.8 ps),
-       ``u_tile7/scan_out[52]``, ``u_tile7/ring_out_data[33]``, 1.8 ps
+     - 1.3 ps
+     - ``u_tile6/hin_data[90]`` (model 699.8, flat 701.1 ps),
+       ``u_tile5/hout_data[90]``, ``u_tile5/hin_data[90]``
+     - ``u_tile7/tout_data[62]`` (model 41.5, flat 40.5 ps),
+       ``u_tile7/hin_data[90]``, ``u_tile6/hout_data[90]``, 1.0 ps
    * - shift SS
      - 15,086
-     - 2.0 ps
-     - as func SS, 9,000 ps later at the 10 ns shift period
+     - 2.9 ps
+     - as func SS, 9,002 ps later at the 10 ns shift period
      - as func SS
    * - shift FF
      - 15,086
-     - 1.9 ps
+     - 1.3 ps
      - as func FF, at the shift period
      - as func FF
 
 No slack is timed in one view only, and none differs by more than 10 ps.
 Flat timing of the whole block, paths inside the tiles included, gives setup
-+29.3 ps at SS and hold +9.7 ps at FF in both modes.
++33.0 ps at SS and hold +10.1 ps (func) and +10.8 ps (shift) at FF.
 
 Outline
 -------
 
-The block is an L-shaped outline (layout TR25), in um from its lower left
+The block is an L-shaped outline (layout TR26), in um from its lower left
 corner:
 
     (0, 0), (0, 233.28), (454.896, 233.28), (454.896, 163.35),
@@ -289,7 +290,7 @@ Both modes derate every delay by 5% (early 0.95, late 1.05), and the SRAM
 cells by 10%, since their views are typical only.
 
 The clock trees are built inside the block. Their figures, from the own check
-on the release runs S6 and TS3 (root at the port, all registers, the tiles'
+on the release runs S8 and TS5 (root at the port, all registers, the tiles'
 included):
 
 .. list-table::
@@ -300,28 +301,28 @@ included):
      - FF
      - limit
    * - ``clk`` port to any flop, latest
-     - 442.5 ps
-     - 291.3 ps
+     - 468.2 ps
+     - 300.7 ps
      - 595 ps
    * - ``clk`` skew over all flops
-     - 37.1 ps
-     - 40.6 ps
+     - 63.7 ps
+     - 40.8 ps
      - 100 ps
    * - tile insertion, pin to its flops (worst tile)
-     - 252.8 ps
-     - 143.2 ps
+     - 259.2 ps
+     - 147.0 ps
      - 350 ps
    * - skew inside a tile
-     - 23.6 ps
-     - 16.3 ps
+     - 30.1 ps
+     - 21.7 ps
      - 80 ps
    * - ``ring_clk`` port to any flop, latest
-     - 74.6 ps
-     - 47.2 ps
+     - 72.7 ps
+     - 46.5 ps
      -
    * - ``ring_clk`` skew
      - 3.0 ps
-     - 2.8 ps
+     - 2.1 ps
      -
 
 The chip's clock must arrive at ``clk`` and ``ring_clk`` with its own skew
@@ -424,7 +425,7 @@ still moves by one flop a cycle. Shift runs both clocks at 100 MHz. Every
 ASAP7 scan flop has an inverting output, so a chain inverts at every flop: a
 pattern shifted through a chain of n flops comes out inverted when n is odd.
 The own scan check shifted a pattern through all 97 chains of the final
-netlists (runs S6 and TS3).
+netlists (runs S8 and TS5).
 
 Clock gates are the kit's ICG with the test enable on ``scan_en``, so every
 gated register shifts.
@@ -457,20 +458,20 @@ the supply down to the rails, the tiles' M5 supply straps and the SRAMs.
      - run
    * - static IR drop inside a tile
      - 0.5%
-     - VDD 0.23%, VSS 0.21%
-     - S7
+     - VDD 0.21%, VSS 0.22%
+     - S8
    * - static IR drop in the top, with each tile at its own power
      - 2.5%
      - VDD 1.77%, VSS 1.58%
-     - TS4
+     - TS5
    * - block power at TT, sign-off's workload
      -
-     - 157.8 mW
-     - TS4
+     - 157.7 mW
+     - TS5
    * - one tile, its own workload
      -
      - 13.35 mW
-     - S7
+     - S8
 
 The two levels' drops add, so the block's budget of 3% per rail is shared as
 0.5% inside a tile and 2.5% in the top. The SRAM power is an estimate: 2.0 mW

@@ -5,15 +5,16 @@ Release 1.1
 -----------
 
 Release 1.1 is the same block as release 1.0, with the same RTL,
-testbenches and limits, laid out again with far less hold padding. It is not
-released yet: its clean run did not pass (below), and the two faults that it
-found are mended on main without a clean run since.
+testbenches and limits, laid out again with far less hold padding, and
+signed off at both levels from one clean run of commit 2bf1bcb (tag
+``v1.1``, layouts T11 and TR26). The tagged commit adds only the records of
+that run to 2bf1bcb.
 
 What changed since 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* Hold padding was sorted by cause and cut from 2,661 to 1,699 buffers in
-  each tile and from 6,394 to 2,555 in the top, 16,147 in the block against
+* Hold padding was sorted by cause and cut from 2,661 to 1,724 buffers in
+  each tile and from 6,394 to 2,592 in the top, 16,384 in the block against
   27,682 (record: Hold padding by cause). The 60 ps inter-tile hold margin is
   shared between the launching tile's outputs (10 ps) and the capturing
   tile's inputs (50 ps); the scan chains are cut again by clock leaf once the
@@ -34,30 +35,38 @@ What changed since 1.0
 * ``make signoff SIGNOFF_FLAGS=--release`` gives the whole runs the release
   bars, so one clean run serves both.
 
-State
-~~~~~
+Sign-off
+~~~~~~~~
 
-The clean run of commit 0d5e1d0 (``make signoff THREADS=8
+The clean run of commit 2bf1bcb (``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and
-an empty home folder, 144 minutes) built T10 and TR25 and gave:
+an empty home folder, 7,251 s, exit status 0) built T11 and TR26 and gave:
 
 .. code-block:: text
 
    SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   SIGNOFF FAIL kf_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    FLAT_TIMING PASS
    MODEL_FLAT PASS
    CLOCK_TREE PASS
    FLOORPLAN kf_tile PASS
    FLOORPLAN kf_top PASS
-   SCAN kf_tile FAIL: 16 of 96 chains
+   SCAN kf_tile PASS: 96 chains, longest 69 flops
+   SCAN kf_top PASS: 97 chains, longest 626 flops
 
-The top's record failed on 883 excepted endpoints against the 884 recorded
-before the scan_in[96] exception changed, and the scan check on chains whose
-new last flop drove the scan output past a shared inverter (record: Release
-runs, section Release 1.1). Commit d2743a2 records 883, and commit 2727ca0
-keeps each segment's tail flop; the mended tile T11 passes the scan shift
-check on its flow netlist. The next step is one clean run of main.
+Setup is +23.1 ps in the tile and +120.5 ps in the top at SS, hold +8.9 and
++10.1 ps at FF, and the block draws 157.7 mW at the sign-off workload. On
+the same build ``make handoff`` and ``make handoff-readback`` passed (12
+runs, worst difference 0.1 ps), and ``make equiv-tile-final`` and ``make
+equiv-top-final`` proved both signed-off netlists equal to the RTL with
+``scan_en`` at 0 (record: Release runs, section Release 1.1).
+
+The clean run before it, of commit 0d5e1d0 (T10 and TR25), failed on the
+top's record check (883 excepted endpoints against 884 recorded) and on the
+tile's scan shift check (16 of 96 chains flushed the wrong value, since the
+leaf cut had moved their scan output buffer past a shared inverter). Commit
+d2743a2 records 883, and commit 2727ca0 keeps each chain segment's tail
+flop.
 
 Rebuilding release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -72,20 +81,22 @@ notes (Tools) list installed:
    make handoff-readback                            # each level timed from its views, against sign-off
    make equiv-tile-final equiv-top-final            # the signed-off netlists proved against the RTL
 
-The clean run of 0d5e1d0 took 144 minutes on 8 threads beside other runs;
-``make handoff`` now writes one SDC per mode and corner and took about
-10 minutes on 4 threads, and CI took 1,700 s with ``CI_JOBS=4`` on commit
-ed39008 beside the clean run (all 11 steps passed).
+The clean run of 2bf1bcb took 121 minutes on 8 threads beside other runs;
+``make handoff`` writes one SDC per mode and corner and took 15 minutes on 4
+threads, ``make handoff-readback`` 8 minutes, and CI took 1,355 s with
+``CI_JOBS=4`` on commit 2bf1bcb beside the clean run (all 11 steps passed).
 
 Known limits
 ~~~~~~~~~~~~
 
-* Each tile keeps 1,699 hold buffers against the aim of 1,200, most of them
-  on the chain inputs (record: Hold padding by cause). The top's 2,555 meet
+* Each tile keeps 1,724 hold buffers against the aim of 1,200, most of them
+  on the chain inputs (record: Hold padding by cause). The top's 2,592 meet
   its aim of 3,500.
-* The flow's hold slack at the top is +5.4 ps (sign-off +5.9 ps), under the
-  flow's own 10 ps margin, because the ECO stage's hold recovery estimates a
-  removed buffer's path up to 11 ps too kindly.
+* The ECO stage's hold recovery can estimate a removed buffer's path up to
+  11 ps too kindly; it left TR25 at +5.4 ps of flow hold slack, under the
+  flow's own 10 ps margin, and TR26 at +12.8 ps.
+* CI takes 23 minutes with ``CI_JOBS=4`` against the aim of 20 (record: CI
+  run time).
 * The SRAM views are typical only, with a 10% derate on their delays, and
   their power is the specification's estimate. The kit's fakeram macros have
   no layout, so the SRAM cells in the GDS are empty, and DRC and LVS do not
@@ -105,7 +116,7 @@ Known limits
 * TR10 cannot be rebuilt exactly, so part of the 821 hold buffers that TR12
   had more than TR10 stays unexplained.
 * The lock's cell counts are twice the requirements' estimates, so the size
-  check does not guard the plan; the block has 308,749 placed cells against
+  check does not guard the plan; the block has 308,382 placed cells against
   an estimate of 231,000 (specification, Levels and clocks).
 
 Release 1.0

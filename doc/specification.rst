@@ -52,7 +52,7 @@ Levels and clocks
 
 The size estimates were made before synthesis. The laid-out design is larger,
 mostly because of hold and timing buffers, and we plan with the figures of the
-layouts T10 and TR25 of release 1.1 (logic cells, with taps and fill left
+layouts T11 and TR26 of release 1.1 (logic cells, with taps and fill left
 out, each counted by the name that its step gives it):
 
 .. list-table::
@@ -63,31 +63,31 @@ out, each counted by the name that its step gives it):
      - ``kf_top`` own
    * - cells from synthesis
      - 30,773
-     - 20,438 (and 16 macros)
+     - 20,407 (and 16 macros)
    * - synthesis cells in the layout
-     - 30,548
-     - 20,349
+     - 30,543
+     - 20,358
    * - hold buffers
-     - 1,699
-     - 2,555
+     - 1,724
+     - 2,592
    * - setup, slew and wire-length buffers
-     - 1,568
-     - 3,887
+     - 1,514
+     - 3,761
    * - port buffers
      - 1,000
-     - 521
+     - 522
    * - clock tree
      - 303
-     - 386
+     - 370
    * - tie cells at tile pins
      - 0
      - 107
    * - placed in all
-     - 35,118
-     - 27,805
+     - 35,084
+     - 27,710
 
-The block therefore holds 8 x 35,118 + 27,805 = 308,749 placed logic cells,
-against the estimate of about 231,000. Hold padding is 16,147 of them, down
+The block therefore holds 8 x 35,084 + 27,710 = 308,382 placed logic cells,
+against the estimate of about 231,000. Hold padding is 16,384 of them, down
 from 27,682 in release 1.0: the tile's chain inputs, and in the top the ring
 domain's 300 ps and 600 ps hold uncertainty on its scan links and ports
 (record: Hold padding by cause).

@@ -82,6 +82,25 @@ one or two processors for four minutes) and 1,460 s (three at a time with
 steps varied by up to 30% between runs with the other load on the machine,
 so runs are best compared by their processor totals.
 
+Later runs
+----------
+
+With the 11 steps of release 1.1 (the supply source check and the top's
+placement as steps of their own), CI took 1,700 s at commit ed39008 and
+1,355 s at commit 2bf1bcb, each from a fresh clone with an empty home folder
+and ``CI_JOBS=4``, beside a clean ``make signoff`` on eight other
+processors. The run of 2bf1bcb used 5,239 processor seconds, 2,988 of them
+in ``bench-top`` (1,157 s):
+
+.. code-block:: text
+
+   ci: 11 steps, at most 3 at a time, on processors 0,1,2,3
+   PASS 1112 s  bench-tile  (cpu 870 s)
+   PASS 1157 s  bench-top  (cpu 2988 s)
+   PASS  968 s  top-place  (cpu 545 s)
+   ci: 1355 s in all
+   ci: 11 passed, 0 failed
+
 Bound
 -----
 

@@ -86,8 +86,9 @@ ECO stage's extracted routes in a few minutes) and sorted again.
   once more than their flops. Each segment now keeps the flop that drives
   its tail (T11: 1,724 hold buffers, setup +11.5 ps and hold +11.1 ps in the
   flow, scan shift check passed on its flow netlist, and a whole sign-off in
-  a working folder passed with setup +23.1 ps and hold +8.9 ps). No top on
-  T11's views has been signed off.
+  a working folder passed with setup +23.1 ps and hold +8.9 ps). The clean
+  run of commit 2bf1bcb signed off T11 and the top TR26 on its views, and
+  the scan shift check passed at both levels (record: Release runs).
 - **Ring chain scan links.** With scan_en held at 0 the ring chain's SI pins
   select nothing, so their functional hold check with ring_clk's 600 ps is
   taken out and they are timed in the shift mode at 300 ps, with the top's
@@ -111,7 +112,8 @@ ECO stage's extracted routes in a few minutes) and sorted again.
   fell to +6.7 ps. With 6 ps the tile keeps +12.8 ps (T10), and the top
   +5.4 ps (TR25), so the recovery's estimate can err by up to 11 ps. That is
   below the flow's 10 ps margin, and we left it, since sign-off and the flow
-  read the top's hold alike.
+  read the top's hold alike. On T11's views the same stage left the top
+  +12.8 ps (TR26), and sign-off read +10.1 ps.
 
 TR10 to TR12
 ------------
@@ -129,40 +131,42 @@ Results
 
 The flow's figures, after its last stage:
 
-=====================================  ============  ============  ============  ============
-layout                                 T3            T10           TR12          TR25
-=====================================  ============  ============  ============  ============
-hold buffers                           2,661         1,699         6,394         2,555
-placed cells (taps left out)           35,966        35,118        31,361        27,805
-cell area                              5,562.2 um2   5,498.3 um2   5,366.2 um2   5,074.7 um2
-setup (SS) / hold (FF), flow           +22.9 / +9.7  +21.9 / +12.8 +34.7 / +13.3 +112.2 / +5.4
-=====================================  ============  ============  ============  ============
+==============================  =============  =============  =============  =============  =============  =============
+layout                          T3             T10            T11            TR12           TR25           TR26
+==============================  =============  =============  =============  =============  =============  =============
+hold buffers                    2,661          1,699          1,724          6,394          2,555          2,592
+placed cells (taps left out)    35,966         35,118         35,084         31,361         27,805         27,710
+cell area                       5,562.2 um2    5,498.3 um2    5,496.6 um2    5,366.2 um2    5,074.7 um2    5,063.2 um2
+setup (SS) / hold (FF), flow    +22.9 / +9.7   +21.9 / +12.8  +11.5 / +11.1  +34.7 / +13.3  +112.2 / +5.4  +115.1 / +12.8
+==============================  =============  =============  =============  =============  =============  =============
 
 The block of eight tiles and the top goes from 27,682 hold buffers to
-8 x 1,699 + 2,555 = 16,147, and from 319,089 placed cells to
-8 x 35,118 + 27,805 = 308,749. Sign-off's figures, at TT on the sign-off
-workloads for power, come from the release runs S6 and TS3 and, for T10 and
-TR25, from a whole run of the tile and a run of the top's figure checks
-(``--only``) on the layouts that the clean run of release 1.1 rebuilt:
+8 x 1,724 + 2,592 = 16,384 in the layouts of release 1.1 (T11 and TR26;
+16,147 with T10 and TR25), and from 319,089 placed cells to
+8 x 35,084 + 27,710 = 308,382. Sign-off's figures, at TT on the sign-off
+workloads for power, come from the release runs S6 and TS3 (T3, TR12), from
+a whole run of the tile and a run of the top's figure checks (``--only``) on
+T10 and TR25, and from the clean run of 2bf1bcb, S8 and TS5 (T11, TR26):
 
-=====================================  ============  ============  ============  ============
-                                       T3            T10           TR12          TR25
-=====================================  ============  ============  ============  ============
-cell area                              5,516.6 um2   5,452.8 um2   5,138.1 um2   4,846.6 um2
-power, own cells and SRAMs             13.48 mW      13.35 mW      50.94 mW      51.05 mW
-leakage                                0.040 mW      0.040 mW      1.060 mW      1.071 mW
-setup (SS) / hold (FF)                 +29.3 / +9.8  +30.6 / +12.8 +42.0 / +13.3 +131.0 / +5.9
-=====================================  ============  ============  ============  ============
+==============================  =============  =============  =============  =============  =============  =============
+layout                          T3             T10            T11            TR12           TR25           TR26
+==============================  =============  =============  =============  =============  =============  =============
+cell area                       5,516.6 um2    5,452.8 um2    5,451.1 um2    5,138.1 um2    4,846.6 um2    4,835.1 um2
+power, own cells and SRAMs      13.48 mW       13.35 mW       13.35 mW       50.94 mW       51.05 mW       50.92 mW
+leakage                         0.040 mW       0.040 mW       0.038 mW       1.060 mW       1.071 mW       1.083 mW
+setup (SS) / hold (FF)          +29.3 / +9.8   +30.6 / +12.8  +23.1 / +8.9   +42.0 / +13.3  +131.0 / +5.9  +120.5 / +10.1
+==============================  =============  =============  =============  =============  =============  =============
 
-The block's cell area falls from 49,271 to 48,469 um2, and its power from
-158.8 to 157.8 mW. Leakage barely moves (1.376 to 1.391 mW, most of it the
-SRAMs' at the top), because the layouts also use more SLVT cells (tile 8.1%,
-top 4.7%) and most hold buffers are RVT delay cells. The top's own power rose
+The block's cell area falls from 49,271 to 48,444 um2 (48,469 with T10 and
+TR25), and its power from 158.8 to 157.7 mW (157.8). Leakage barely moves
+(1.376 to 1.389 mW, 1.391 with T10 and TR25, most of it the SRAMs' at the
+top), because the layouts also use more SLVT cells (T10 8.1%, T11 7.7%,
+TR25 4.7%, TR26 5.6%) and most hold buffers are RVT delay cells. The top's own power rose
 by 0.1 mW: its hold buffers sat mostly on ring_clk and scan paths, which the
 workload hardly toggles. TR12's power without the tiles comes from a run of the
 power check alone, since the release run counted the tiles into it.
 
-The classes of T10 and TR25:
+The classes of T10 and TR25, and of T11 and TR26:
 
 .. code-block:: text
 
@@ -185,17 +189,45 @@ The classes of T10 and TR25:
          scan link from register      clk       func+shift       29    29
          scan_en                      clk       shift             1     1
 
+   T11   data from hin_data           clk       func+shift      499   192
+         data from tin_data           clk       func+shift      321   107
+         scan link from scan_in       clk       func+shift      295    96
+         data from register           clk       func+shift      231   231
+         data from ring_in_data       clk       func+shift      138    48
+         other inputs, rst_n, scan_en clk       func+shift      182    80
+         scan link from register      clk       func+shift       58    57
+
+   TR26  scan link from register      ring_clk  shift           948   114
+         output port ring_out_data    ring_clk  func            693    48
+         ring_clk register paths      ring_clk  func            179    12
+         output port ring_out_valid   ring_clk  func             15     1
+         output port scan_out[96]     ring_clk  func             16     1
+         hit and seed inputs          clk       func+shift      299   183
+         SRAM inputs (wd, addr, ce, we) clk     func+shift      256   228
+         data and scan from tile      clk       func+shift      156   156
+         scan link from register      clk       func+shift       20    20
+         data from register           clk       func+shift        7     7
+         scan_en                      clk       shift             3     2
+
+TR26's ``scan_out[96]`` takes 16 buffers for ring_clk's 600 ps in the
+functional mode, a class that TR12 had (35 buffers with ``ring_out_valid``)
+and TR25 did not. The chain cut that keeps each segment's tail flop runs at
+both levels, so it may have changed the flop that drives the port; which
+flop drove it in TR25 was not looked at. The other classes move by a few
+buffers to some tens each. T11 and TR26 were sorted on the clean run's own
+build.
+
 Open
 ----
 
 - The tile stays above the aim of 1,200 buffers after three changes (the
-  shared margin, the chains cut by leaf and the ECO's recovery). About 1,390
-  of its 1,699 buffers pad the chain inputs, which carry the 50 ps input
+  shared margin, the chains cut by leaf and the ECO's recovery). About 1,410
+  of T11's 1,724 buffers (1,390 of T10's 1,699) pad the chain inputs, which carry the 50 ps input
   share of the inter-tile margin, the capture registers' lateness against
   the mean arrival and 12 ps of derate on a clock path without a common part
   to credit.
-- The top's ring chain (958) and ring ports (691 on ``ring_out_data``, 14 on
-  ``ring_out_valid``) pad ring_clk's 300 ps and 600 ps
+- The top's ring chain (948 in TR26) and ring ports (693 on
+  ``ring_out_data``, 15 on ``ring_out_valid``, 16 on ``scan_out[96]``) pad ring_clk's 300 ps and 600 ps
   hold uncertainty, which stay. Launching the ring outputs on the falling
   edge would remove the port padding, but it changes the RTL and was not
   done.

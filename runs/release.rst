@@ -5,9 +5,11 @@ Release 1.1
 -----------
 
 Release 1.1 is judged by one clean ``make signoff`` with the release bars on
-(``SIGNOFF_FLAGS=--release``), on the layouts T10 (``kf_tile``) and TR25
-(``kf_top``) that it builds, and by the project's own checks on the outputs
-of those runs (S7 and TS4).
+(``SIGNOFF_FLAGS=--release``), on the layouts that it builds, and by the
+project's own checks on the outputs of those runs. The clean run of commit
+2bf1bcb (below) passed: layouts T11 (``kf_tile``) and TR26 (``kf_top``),
+sign-off runs S8 and TS5. The clean run of 0d5e1d0 before it (T10, TR25, S7
+and TS4) failed, and its two faults were mended.
 
 First attempt
 ~~~~~~~~~~~~~
@@ -92,6 +94,67 @@ worst difference 0.0 ps``. On the clean run's own outputs, ``make equiv-tile-fin
 (39 s) and ``make equiv-top-final`` (11 s) proved both signed-off netlists
 equal to the RTL with ``scan_en`` at 0.
 CI on commit ed39008 passed all 11 steps in 1,700 s with ``CI_JOBS=4``.
+
+Clean run of 2bf1bcb (S8 and TS5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 2bf1bcb, with both faults mended, was cloned afresh, with an empty
+build folder and an empty home folder, and ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` ran for 7,251 s and ended with exit status 0,
+beside CI and the hand-off runs. It built the tile T11, with the same
+figures as the working-folder run above, and the top TR26 on T11's views.
+The tile's sign-off took 1,077 s, the top's 3,615 s (drc ended last) and the
+own checks about 34 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT_TIMING PASS: figures in build/figures/flat_timing.txt
+   MODEL_FLAT PASS: figures in build/figures/model_flat.txt
+   CLOCK_TREE PASS: figures in build/figures/clock_tree.txt
+   FLOORPLAN kf_tile PASS: figures in build/figures/floorplan_kf_tile.txt
+   FLOORPLAN kf_top PASS: figures in build/figures/floorplan_kf_top.txt
+   SCAN kf_tile PASS: 96 chains, longest 69 flops
+   SCAN kf_top PASS: 97 chains, longest 626 flops
+
+Both check lists are in runs/signoff/ (``kf_tile_2bf1bcb.txt``,
+``kf_top_2bf1bcb.txt``). The figures:
+
+=======================================  =====================================
+figure                                   S8 and TS5, own checks on them
+=======================================  =====================================
+tile setup (SS) / hold (FF)              +23.1 / +8.9 ps
+top setup (SS) / hold (FF)               +120.5 / +10.1 ps
+power, block at the sign-off workload    157.69 mW (tile 13.35 mW)
+leakage, tile / top with SRAMs           0.038 / 1.083 mW
+cell area, tile / top                    5,451.1 / 4,835.1 um2
+static IR drop, tile / top               0.21% VDD, 0.22% VSS / 1.77% VDD, 1.58% VSS
+clock slew at TT, tile / top             36.3 / 44.8 ps
+mutants, tile / top                      29 of 30 and 18 of 20 / 29 of 30 and 20 of 20
+flat timing, func SS / FF                setup +33.0 / +325.3 ps, hold +35.3 / +10.1 ps
+flat timing, shift SS / FF               setup +601.9 / +650.2 ps, hold +35.3 / +10.8 ps
+model against flat                       2.9 ps worst (setup, SS), 0 of 15,086 over 10 ps in each mode and corner
+clock, root to flop / skew (SS)          468.2 / 63.7 ps; worst tile insertion 259.2 ps, skew 30.1 ps
+final floorplan                          tile 56.6% of its rows, 7.7% SLVT; top 5.6% SLVT, channels 8.2 um
+scan shift                               tile 96 chains (longest 69), top 97 chains (longest 626)
+=======================================  =====================================
+
+The top's record check passed with the figures recorded on TR25 (883
+excepted endpoints): TR26's figures stay within the record's 2%.
+
+On the clean run's own build, after it:
+
+* ``make handoff THREADS=4`` wrote the hand-off views in 892 s, and ``make
+  handoff-readback`` timed both levels from them alone in 471 s:
+  ``HANDOFF_READBACK PASS: 12 runs, worst difference 0.1 ps against 1.0 ps
+  allowed``.
+* ``make equiv-tile-final`` (23 s) and ``make equiv-top-final`` (7 s) proved
+  the signed-off netlists of S8 and TS5 equal to the RTL with ``scan_en`` at
+  0, the top with its tiles and SRAMs as 16 boxes compared at their pins.
+* CI on commit 2bf1bcb, from a fresh clone with an empty home folder and
+  ``CI_JOBS=4``, passed all 11 steps in 1,355 s beside the clean run.
 
 Release 1.0
 -----------

@@ -773,7 +773,18 @@ clocks.
      - 0
      - 5497
      - 7.7%
-     - 1724 hold buffers; T10 with each segment's tail flop kept, scan shift check passed on the flow netlist; sign-off in a working folder PASS, +23.1 / +8.9 ps
+     - 1724 hold buffers; T10 with each segment's tail flop kept, scan shift check passed on the flow netlist; sign-off in a working folder PASS, +23.1 / +8.9 ps; S8 of the clean run of 2bf1bcb, SIGNOFF PASS with the same figures
+   * - TR26
+     - kf_top
+     - final, GDS
+     - +115.1
+     - 0
+     - +12.8
+     - not read
+     - 0
+     - 5063
+     - 5.6%
+     - 2592 hold buffers; T11's views; TS5 of the clean run of 2bf1bcb, SIGNOFF PASS, +120.5 / +10.1 ps, proved equal to the RTL
    * - TR10b
      - kf_top
      - final
@@ -786,10 +797,12 @@ clocks.
      - 3.4%
      - 6047 hold buffers; commit 93433a7, the flow of TR10, built again (TR10 had 5,573)
 
-Layouts T4 to T10, TR13 to TR25 and TR10b are sorted by cause in the record
+Layouts T4 to T11, TR13 to TR26 and TR10b are sorted by cause in the record
 Hold padding by cause. The netlists of T6 to T9 and TR17 to TR24 were not
-equal to the RTL, because the chain cut moved a shared scan tail; T10 and
-TR25 are the layouts of release 1.1.
+equal to the RTL, because the chain cut moved a shared scan tail. T10 failed
+the scan shift check, since the leaf cut had moved 16 of its scan outputs
+past a shared inverter, and the check did not reach TR25; T11 and TR26 are
+the layouts of release 1.1.
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).
