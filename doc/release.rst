@@ -7,8 +7,8 @@ Release 1.1
 Release 1.1 is the same block as release 1.0, with the same RTL,
 testbenches and limits, laid out again with far less hold padding, and
 signed off at both levels from one clean run of commit 2bf1bcb (tag
-``v1.1``, layouts T11 and TR26). The tagged commit adds only the records of
-that run to 2bf1bcb.
+``v1.1``, layouts T11 and TR26). The tagged commit differs from 2bf1bcb only
+in the README, doc/ and runs/, which record that run.
 
 What changed since 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
