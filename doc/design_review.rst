@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, by readers who had no part in it and
-worked concrete cases through it. Every fault found is listed here with its
+The plan was reviewed twice before the RTL, and the release 1.2 change once
+before its patch was written, by readers who had no part in it and worked
+concrete cases through it. Every fault found is listed here with its
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Test names are the testbench runs (``+case=NAME``) and the cases
 under tests/cases.
@@ -117,3 +118,71 @@ Second review
      - medium
      - A is latched once per seed frame, in its cycle 0, and the crossing number is used for all three stations.
      - case ``table_writes`` (a change of A under traffic)
+
+Release 1.2 change review
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - Node 0 decoded 0x001 and 0x025 by address alone, but the tiles map both (win_t and process noise pp of station 1). A write of 64 to tile 2's 0x001 (node field 3) would be answered by node 0, load the minimum and never reach tile 2.
+     - high
+     - Every new answer and the minimum's write enable are qualified by node 0's own word (valid, not done, node field 0), and the interface note says so.
+     - case ``quality_registers`` (tile reads and writes at 0x001 and 0x025 reach the tiles); the released ring runs on the patched RTL
+   * - 18
+     - Every new cell needs fill cells taken out, and the frozen placement counts a removed start cell.
+     - high
+     - The stage starts from the released final database, takes out only the fill within reach of the new cells, and puts back under its own name every fill cell that no new cell covers. The frozen check compares the fill-free placement: no start cell moved or removed.
+     - the ECO configuration's frozen check
+   * - 19
+     - Routing the touched nets incrementally lets the router move neighbours' wires to make way, so nets off the stage's list change.
+     - high
+     - The stage copies every other net's wire before routing, puts back each one that the router changed, holds those as special wires in the next rounds and routes the listed nets again until no violation is left. A released net whose wire a new cell or pin stands on is let go and listed as displaced.
+     - the ECO configuration's frozen figures and nets goal against the stage's change list
+   * - 20
+     - The nearest released flop of a new flop can sit on a gated leaf (the feeder's hit count tables, beside node 0), which would clock the new flop once per 32 crossings.
+     - medium
+     - New flops take only ungated rising-edge leaves of ``clk``, found by walking each leaf up to the port.
+     - the stage's stitch list; the equivalence proof of the ECO'd top; case ``quality_registers``
+   * - 21
+     - Node 0's 41 new flops would load one or two leaves far past their 24 sinks and the 45 ps slew.
+     - medium
+     - A leaf takes at most four new sinks, and no clock cell is resized.
+     - the ECO configuration's clock slew and frozen clock tree; clock figures on the ECO'd top
+   * - 22
+     - An empty tile slot carries quality 0, so a minimum of 1 would count empty slots.
+     - medium
+     - The drop and the count are qualified by the track's valid bit, and the interface note says that an empty slot is never counted.
+     - cases ``quality_cut`` and ``quality_workload`` (crossings with 0 to 8 seeds, 0x025 against the model)
+   * - 23
+     - The window of ring_clk edges holds only with ideal clocks. The toggle's path and the two trees can move the synchronizer's sampling edge by a cycle.
+     - medium
+     - The interface note gives the ideal window and the layout's wider one (after t(c + 74), at or before t(c + 77)).
+     - case ``quality_window`` (RTL, ideal window, either landing accepted inside it); the layout's window is not simulated
+   * - 24
+     - "Accesses to 0x001 and 0x025 complete with status 0" was too broad: a write to 0x025 and a write above 255 to 0x001 still fail.
+     - low
+     - The interface note names reads of both and writes of 0 to 255 to 0x001.
+     - case ``quality_registers`` (writes of 256 and 0xFFFFFFFF to 0x001 and a write to 0x025 refused with status 1)
+   * - 25
+     - Joining the filter's valid input to tile 7's pin would lose the merge reset.
+     - low
+     - The filter takes the arrival valid register's input, reset included.
+     - the equivalence proof of the ECO'd top; reset runs of ``quality_cut``
+   * - 26
+     - The seed frame's cycle 0 was defined by ``bx_start``, which a frame can lack.
+     - low
+     - The window counts from the seed frame's cycle 0.
+     - case ``quality_window``
+   * - 27
+     - Goals of "the patch's cells plus the listed repair buffers" bound nothing without a number.
+     - low
+     - The ECO configuration's goals give numbers, from the stage's change list of the run that they were set on.
+     - the ECO configuration's goals check

@@ -256,6 +256,10 @@ Top registers (node 0)
      - A, seeding latency in crossings, 1 to 28 (a write outside the range has status 1 and leaves A unchanged)
      - read, write
      - 2
+   * - 0x001
+     - minimum track quality, 0 to 255 (a write outside the range has status 1 and leaves it unchanged), from release 1.2
+     - read, write
+     - 0
    * - 0x010 .. 0x015
      - hits received, streams own1, own2, own3, nbr1, nbr2, nbr3
      - read
@@ -284,8 +288,56 @@ Top registers (node 0)
      - tracks sent
      - read
      - 0
+   * - 0x025
+     - tracks below the minimum quality, from release 1.2
+     - read
+     - 0
 
 Counters are 32 bits and wrap.
+
+Minimum track quality
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the top drops every track whose quality field (bits 106:99)
+is below the minimum at 0x001, before duplicate removal. A dropped track removes
+no other track, is not sent and is counted once at 0x025, never at 0x023. An
+empty tile slot carries no track and is never counted. Because tracks rank by
+quality first, every track that ranks below a dropped one is dropped too, so the
+minimum cuts the ranked list of a seed frame. The duplicate count (0x023) and
+the sent count (0x024) keep their meaning over the tracks that pass. A minimum
+of 0 drops nothing. Both registers belong to node 0 alone: a word for a tile
+(node field above 0) at address 0x001 or 0x025 reaches that tile's tables as in
+release 1.1.
+
+All tracks of one seed frame are judged against one value of the minimum, the
+value that the register holds in cycle 81 of that seed frame, counted from its
+frame cycle 0 at the ports. Node 0 applies a write in the cycle after it answers
+it, so a write that node 0 answers in cycle 80 of a seed frame or earlier is used
+by that seed frame and every later one, and a write that it answers in cycle 81
+or later is first used by the next seed frame. A read of 0x001 returns the last
+value written, also while the seed frames in flight are still judged against the
+old one. A seed frame's dropped tracks are all counted by its cycle 93, the cycle
+in which its first track leaves.
+
+Counted at the ring pins, node 0 answers a write taken at a ``ring_clk`` edge in
+the fifth or sixth ``clk`` cycle that begins after that edge, since the
+request's toggle passes a two-stage synchronizer. Let c be the seed frame's
+cycle 0, and t(n) the time of the ``clk`` edge at the port that begins cycle n.
+With ideal clocks, a write taken at a ``ring_clk`` edge at or before t(c + 75)
+is used by that seed frame, one taken after t(c + 76) is first used by the next
+seed frame, and one taken in between can land either way. In the layout the
+toggle's path (at most 1 ns) and the two clock trees move the synchronizer's
+sampling edge by up to one ``clk`` cycle either way, so the window of either
+landing widens to the edges after t(c + 74) and at or before t(c + 77).
+
+With the minimum at 0 every port behaves cycle for cycle as in release 1.1, with
+one exception: reads of 0x001 and 0x025 and writes of 0 to 255 to 0x001 now
+complete with status 0 where they had status 1. A write to 0x025 and a write
+above 255 to 0x001 still complete with status 1 and change nothing. Address
+0x100 stays unmapped. In the shift mode the
+chains that hold the new flops are longer (see the specification, Release 1.2
+change). The latency of 93 cycles, the throughput of eight seeds a crossing and
+the spread of zero over tile slots hold at every minimum.
 
 Tile registers (node k + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +422,7 @@ Resets
      - during the reset
    * - ``rst_n``
      - 80 ns
-     - crossing counter (the next ``bx_start`` restarts it), hit counts, seed valid bits, every pipeline, merge, tables (reset values), A, counters
+     - crossing counter (the next ``bx_start`` restarts it), hit counts, seed valid bits, every pipeline, merge, tables (reset values), A, the minimum track quality, counters
      - hits, seeds and ``bx_start`` are ignored; the bridge answers every ring request itself, as below
    * - ``ring_rst_n``
      - 80 ns
