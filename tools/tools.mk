@@ -148,3 +148,49 @@ PNR_STRICT = --no-guess
 
 # FOUR-STATE RESET CHECK
 SIM_X_RUN = $(SIM_TOOL) sim -f $(BUILD)/sim/kf_reset_x.f --top kf_reset_x_tb --seed 1
+
+# FUNCTIONAL ECO
+# The patched RTL of release 1.2 (flow/eco.mk makes the copy) is synthesized
+# with the released script and settings; the ECO stage cuts its patch out of
+# this netlist.
+KF_TOP_ECO_NETLIST = $(BUILD)/eco/synth/kf_top.v
+eco_rtl_files = $(addprefix $(BUILD)/eco/src/,$(RTL_FILES)) $(foreach module,kf_quality_filter kf_quality_register,$(BUILD)/eco/src/rtl/$(module).v)
+
+$(KF_TOP_ECO_NETLIST): tools/synth.tcl constraints/kf_top.sdc $(BUILD)/eco/src/applied $(SYNTH_LIBS) $(KF_TILE_SLOW_LIB)
+	mkdir -p $(@D)
+	$(synth_env) SYNTH_FILES="$(eco_rtl_files)" SYNTH_TOP=kf_top SYNTH_SDC=constraints/kf_top.sdc SYNTH_BLACKBOXES=kf_tile \
+	    SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(KF_TILE_SLOW_LIB)" $(run_synth)
+
+# The ECO'd top of the last whole sign-off run of its configuration, proved
+# against the patched RTL with scan_en at 0, as the released top is. The job
+# is the top's, run in the ECO's folder, so it takes that synthesis's hints.
+SIGNED_ECO_NETLIST ?= $(BUILD)/signoff/kf_top-eco1/layout/final.v
+eco_real = $(realpath $(BUILD))/eco
+
+.PHONY: equiv-top-eco equiv-top-eco-released
+equiv-top-eco: $(KF_TOP_ECO_NETLIST) $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
+	test -f $(SIGNED_ECO_NETLIST)
+	rm -rf $(eco_real)/equiv
+	mkdir -p $(eco_real)/equiv
+	$(SYNTH_TOOL) ref --top kf_top -I rtl $(addprefix --lib ,$(SYNTH_LIBS) $(EQUIV_MACRO_LIBS)) --blackbox kf_tile \
+	    --remove-port scan_out --findings $(eco_real)/equiv/ref.findings -o $(eco_real)/equiv/ref.v $(eco_rtl_files)
+	$(PYTHON) tools/remove_ports.py scan_out < $(SIGNED_ECO_NETLIST) > $(eco_real)/equiv/net.v
+	cd $(eco_real) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml
+
+# The same proof against the released RTL must fail: the checker has to see
+# the patch. Only its exit 1 (not equivalent) passes this target; 2 (no
+# answer) and the others fail it, as an undecided proof is no result.
+eco_released = $(realpath $(BUILD))/eco_released
+
+equiv-top-eco-released: $(KF_TOP_NETLIST) $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
+	test -f $(SIGNED_ECO_NETLIST)
+	rm -rf $(eco_released)
+	mkdir -p $(eco_released)/equiv $(eco_released)/synth
+	cp -r $(realpath $(BUILD))/kf_top/synth/stages $(eco_released)/synth/
+	$(SYNTH_TOOL) ref --top kf_top -I rtl $(addprefix --lib ,$(SYNTH_LIBS) $(EQUIV_MACRO_LIBS)) --blackbox kf_tile \
+	    --remove-port scan_out --findings $(eco_released)/equiv/ref.findings -o $(eco_released)/equiv/ref.v $(RTL_FILES)
+	$(PYTHON) tools/remove_ports.py scan_out < $(SIGNED_ECO_NETLIST) > $(eco_released)/equiv/net.v
+	cd $(eco_released) && { $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml > equiv/run.log 2>&1; \
+	    status=$$?; grep 'Verdict' equiv/run.log; \
+	    if [ $$status -ne 1 ]; then echo "ECO EQUIV FAIL: exit $$status, where 1 (not equivalent) is expected"; exit 1; fi; \
+	    echo "ECO EQUIV PASS: the ECO'd top differs from the released RTL"; }
