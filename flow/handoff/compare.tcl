@@ -59,7 +59,7 @@ foreach path $runs {
     }
     set signed_setup [signoff_ps [dict get $figures $level] setup_slack_${mode}_${corner}_ns]
     set signed_hold [signoff_ps [dict get $figures $level] hold_slack_${mode}_${corner}_ns]
-    lappend rows [format "%-8s %-6s %-6s  %+8.1f %+8.1f  %+8.1f %+8.1f" $level $mode $corner \
+    lappend rows [format "%-11s %-6s %-6s  %+8.1f %+8.1f  %+8.1f %+8.1f" $level $mode $corner \
         $setup $signed_setup $hold $signed_hold]
     foreach difference [list [expr {abs($setup - $signed_setup)}] [expr {abs($hold - $signed_hold)}]] {
         set worst [expr {max($worst, $difference)}]
@@ -69,7 +69,7 @@ foreach path $runs {
     }
 }
 
-puts [format "%-8s %-6s %-6s  %8s %8s  %8s %8s" level mode corner "setup" "sign-off" "hold" "sign-off"]
+puts [format "%-11s %-6s %-6s  %8s %8s  %8s %8s" level mode corner "setup" "sign-off" "hold" "sign-off"]
 puts [join $rows \n]
 set summary [format "%d runs, worst difference %.1f ps against %.1f ps allowed" [llength $runs] $worst $tolerance]
 if {$misses} {

@@ -15,7 +15,9 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_$group
     }
 }
-if {$level eq "kf_top"} {
+# A level's module is its name up to a variant (kf_top-eco1 is a kf_top).
+set module [lindex [split $level -] 0]
+if {$module eq "kf_top"} {
     read_liberty $lib_dir/fakeram7_256x32.lib
     read_liberty $lib_dir/fakeram7_64x28.lib
     read_liberty $views/kf_tile/kf_tile_$view_corner.lib
@@ -23,7 +25,7 @@ if {$level eq "kf_top"} {
 
 # DESIGN
 read_verilog $views/$level/$level.v
-link_design $level
+link_design $module
 read_spef $views/$level/$level.spef
 read_sdc $views/$level/${level}_${mode}_$view_corner.sdc
 
