@@ -31,3 +31,20 @@ kf_top,synth_cells,20438
 kf_top,timed_endpoints,45916
 kf_top,width_over_height,3
 kf_top,wire_length_um,423623
+kf_top-eco1,bench_latency_cycles,93
+kf_top-eco1,bench_latency_spread_cycles,0
+kf_top-eco1,bench_seeds_per_crossing,8
+kf_top-eco1,cell_area_um2,4891.46
+kf_top-eco1,core_area_um2,159246
+kf_top-eco1,die_area_um2,163259
+kf_top-eco1,excepted_endpoints,883
+kf_top-eco1,exceptions,9
+kf_top-eco1,hold_slack_ns,0.010631
+kf_top-eco1,max_delays_ns,15.998
+kf_top-eco1,period_ns,0.998
+kf_top-eco1,power_mw,157.78
+kf_top-eco1,setup_slack_ns,0.044634
+kf_top-eco1,synth_cells,21440
+kf_top-eco1,timed_endpoints,46171
+kf_top-eco1,width_over_height,3
+kf_top-eco1,wire_length_um,438443
