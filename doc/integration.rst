@@ -7,7 +7,11 @@ registers are in the interface document (Kalman track finder: interface), and
 the function in the specification.
 
 Figures name the run that made them. The layouts are T11 (the tile) and TR26
-(the block) of release 1.1, described in the run table. The sign-off figures
+(the block) of release 1.1, described in the run table. Release 1.2's block is
+TE7, the ECO of TR26 that adds the minimum track quality (record: Minimum
+track quality ECO); it has the same outline, pins, placement and clock tree
+as TR26, so the figures below hold for it unless a release 1.2 figure is
+given. The sign-off figures
 come from the runs S8 (``kf_tile``) and TS5 (``kf_top``) of the clean run of
 release 1.1 (commit 2bf1bcb) on those layouts, and the model and flat timing
 figures from the project's own checks on the same runs.
@@ -85,6 +89,13 @@ repository.
        the tile
      - as for the tile, on the routed, extracted top
      - TR26
+   * - release 1.2 block: GDS, netlist, SPEF and SDC
+     - ``kf_top-eco1/kf_top-eco1.gds``, ``kf_top-eco1.v`` with
+       ``kf_tile.v``, ``kf_top-eco1.spef``, ``kf_top-eco1_func_slow.sdc``
+       and the five others
+     - as for the block, from the ECO'd top (``build/kf_top-eco1``); the
+       tile's views serve it unchanged
+     - TE7, T11
 
 The block's timing with the tile's Liberty views agrees with flat timing
 (below). For flat timing of the whole block, read both netlists with each
@@ -248,6 +259,11 @@ side. The eight tiles stand in a row along the south edge, all R0, tile k at
 between them. The two seed queues stand just below the notch at (466.992,
 149.04) and (493.776, 149.04) um, and the six hit buffers along the band at y =
 170.64 um.
+
+.. image:: images/kf_tile.png
+   :width: 160
+
+One routed tile (layout T11), with its west and east register strips.
 
 Pins
 ----

@@ -1,13 +1,67 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on
+its top: a minimum track quality at node 0 (0x001) below which tracks are
+dropped before duplicate removal, and a counter of the dropped tracks
+(0x025) (interface note, Minimum track quality). The tiles, their views and
+sign-off, and the top's floorplan, placement and clock tree stay as
+released.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+* eco/rtl.patch adds two modules that synthesis keeps apart,
+  ``kf_quality_filter`` in the merge unit and ``kf_quality_register`` in
+  node 0 (specification, Release 1.2 change). eco/test.patch gives the
+  model, the case generator and the block testbench the new rule, five new
+  cases and a second case in a run. make applies both to a copy under
+  build/eco; rtl/, tb/ and model/ are as released.
+* The ECO stage (``flow/top/eco_quality.tcl``) adds the patch to the rebuilt
+  routed top TR26 and writes layout TE7 into ``build/kf_top-eco1``, with a
+  change list of every cell added and net routed again (record: Minimum
+  track quality ECO).
+* The configuration ``signoff/kf_top-eco1.toml`` includes the block's
+  locked limits, runs the patched bench, and freezes ports, pins, pin
+  order, outline, placement and clock tree against TR26 except for the
+  patch's own cells and clock sinks. Its goals bound the cells added (382),
+  the nets routed again (519) and the released cells moved, removed or
+  resized (none).
+* ``make signoff`` runs the ECO and its configuration after the two
+  released levels, and the own checks also on the ECO'd top (into
+  ``build/signoff-own-eco1`` and ``build/figures-eco1``). ``make
+  equiv-top-eco`` proves the ECO'd netlist against the patched RTL, and
+  ``make equiv-top-eco-released`` sees the same proof fail against the
+  released RTL. ``make handoff`` also writes the ECO'd top's views into
+  ``build/handoff/kf_top-eco1``, and ``make handoff-readback`` reads them.
+* CI runs the ECO configuration's lock, design and bench (``bench-eco``).
+  Its mutants and coverage run in ``make signoff`` only.
+* The README and these notes name releases by commit, and the README keeps
+  one picture, of the block; the tile's is in the integration notes.
+
+Known limits
+~~~~~~~~~~~~
+
+* The release 1.1 limits below hold for release 1.2 too.
+* The new registers' window of ``ring_clk`` edges in which a write can land
+  on either seed frame is simulated on the RTL only, with ideal clocks. The
+  layout's wider window (after t(c + 74), at or before t(c + 77)) is
+  derived, not simulated.
+* Three released nets, on whose wires a new cell or pin stood, were routed
+  again; the stage lists them as displaced, and the frozen goal counts them.
+* CI takes 23 minutes with ``CI_JOBS=4`` against the aim of 20 (record: CI
+  run time).
+
 Release 1.1
 -----------
 
 Release 1.1 is the same block as release 1.0, with the same RTL,
 testbenches and limits, laid out again with far less hold padding, and
-signed off at both levels from one clean run of commit 2bf1bcb (tag
-``v1.1``, layouts T11 and TR26). The tagged commit differs from 2bf1bcb only
+signed off at both levels from one clean run of commit 2bf1bcb (layouts
+T11 and TR26). Its release commit is d27aa4a, which differs from 2bf1bcb only
 in the README, doc/ and runs/, which record that run.
 
 What changed since 1.0
@@ -122,7 +176,7 @@ Known limits
 Release 1.0
 -----------
 
-Release 1.0 stays buildable from its commit 4434393 (tag ``v1.0``): check
+Release 1.0 stays buildable from its commit 4434393: check
 it out into a clean folder and run the commands below. Its layouts are T3
 and TR12.
 

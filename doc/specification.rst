@@ -678,26 +678,41 @@ makes these steps, each by query:
   register's output net, a tile pin's net, or the net at a register's input,
   which then moves to the module's input while the register's input takes the
   module's output.
-* The new cells are placed beside the cells that they connect to and
-  legalized with every released cell locked. The fill cells within 2 um of a
-  new cell are taken out first. After the repair, each of them that no new
-  cell covers goes back under its own name and place, and the gaps left are
-  filled anew.
+* Each module's cells start at the mean place of the released cells that
+  they connect to. Node 0's logic beside the ring bridge is too dense to take
+  about 250 cells and their wires without moving released wires, so each
+  module then moves to the 10 um square near its start with the most free
+  sites, less a price for distance, and its cells are spread over it. Node
+  0's module lands about 20 um north of the word register, the merge unit's
+  beside it.
+* The nine nets between the modules (the minimum's eight bits west to east,
+  the count east to west) cross about 760 um of the die. Each gets a chain of
+  strong repeaters every 120 um on the line between its ends, each moved to
+  the nearest square with room off the tiles and memories.
+* The new cells are legalized with every released cell locked and two free
+  sites on each side. The fill cells near a new cell are taken out first.
+  After the repair, each of them that no new cell covers goes back under its
+  own name and place, and the gaps left are filled anew.
 * The new flops become scan flops. Each goes into the chain in front of the
   successor of the nearest released compute flop on an ungated rising-edge
   leaf, and takes that flop's clock tree leaf and scan enable. A leaf takes
   at most four new sinks, so that its slew and skew stay as built. No chain
   passes 1,000 flops, and the stage writes the new chain lengths.
-* The new cells' nets, the rewired register inputs, scan links and clock
-  leaves lose their wires and are routed again incrementally. Every other net
-  keeps its wires.
-* Slew, load, setup and hold are repaired on extracted wires. The released
-  layout meets every limit, so only the patch's paths miss. The stage lists
-  every repair buffer and every resized released cell, and routes their nets
-  again.
+* The listed nets (the new cells' nets, the rewired register inputs, scan
+  links and clock leaves) lose their wires and are routed again
+  incrementally. The router moves sound wires of other nets to make way, so
+  every other net's wire is copied first and put back wherever it changed.
+  A listed net that then breaks a rule beside a restored wire is routed
+  again, with the restored wires held as special wires that the router does
+  not move, until no violation is left. A released net on whose wire a new
+  cell or pin stands is let go, routed again and listed as displaced.
+* Slew, load, setup and hold are repaired on extracted wires, with every
+  released cell dont_touch, so that no released cell is resized or moved.
+  The released layout meets every limit, so only the patch's paths miss. The
+  repair's buffers and nets are routed in the same way.
 * Fill, and the ECO'd DEF, GDS, netlist and parasitics. The stage's change
-  list names the patch cells, the repair cells, the fill cells taken out and
-  put back, and every net routed again.
+  list names the patch cells, the repeaters and repair cells, the fill cells
+  taken out and put back, and every net routed again.
 
 The ECO'd netlist is proved equal to the patched RTL with ``scan_en`` at 0,
 and the same proof is seen to fail against the released RTL. The ECO has its

@@ -58,3 +58,8 @@ $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def flow/common/image.tcl
 
 .PHONY: eco-layout
 eco-layout: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
+
+# The README's picture of release 1.2's block.
+.PHONY: doc-images-eco
+doc-images-eco: $(ECO_LAYOUT)/final.png
+	cp $< doc/images/kf_top_eco1.png

@@ -101,6 +101,35 @@ in ``bench-top`` (1,157 s):
    ci: 1355 s in all
    ci: 11 passed, 0 failed
 
+Release 1.2 adds a twelfth step, ``bench-eco``: the ECO configuration's
+lock, design and bench checks on the patched copy (its 12 runs), after the
+patches are applied and the cases generated. Its mutants and coverage run
+in ``make signoff`` only, since the released top's mutant run alone takes
+2,800 to 3,000 processor seconds. At commit e4968ad, from a fresh clone
+with an empty home folder and ``CI_JOBS=4`` on processors 8 to 11, beside a
+whole sign-off of the ECO configuration on eight others, CI took 1,393 s.
+Each step's wall, user and system seconds:
+
+=====================  ====  =====  ======
+step                   wall  user   system
+=====================  ====  =====  ======
+bench-top              1155  2834   145
+bench-tile             996   874    31
+top-place              968   540    13
+early-tile             223   383    7
+bench-eco              221   126    8
+early-top              202   367    8
+layout-ci              183   65     3
+equiv-tile             56    53     2
+floorplan-check        26    11     0
+sim-x                  0     1      0
+model-test             0     0      0
+bump-sources-check     0     0      0
+=====================  ====  =====  ======
+
+The processor time is 5,471 s, so the run stays above the 20 minute aim for
+the reason below, and ``bench-eco`` adds 134 s of it.
+
 Bound
 -----
 

@@ -785,6 +785,83 @@ clocks.
      - 5063
      - 5.6%
      - 2592 hold buffers; T11's views; TS5 of the clean run of 2bf1bcb, SIGNOFF PASS, +120.5 / +10.1 ps, proved equal to the RTL
+   * - TE1
+     - kf_top ECO
+     - final
+     - -310.7
+     - -4012
+     - +13.6
+     - not read
+     - 0
+     - not read
+     - 4.2%
+     - first ECO of TR26: cells placed at the mean of all their nets; the counter's carry chain and the die crossings miss (record: Minimum track quality ECO)
+   * - TE2
+     - kf_top ECO
+     - final
+     - +8.9
+     - 0
+     - +13.3
+     - not read
+     - 0
+     - not read
+     - 4.2%
+     - byte-lane counter, each module placed by its own nets; 23 released nets moved by the router
+   * - TE3
+     - kf_top ECO
+     - final
+     - +35.7
+     - 0
+     - +13.0
+     - not read
+     - 0
+     - not read
+     - 4.2%
+     - other nets dont_touch (32 moved), or routed first (24 moved)
+   * - TE4
+     - kf_top ECO
+     - stopped in routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - 25 to 33
+     - not read
+     - not read
+     - other wires copied, restored and held; node 0's area too dense to route around them
+   * - TE5
+     - kf_top ECO
+     - final
+     - -340.5
+     - -2236
+     - +12.9
+     - not read
+     - 0
+     - not read
+     - 4.2%
+     - modules moved to free ground, patch routed with every other wire held; small-buffer chains on the crossings
+   * - TE6
+     - kf_top ECO
+     - final
+     - +37.0
+     - 0
+     - +12.9
+     - not read
+     - 0
+     - not read
+     - 4.2%
+     - BUFx12f repeaters every 120 um on the crossings; 16 released cells resized, one moved
+   * - TE7
+     - kf_top ECO
+     - final
+     - +30.4
+     - 0
+     - +12.9
+     - not read
+     - 0
+     - 5119
+     - 4.2%
+     - released cells dont_touch in the repair; 291 patch cells, 54 repeaters, 37 repair buffers, 519 nets routed again, no released cell moved or resized; release 1.2's block
    * - TR10b
      - kf_top
      - final
@@ -803,6 +880,11 @@ equal to the RTL, because the chain cut moved a shared scan tail. T10 failed
 the scan shift check, since the leaf cut had moved 16 of its scan outputs
 past a shared inverter, and the check did not reach TR25; T11 and TR26 are
 the layouts of release 1.1.
+
+The ECO layouts TE1 to TE7 start from the rebuilt TR26 and are timed by the
+ECO stage on the router's extraction at SS and FF. Their SLVT share counts
+the fill cells too, so it reads lower than the other rows. TE7's area is
+TR26's with the 56.4 um2 of its new cells.
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).
