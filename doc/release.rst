@@ -42,6 +42,47 @@ What changed since 1.1
 * The README and these notes name releases by commit, and the README keeps
   one picture, of the block; the tile's is in the integration notes.
 
+Sign-off
+~~~~~~~~
+
+The clean run of commit 1e83d81 (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and
+an empty home folder, 12,877 s, exit status 0) rebuilt T11 and TR26 with
+release 1.1's GDS byte for byte, built TE7, and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kf_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   FLAT_TIMING PASS
+   MODEL_FLAT PASS
+   CLOCK_TREE PASS
+   FLOORPLAN kf_top PASS
+   SCAN kf_top PASS: 97 chains, longest 630 flops
+
+with every own check also passed on the released levels. The ECO'd top has
+setup +44.6 ps at SS and hold +10.6 ps at FF, and draws 157.78 mW. On the
+same build ``make handoff`` and ``make handoff-readback`` passed (18 runs,
+worst difference 0.1 ps), ``make equiv-top-eco`` proved the ECO'd netlist
+equal to the patched RTL and ``make equiv-top-eco-released`` saw it differ
+from the released RTL (record: Release runs, section Release 1.2).
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of commit 1e83d81 or a later one of release 1.2:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release   # tile, released top, ECO'd top, own checks
+   make handoff THREADS=4                           # the hand-off views of all three, with a manifest
+   make handoff-readback                            # each level timed from its views, against sign-off
+   make equiv-tile-final equiv-top-final equiv-top-eco equiv-top-eco-released
+
+Releases 1.1 (commit d27aa4a) and 1.0 (commit 4434393) stay buildable from
+their commits in the same way.
+
 Known limits
 ~~~~~~~~~~~~
 

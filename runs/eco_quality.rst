@@ -176,3 +176,7 @@ answer override to ``u_ring_node.ring_out_data[30]``: the override adds a
 stage to the released answer path. The block's clock insertion and skew
 (own check clock_tree), flat timing and the scan shift check were not run
 on this build; they run in ``make signoff`` on the ECO'd top.
+
+The clean run of commit 1e83d81 rebuilt TE7 byte for byte and signed it off
+(TES1: SIGNOFF PASS, 31 checks, with the release bars), and the own checks
+passed on it (record: Release runs, section Release 1.2).

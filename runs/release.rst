@@ -1,6 +1,80 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is judged by one clean ``make signoff`` with the release bars,
+which now builds and signs off the tile, the released top and the ECO'd top
+(configuration ``kf_top-eco1``), and runs the own checks on the released and
+the ECO'd top.
+
+Clean run of 1e83d81 (S9, TS6 and TES1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 1e83d81 was cloned afresh, with an empty build folder and an empty
+home folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on
+eight processors for 12,877 s and ended with exit status 0. It rebuilt T11 and TR26 with the GDS of release 1.1, byte
+for byte (SHA-256 5a4ff28c... for the tile and ab573647... for the top, as
+in the clean run of 2bf1bcb), and the ECO stage wrote TE7, whose DEF equals
+the working build's byte for byte. The sign-off of ``kf_top-eco1`` took
+4,154 s (drc ended last).
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       7 of 7 items passed, 481 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kf_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   FLAT_TIMING PASS: figures in build/figures-eco1/flat_timing.txt
+   MODEL_FLAT PASS: figures in build/figures-eco1/model_flat.txt
+   CLOCK_TREE PASS: figures in build/figures-eco1/clock_tree.txt
+   FLOORPLAN kf_top PASS: figures in build/figures-eco1/floorplan_kf_top.txt
+   SCAN kf_top PASS: 97 chains, longest 630 flops
+
+The own checks of the released levels passed with release 1.1's figures.
+They ran in a ``make -k own-checks`` of their own on the same build, beside
+the ECO configuration's sign-off, to save time; ``make signoff`` then found
+their timing runs up to date, ran the floorplan and scan checks again, and
+passed them. The three check lists are in runs/signoff/ (``kf_tile_1e83d81.txt``,
+``kf_top_1e83d81.txt``, ``kf_top-eco1_1e83d81.txt``).
+
+=========================================  ==================  ==================
+figure                                     TS6, released top   TES1, ECO'd top
+=========================================  ==================  ==================
+setup (SS) / hold (FF)                     +120.5 / +10.1 ps   +44.6 / +10.6 ps
+power at the sign-off workload             157.69 mW           157.78 mW
+cell area of the top                       4,835.1 um2         4,891.5 um2
+frozen: cells added / removed / moved      (none)              382 / 0 / 0
+frozen: cells resized / nets routed again  (none)              0 / 519
+flat timing, func SS / FF setup            +33.0 / +325.3 ps   +33.0 / +323.8 ps
+flat timing, func / shift FF hold          +10.1 / +10.8 ps    +10.6 / +10.8 ps
+model against flat, worst                  2.9 ps              3.0 ps, 0 of 15,086 over 10 ps
+clk root to flop / skew (SS)               468.2 / 63.7 ps     469.4 / 64.9 ps
+clk root to flop / skew (FF)               300.7 / 40.8 ps     301.1 / 41.2 ps
+worst tile insertion (SS)                  259.2 ps            259.6 ps
+top SLVT share, final floorplan            5.6%                5.5%
+scan shift, top                            97 chains, 626      97 chains, 630
+=========================================  ==================  ==================
+
+On the clean run's own build:
+
+* ``make handoff THREADS=4`` wrote the views of all three levels, the
+  ECO'd top's in ``build/handoff/kf_top-eco1``, in 1,210 s beside the ECO
+  configuration's sign-off; the manifest names commit 1e83d81.
+* ``make handoff-readback`` timed the three levels from their views alone in
+  765 s: ``HANDOFF_READBACK PASS: 18 runs, worst difference 0.1 ps against
+  1.0 ps allowed``.
+* ``make equiv-tile-final``, ``make equiv-top-final`` and ``make
+  equiv-top-eco`` gave ``Verdict: EQUIVALENT (exit 0)``, and ``make
+  equiv-top-eco-released`` gave ``Verdict: NOT-EQUIVALENT (exit 1)`` and
+  passed. These four and the read-back ran on the build while the ECO'd
+  top's own checks still ran; none of them reads those checks' outputs.
+* CI on commit 4acf144, from a fresh clone with an empty home folder and
+  ``CI_JOBS=4``, passed all 12 steps in 1,357 s.
+
 Release 1.1
 -----------
 

@@ -861,7 +861,7 @@ clocks.
      - 0
      - 5119
      - 4.2%
-     - released cells dont_touch in the repair; 291 patch cells, 54 repeaters, 37 repair buffers, 519 nets routed again, no released cell moved or resized; release 1.2's block
+     - released cells dont_touch in the repair; 291 patch cells, 54 repeaters, 37 repair buffers, 519 nets routed again, no released cell moved or resized; release 1.2's block; TES1 of the clean run of 1e83d81, SIGNOFF PASS, +44.6 / +10.6 ps, proved equal to the patched RTL
    * - TR10b
      - kf_top
      - final
