@@ -11,6 +11,9 @@ BUFFER_CROSSINGS = 32
 A_MIN = 1
 A_MAX = 28
 A_RESET = 2
+MINIMUM_RESET = 0
+MINIMUM_MAX = 255
+JUDGE_CYCLE = 81
 
 # saturation statistics, keyed by step
 saturations = {}
@@ -452,6 +455,14 @@ def merge(candidates):
     return survivors[:4], removed
 
 
+def judge(candidates, minimum):
+    """Drops the tracks below the minimum quality before the merge.
+    Returns (sent, removed count, below count)."""
+    passing = [c for c in candidates if field(c[1], 99, 8) >= minimum]
+    sent, removed = merge(passing)
+    return sent, removed, len(candidates) - len(passing)
+
+
 # BLOCK
 
 TOP_COUNTERS = {0x010: "hits_received_0", 0x011: "hits_received_1", 0x012: "hits_received_2",
@@ -460,6 +471,11 @@ TOP_COUNTERS = {0x010: "hits_received_0", 0x011: "hits_received_1", 0x012: "hits
                 0x01B: "hits_dropped_3", 0x01C: "hits_dropped_4", 0x01D: "hits_dropped_5",
                 0x020: "seeds_received", 0x021: "seeds_ignored", 0x022: "bx_mismatches",
                 0x023: "duplicates_removed", 0x024: "tracks_sent"}
+
+# from release 1.2, outside TOP_COUNTERS so that the counter reads of the older cases stay as they are
+MINIMUM_ADDRESS = 0x001
+BELOW_ADDRESS = 0x025
+BELOW_COUNTER = "below_minimum"
 
 # stream order of the top ports: own1, own2, own3, nbr1, nbr2, nbr3
 OWN_STREAM = (0, 1, 2)
@@ -489,13 +505,20 @@ class BlockTrack:
 
 class Block:
     def __init__(self):
-        self.tiles = [Tile() for _ in range(NUM_TILES)]
-        self.a_value = A_RESET
-        self.counters = {name: 0 for name in TOP_COUNTERS.values()}
-        self.first_cycle = None
-        self.hits = {}
         self.tracks = []
         self.frame_results = {}
+        self.reset_compute()
+
+    def reset_compute(self):
+        """rst_n: every compute-side state to its reset value. Frames not yet judged are lost."""
+        self.tiles = [Tile() for _ in range(NUM_TILES)]
+        self.a_value = A_RESET
+        self.minimum = MINIMUM_RESET
+        self.counters = {name: 0 for name in TOP_COUNTERS.values()}
+        self.counters[BELOW_COUNTER] = 0
+        self.first_cycle = None
+        self.hits = {}
+        self.unjudged = []
         self.last_activity = -1
 
     # ring
@@ -506,12 +529,20 @@ class Block:
             if address == 0x000 and A_MIN <= w["data"] <= A_MAX:
                 self.a_value = w["data"]
                 return answer(word, 0, w["data"])
+            if address == MINIMUM_ADDRESS and w["data"] <= MINIMUM_MAX:
+                self.minimum = w["data"]
+                return answer(word, 0, w["data"])
             return answer(word, 1, w["data"])
         if address == 0x000:
             return answer(word, 0, self.a_value)
+        if address == MINIMUM_ADDRESS:
+            return answer(word, 0, self.minimum)
         if address in TOP_COUNTERS:
             self.check_drained(cycle)
             return answer(word, 0, unsigned(self.counters[TOP_COUNTERS[address]], 32))
+        if address == BELOW_ADDRESS:
+            self.check_drained(cycle)
+            return answer(word, 0, unsigned(self.counters[BELOW_COUNTER], 32))
         return answer(word, 1, 0)
 
     def check_drained(self, cycle):
@@ -581,15 +612,24 @@ class Block:
             results.append(result)
             if result.track is not None:
                 candidates.append((tile, result.track))
-        sent, removed = merge(candidates)
-        self.counters["duplicates_removed"] += removed
-        self.counters["tracks_sent"] += len(sent)
-        for rank, (tile, track) in enumerate(sent):
-            self.tracks.append(BlockTrack(frame_cycle, rank, tile, track))
         self.frame_results[frame] = {"crossing": crossing, "slots": list(slots),
-                                     "results": results, "sent": sent, "removed": removed,
-                                     "candidates": candidates}
+                                     "results": results, "candidates": candidates}
+        self.unjudged.append((frame, frame_cycle))
         self.last_activity = cycle
+
+    # The merge takes the minimum that the register holds in the judging cycle of the seed
+    # frame, so the tracks wait here for the ring requests up to that cycle.
+    def judge_frames(self, cycle=None):
+        while self.unjudged and (cycle is None or self.unjudged[0][1] + JUDGE_CYCLE <= cycle):
+            frame, frame_cycle = self.unjudged.pop(0)
+            info = self.frame_results[frame]
+            sent, removed, below = judge(info["candidates"], self.minimum)
+            self.counters["duplicates_removed"] += removed
+            self.counters["tracks_sent"] += len(sent)
+            self.counters[BELOW_COUNTER] += below
+            for rank, (tile, track) in enumerate(sent):
+                self.tracks.append(BlockTrack(frame_cycle, rank, tile, track))
+            info.update({"sent": sent, "removed": removed, "below": below, "minimum": self.minimum})
 
     def run(self, stim, requests, unfenced=()):
         """stim: list of StimLine; requests: list of (cycle, word). Returns responses.
@@ -600,6 +640,7 @@ class Block:
         seed_frames = []
         slots = None
         for cycle, line in enumerate(stim):
+            self.judge_frames(cycle)
             while pending and pending[0][0] <= cycle:
                 request_cycle, word = pending.pop(0)
                 responses.append(self.ring_request(word, request_cycle))
@@ -622,6 +663,7 @@ class Block:
 
         if pending:
             raise ValueError("%d ring requests after the last stimulus cycle" % len(pending))
+        self.judge_frames()
         self.check_quiet_windows([r for r in requests if r[0] not in unfenced], seed_frames)
         return responses
 
@@ -690,6 +732,75 @@ def self_test():
 
     # track quality
     check("track quality", track_quality(3, 100), 0xC0 | 57)
+
+    # minimum quality: a dropped track removes no other track and counts only as below
+    def plain_track(quality, refs, q=0):
+        word = (quality << 99) | (unsigned(q, 18) << 81)
+        for station, ref in enumerate(refs):
+            word |= ref << (5 * station)
+        return word
+
+    candidates = [(0, plain_track(200, (17, 0, 20))), (1, plain_track(150, (17, 18, 0))),
+                  (2, plain_track(190, (19, 21, 0))), (3, plain_track(150, (0, 23, 22)))]
+    sent, removed, below = judge(candidates, 0)
+    check("judge at 0", ([t for t, _ in sent], removed, below), ([0, 2, 3], 1, 0))
+    sent, removed, below = judge(candidates, 180)
+    check("judge at 180", ([t for t, _ in sent], removed, below), ([0, 2], 0, 2))
+    sent, removed, below = judge(candidates, 151)
+    check("judge at 151", ([t for t, _ in sent], removed, below), ([0, 2], 0, 2))
+    sent, removed, below = judge(candidates, 150)
+    check("judge at 150", ([t for t, _ in sent], removed, below), ([0, 2, 3], 1, 0))
+    check("judge above all", judge(candidates, 255)[1:], (0, 4))
+
+    # node 0 registers of release 1.2
+    block = Block()
+    status = lambda word: ring_fields(word)["status"]
+    data = lambda word: ring_fields(word)["data"]
+    check("write 0x001 = 255", status(block.ring_request(ring_word(0, 0, 0x001, 255))), 0)
+    check("write 0x001 = 256", status(block.ring_request(ring_word(0, 0, 0x001, 256))), 1)
+    check("write 0x001 = 0xFFFFFFFF", status(block.ring_request(ring_word(0, 0, 0x001, 0xFFFFFFFF))), 1)
+    check("read 0x001", data(block.ring_request(ring_word(1, 0, 0x001, 0))), 255)
+    check("write 0x025", status(block.ring_request(ring_word(0, 0, 0x025, 3))), 1)
+    check("read 0x025", [status(block.ring_request(ring_word(1, 0, 0x025, 0), 1000)),
+                         data(block.ring_request(ring_word(1, 0, 0x025, 0), 1000))], [0, 0])
+    check("read 0x100", status(block.ring_request(ring_word(1, 0, 0x100, 0))), 1)
+    check("tile write 0x001", status(block.ring_request(ring_word(0, 1, 0x001, 77))), 0)
+    check("tile win_t", block.tiles[0].win_t[0][0], 77)
+    check("tile read 0x025", data(block.ring_request(ring_word(1, 3, 0x025, 0))), 64)
+    block.counters[BELOW_COUNTER] = 5
+    block.reset_compute()
+    check("minimum after rst_n", (block.minimum, block.counters[BELOW_COUNTER]), (0, 0))
+
+    # A two-station track from hits on the predictions, in the seed frame at cycle 50
+    # (A = 2). A write of a minimum above its quality answered in cycle 50 + 80 drops it, one
+    # answered in cycle 50 + 81 does not.
+    seed = make_seed(100, 200, 5)
+    tile = Tile()
+    x, matrix = seed_start(seed)
+    hit_words = []
+    for s in range(2):
+        win_p, win_t, noise, vp, vt = tile.snapshot(curvature_bin(seed))[s]
+        x_pred, p_pred = predict(x, matrix, noise)
+        gains = update(p_pred, vp, vt, x_pred)
+        hit_words.append(make_hit(x_pred[P] >> 4, 0, gains["tpred"] >> 2, 0))
+        rp, rt = residuals(hit_words[-1], x_pred, gains)
+        x, matrix = update_state(x_pred, gains, rp, rt), gains["P3"]
+    stim = [StimLine() for _ in range(260)]
+    for cycle in range(0, 260, FRAME_CYCLES):
+        stim[cycle].bx_start = 1
+    for s, word in enumerate(hit_words):
+        stim[s].hits = [(1, word) if stream == s else (0, 0) for stream in range(6)]
+    stim[50].seeds = [(1, seed), (0, 0)]
+    outcomes = []
+    for cycle in (50 + 80, 50 + 81):
+        block = Block()
+        block.run(stim, [(cycle, ring_word(0, 0, 0x001, 200))], unfenced={cycle})
+        outcomes.append((len(block.tracks), block.counters[BELOW_COUNTER],
+                         block.counters["tracks_sent"]))
+    check("write answered in cycle 80", outcomes[0], (0, 1, 0))
+    check("write answered in cycle 81", outcomes[1], (1, 0, 1))
+    quality = field(block.tracks[0].track, 99, 8) if block.tracks else None
+    check("two-station quality", quality is not None and 128 <= quality < 200, True)
 
     for line in failures:
         print("FAIL " + line)

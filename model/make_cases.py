@@ -348,8 +348,13 @@ def loaded_snapshot(bin):
 ALL_TOP_COUNTERS = sorted(km.TOP_COUNTERS)
 
 
+def minimum_write(word):
+    w = km.ring_fields(word)
+    return w["op"] == 0 and w["node"] == 0 and w["address"] == km.MINIMUM_ADDRESS
+
+
 class BlockCase:
-    def __init__(self, name, rng, a_value=2, first_bx=0):
+    def __init__(self, name, rng, a_value=2, first_bx=0, minimum=None):
         self.name = name
         self.rng = rng
         self.a_value = a_value
@@ -364,11 +369,18 @@ class BlockCase:
         self.top_counter_reads = ALL_TOP_COUNTERS
         self.tile_counter_reads = True
         self.unfenced = {}        # request cycle -> the latest cycle at which the request may land
+        self.either = set()       # cycles of writes of the minimum that may land on either side of a judging cycle
+        self.free = set()         # cycles of requests that change nothing and need no quiet window
+        self.quality = minimum is not None
         self.requests.append((0, km.ring_word(0, 0, 0x000, a_value)))
+        if self.quality:
+            self.requests.append((0, km.ring_word(0, 0, km.MINIMUM_ADDRESS, minimum)))
         table_loads(self.requests)
         self.requests.append((0, km.ring_word(1, 0, 0x000, 0)))
         self.requests.append((0, km.ring_word(1, 1, 0x061, 0)))
         self.requests.append((0, km.ring_word(1, 8, 0x010, 0)))
+        if self.quality:
+            self.requests.append((0, km.ring_word(1, 0, km.MINIMUM_ADDRESS, 0)))
 
     def vary_tables(self, extreme_tiles=()):
         # own random stream, so that the traffic of the case stays as it was
@@ -424,6 +436,9 @@ class BlockCase:
     def counter_reads(self, cycle):
         for address in self.top_counter_reads:
             self.request(cycle, km.ring_word(1, 0, address, 0))
+        if self.quality:
+            self.request(cycle, km.ring_word(1, 0, km.BELOW_ADDRESS, 0))
+            self.request(cycle, km.ring_word(1, 0, km.MINIMUM_ADDRESS, 0))
         if self.tile_counter_reads:
             for tile in range(km.NUM_TILES):
                 for address in sorted(km.TILE_COUNTERS):
@@ -447,8 +462,15 @@ class BlockCase:
                 line.seeds = [(v, d) if v or self.rng.random() < 0.7 else (0, self.rng.getrandbits(28))
                               for v, d in line.seeds]
 
+        if any(self.requests[n][0] > self.requests[n + 1][0] for n in range(len(self.requests) - 1)):
+            raise ValueError("%s: ring requests out of cycle order" % self.name)
         block = km.Block()
-        responses = block.run(self.lines, self.requests, self.unfenced)
+        unfenced = set(self.unfenced) | set(self.either) | self.free
+        if self.either:
+            moved, exempt = self.either_landing(0)
+            responses = block.run(self.lines, moved, unfenced | exempt)
+        else:
+            responses = block.run(self.lines, self.requests, unfenced)
         if self.unfenced:
             # the bridge's delay must not matter: the same result with the request landing late
             late = km.Block()
@@ -485,14 +507,105 @@ class BlockCase:
         write_file(folder, "top_ring.hex",
                    [hexline((cycle << 48) | word, 20) for cycle, word in self.requests])
         write_file(folder, "top_ring_expect.hex", [hexline(word, 12) for word in responses])
+        tracks = [(t.frame_cycle, t.rank, t.track) for t in block.tracks]
+        if self.either:
+            tracks, either_lines = self.either_expectations(block, responses, unfenced)
+            if either_lines:
+                write_file(folder, "top_either.hex", either_lines)
         write_file(folder, "top_expect.hex",
-                   [hexline((t.frame_cycle << 111) | (t.rank << 107) | t.track, 36)
-                    for t in block.tracks])
+                   [hexline((frame_cycle << 111) | (rank << 107) | track, 36)
+                    for frame_cycle, rank, track in tracks])
         write_file(folder, "top_count.hex",
-                   [hexline(len(self.lines), 8), hexline(len(block.tracks), 8),
+                   [hexline(len(self.lines), 8), hexline(len(tracks), 8),
                     hexline(len(self.requests), 8)])
         self.responses = responses
         return folder
+
+
+    def either_landing(self, which):
+        """The requests with those in either moved to their earliest (0) or latest (1) answer
+        by node 0. A later request in the ring's queue moves along with them, which only
+        requests in free may do. Returns the requests and the cycles that they moved to."""
+        moved = []
+        exempt = set()
+        latest_issue = -RING_CYCLES
+        for cycle, word in self.requests:
+            if cycle in self.either and minimum_write(word):
+                if latest_issue > cycle:
+                    raise ValueError("%s: the write of the minimum at cycle %d may wait in the ring's queue"
+                                     % (self.name, cycle))
+                moved_cycle = cycle + ANSWER_AFTER_GATE[which]
+                exempt.add(moved_cycle)
+            else:
+                moved_cycle = max(cycle, moved[-1][0] if moved else 0)
+                if moved_cycle != cycle:
+                    if cycle not in self.free:
+                        raise ValueError("%s: a write of the minimum delays the request at cycle %d"
+                                         % (self.name, cycle))
+                    exempt.add(moved_cycle)
+            if cycle > 0:
+                latest_issue = max(cycle, latest_issue) + RING_CYCLES
+            moved.append((moved_cycle, word))
+        return moved, exempt
+
+    def either_expectations(self, block, responses, unfenced):
+        """The model runs once with every write in either answered as early as the ring allows
+        and once as late. A seed frame judged between the two answers of a write may send
+        either result, and no other frame may change. Each such frame then expects its tracks
+        with the new minimum, followed by those with the old one."""
+        moved, exempt = self.either_landing(1)
+        old = km.Block()
+        old_responses = old.run(self.lines, moved, unfenced | exempt)
+
+        def by_frame(source):
+            frames = {}
+            for t in source.tracks:
+                frames.setdefault(t.frame_cycle, []).append((t.frame_cycle, t.rank, t.track))
+            return frames
+
+        new_frames = by_frame(block)
+        old_frames = by_frame(old)
+        either_frames = {}
+        for cycle in sorted(self.either):
+            judged = [frame for frame in block.frame_results
+                      if cycle + ANSWER_AFTER_GATE[0] < self.frame_start(frame) + km.JUDGE_CYCLE
+                      <= cycle + ANSWER_AFTER_GATE[1]]
+            if len(judged) > 1:
+                raise ValueError("%s: the write at cycle %d may reach one of several frames" % (self.name, cycle))
+            frame_cycle = self.frame_start(judged[0]) if judged else None
+            if judged and new_frames.get(frame_cycle, []) != old_frames.get(frame_cycle, []):
+                either_frames[frame_cycle] = (cycle, judged[0])
+        for frame_cycle in sorted(set(new_frames) | set(old_frames)):
+            if frame_cycle not in either_frames and new_frames.get(frame_cycle, []) != old_frames.get(frame_cycle, []):
+                raise ValueError("%s: the seed frame at cycle %d changes with the landing of a write"
+                                 % (self.name, frame_cycle))
+        counters = {0x023: "duplicates_removed", 0x024: "tracks_sent", km.BELOW_ADDRESS: km.BELOW_COUNTER}
+        for (cycle, word), new_word, old_word in zip(self.requests, responses, old_responses):
+            w = km.ring_fields(word)
+            if new_word != old_word and not (w["op"] == 1 and w["node"] == 0 and w["address"] in counters):
+                raise ValueError("%s: the response to %012x changes with the landing of a write"
+                                 % (self.name, word))
+
+        tracks = []
+        first_line = {}
+        for frame_cycle in sorted(set(new_frames) | set(old_frames)):
+            first_line[frame_cycle] = len(tracks)
+            tracks += new_frames.get(frame_cycle, [])
+            if frame_cycle in either_frames:
+                tracks += old_frames.get(frame_cycle, [])
+        lines = []
+        for frame_cycle, (cycle, frame) in sorted(either_frames.items()):
+            line = next(n for n, (c, word) in enumerate(self.requests) if c == cycle and minimum_write(word))
+            new_info = block.frame_results[frame]
+            old_info = old.frame_results[frame]
+            value = ((line << 80) | (frame_cycle << 48) | (first_line[frame_cycle] << 32)
+                     | (len(new_info["sent"]) << 28) | (len(old_info["sent"]) << 24)
+                     | (new_info["removed"] << 20) | (old_info["removed"] << 16)
+                     | (new_info["below"] << 12) | (old_info["below"] << 8))
+            lines.append(hexline(value, 24))
+        print("%-16s %d writes of the minimum near a judging cycle, %d of them may reach either frame"
+              % (self.name, len(self.either), len(lines)))
+        return tracks, lines
 
 
 def random_crossing(rng, tracks=8, hits=(8, 8), extra=0):
@@ -714,6 +827,181 @@ def case_table_writes(rng):
         tiles = rng.sample(range(8), rng.randint(4, 8))
         case.place_seeds(f, seeds_for_tiles(rng, crossings[n], tiles), crossings[n])
     return case
+
+
+# CASES: MINIMUM TRACK QUALITY
+
+# With the ring idle, the ring_clk edge that issues a request comes at most one ring cycle
+# after its gate, the bridge takes it one ring cycle later, and node 0 answers it in the
+# fifth or sixth clk cycle after that edge (ring cycle of 20.04 clk cycles).
+RING_CYCLES = 20.05
+ANSWER_AFTER_GATE = (25, 46)
+
+
+def duplicate_seeds(rng, crossing, tiles, duplicates=0.4):
+    seeds = crossing_seeds(rng, crossing, len(tiles), duplicates)
+    return [(tile, word, number) for tile, (number, word) in zip(tiles, seeds)]
+
+
+def case_quality_cut(rng):
+    # Fewer muons than seeds, so that tracks below the minimum share hits with better ones.
+    case = BlockCase("quality_cut", rng, a_value=2, minimum=254)
+    case.vary_tables()
+    for n in range(120):
+        crossing = random_crossing(rng, rng.randint(3, 8), (6, 8))
+        case.place_hits(n, crossing)
+        tiles = list(range(8))
+        rng.shuffle(tiles)
+        case.place_seeds(n + 2, duplicate_seeds(rng, crossing, tiles), crossing)
+    return case
+
+
+def case_quality_all(rng):
+    # Seeds whose track would reach quality 255 are drawn again, so the minimum of 255 is
+    # above every track.
+    case = BlockCase("quality_all", rng, a_value=2, minimum=255)
+    for n in range(40):
+        crossing = random_crossing(rng, 8, (8, 8))
+        hits = [station_list(crossing, s) for s in range(km.NUM_STATIONS)]
+        case.place_hits(n, crossing)
+        seeds = []
+        for tile, word, number in duplicate_seeds(rng, crossing, list(range(8))):
+            for _ in range(50):
+                result = km.fit_seed(1, word, loaded_snapshot(km.curvature_bin(word)), hits)
+                if result.track is None or km.field(result.track, 99, 8) < 255:
+                    seeds.append((tile, word, number))
+                    break
+                word = seed_word(rng, crossing.tracks[number])
+        case.place_seeds(n + 2, seeds, crossing)
+    return case
+
+
+def case_quality_window(rng):
+    # Every frame has seeds, and seven frames in eight get a write of the minimum whose gate
+    # offset sweeps up and down the range, so that the ring edges meet the window of either
+    # landing at least three times whatever the ring clock's phase. The write before each
+    # eighth frame is read back. The values swing between high and low, and the seeds of each
+    # frame near a write are drawn until the two minimums send different tracks.
+    case = BlockCase("quality_window", rng, a_value=2, minimum=0)
+    frames = 200
+    high = (255, 254)
+    low = (0, 192, 250, 0)
+    offsets = list(range(33, 59)) + list(range(57, 33, -1))
+    minimums = {}
+    value = 0
+    k = 0
+    for frame in range(6, frames - 4):
+        if frame % 8 == 7:
+            continue
+        previous = value
+        value = high[k // 2 % len(high)] if k % 2 == 0 else low[k // 2 % len(low)]
+        cycle = case.frame_start(frame) + offsets[k % len(offsets)]
+        case.request(cycle, km.ring_word(0, 0, km.MINIMUM_ADDRESS, value))
+        case.either.add(cycle)
+        if frame % 8 == 6:
+            case.request(cycle, km.ring_word(1, 0, km.MINIMUM_ADDRESS, 0))
+            case.free.add(cycle)
+        minimums[frame] = (value, previous)
+        k += 1
+
+    def tells_apart(crossing, seeds, values):
+        hits = [station_list(crossing, s) for s in range(km.NUM_STATIONS)]
+        candidates = []
+        for tile, word, _ in seeds:
+            track = km.fit_seed(1, word, loaded_snapshot(km.curvature_bin(word)), hits).track
+            if track is not None:
+                candidates.append((tile, track))
+        return km.judge(candidates, values[0])[0] != km.judge(candidates, values[1])[0]
+
+    for n in range(frames):
+        crossing = random_crossing(rng, 8, (8, 8))
+        case.place_hits(n, crossing)
+        tiles = rng.sample(range(8), rng.randint(3, 8))
+        seeds = seeds_for_tiles(rng, crossing, tiles)
+        if n + 2 in minimums:
+            for _ in range(200):
+                if tells_apart(crossing, seeds, minimums[n + 2]):
+                    break
+                seeds = seeds_for_tiles(rng, crossing, rng.sample(range(8), rng.randint(3, 8)))
+            else:
+                raise SystemExit("quality_window: no seeds tell the minimums apart in frame %d" % (n + 2))
+        case.place_seeds(n + 2, seeds, crossing)
+    return case
+
+
+def case_quality_registers(rng):
+    case = BlockCase("quality_registers", rng, a_value=2, minimum=253)
+    start = case.frame_start
+    events = {
+        20: [km.ring_word(0, 0, km.MINIMUM_ADDRESS, 256),          # out of range
+             km.ring_word(0, 0, km.MINIMUM_ADDRESS, 0xFFFFFFFF),   # out of range
+             km.ring_word(1, 0, km.MINIMUM_ADDRESS, 0),
+             km.ring_word(0, 0, km.BELOW_ADDRESS, 7),              # read-only counter
+             km.ring_word(1, 0, 0x100, 0)],                        # unmapped
+        45: [km.ring_word(0, 0, km.MINIMUM_ADDRESS, 192),
+             km.ring_word(1, 0, km.MINIMUM_ADDRESS, 0),
+             km.ring_word(0, 3, 0x001, 20),                        # tile 2 win_t station 1 bin 0
+             km.ring_word(1, 3, 0x001, 0),
+             km.ring_word(0, 5, 0x025, 3000),                      # tile 4 Qn_pp station 1 bin 1
+             km.ring_word(1, 5, 0x025, 0),
+             km.ring_word(1, 8, 0x001, 0),
+             km.ring_word(1, 8, 0x025, 0)],
+        70: [km.ring_word(0, 0, km.MINIMUM_ADDRESS, 255),
+             km.ring_word(1, 0, km.MINIMUM_ADDRESS, 0)],
+        95: [km.ring_word(0, 0, km.MINIMUM_ADDRESS, 0),
+             km.ring_word(1, 0, km.MINIMUM_ADDRESS, 0)],
+        # counters in a pause of the traffic, then a new minimum
+        125: [km.ring_word(1, 0, km.BELOW_ADDRESS, 0),
+              km.ring_word(1, 0, 0x023, 0),
+              km.ring_word(1, 0, 0x024, 0),
+              km.ring_word(0, 0, km.MINIMUM_ADDRESS, 254),
+              km.ring_word(1, 0, km.MINIMUM_ADDRESS, 0)],
+    }
+    pause = range(110, 130)
+    quiet = []
+    for frame, words in events.items():
+        cycle = start(frame) + 7
+        for word in words:
+            case.request(cycle, word)
+        quiet.append(((cycle - km.QUIET_BEFORE - case.first_bx) // FRAME,
+                      (cycle + km.QUIET_AFTER - case.first_bx) // FRAME + 1))
+    frames = 160
+    for n in range(frames):
+        if n in pause:
+            continue
+        crossing = random_crossing(rng, rng.randint(4, 8), (6, 8))
+        case.place_hits(n, crossing)
+        f = n + 2
+        if f >= frames or f in pause or any(first <= f <= last for first, last in quiet):
+            continue
+        case.place_seeds(f, duplicate_seeds(rng, crossing, rng.sample(range(8), rng.randint(4, 8))), crossing)
+    return case
+
+
+def case_quality_workload(rng):
+    case = BlockCase("quality_workload", rng, a_value=2, minimum=255)
+    case.garbage = True
+    case.vary_tables()
+    for n in range(200):
+        crossing = random_crossing(rng, 8, (8, 8))
+        case.place_hits(n, crossing)
+        tiles = list(range(8))
+        rng.shuffle(tiles)
+        case.place_seeds(n + 2, seeds_for_tiles(rng, crossing, tiles), crossing)
+    return case
+
+
+def quality_coverage(block):
+    """Tracks below the minimum, those of them that share a hit with a passing track, and
+    the seed frames that send some tracks and drop others."""
+    below = shared = partial = 0
+    for info in block.frame_results.values():
+        passing = [t for _, t in info["candidates"] if km.field(t, 99, 8) >= info["minimum"]]
+        dropped = [t for _, t in info["candidates"] if km.field(t, 99, 8) < info["minimum"]]
+        below += len(dropped)
+        shared += sum(1 for t in dropped if any(km.shares_hit(t, p) for p in passing))
+        partial += 1 if dropped and info["sent"] else 0
+    return below, shared, partial
 
 
 # CASES: CONSTRUCTED HITS
@@ -1358,7 +1646,8 @@ def case_tile_saturation(rng):
 
 BLOCK_CASES = [case_workload, case_slots, case_window16, case_shared_hits, case_seed_patterns,
                case_bx_start, case_table_writes, case_hit_burst, case_extra_hits,
-               case_seed_delay_28, case_time_weight]
+               case_seed_delay_28, case_time_weight, case_quality_cut, case_quality_all,
+               case_quality_window, case_quality_registers, case_quality_workload]
 TILE_CASES = [case_tile_workload, case_tile_writes, case_tile_window16, case_tile_limits,
               case_tile_reciprocal, case_tile_saturation]
 
@@ -1425,6 +1714,17 @@ def main():
             BLOCK_MANTISSAS.update(case.stats.mantissas)
         if name == "tile_writes":
             print("%-16s %d slots after a write see a changed track" % ("", case.sensitive))
+        if isinstance(case, BlockCase) and case.quality:
+            below, shared, partial = quality_coverage(case.block)
+            print("%-16s below the minimum %d, sharing a hit with a passing track %d, "
+                  "frames cut part way %d" % ("", below, shared, partial))
+            if below != case.block.counters[km.BELOW_COUNTER]:
+                raise SystemExit("%s: below count %d, counter %d" % (name, below,
+                                 case.block.counters[km.BELOW_COUNTER]))
+            if name == "quality_cut" and (shared < 10 or partial < 20):
+                raise SystemExit("quality_cut: too few shared or part-way cuts")
+            if name == "quality_all" and (case.block.tracks or below == 0):
+                raise SystemExit("quality_all: a track passes the minimum")
         if name == "bx_start":
             mismatches = case.block.counters["bx_mismatches"]
             if mismatches != case.expected_mismatches:

@@ -7,7 +7,9 @@ module kf_merge (
     input  wire [106:0] track_in_data,
     output reg          track_valid,
     output reg  [106:0] track_data,
-    output reg  [2:0]   duplicates_removed
+    output reg  [2:0]   duplicates_removed,
+    input  wire [7:0]   minimum_quality,
+    output wire         below_count
 );
 
 `include "kf_tile_schedule.vh"
@@ -56,9 +58,7 @@ module kf_merge (
         if (!rst_n) begin
             arrival_live <= 1'b0;
             arrival_slot <= 3'd0;
-            arrival_valid <= 1'b0;
         end else begin
-            arrival_valid <= track_in_valid;
             if (phase == FIRST_SLOT_PHASE) begin
                 arrival_live <= 1'b1;
                 arrival_slot <= 3'd0;
@@ -71,6 +71,29 @@ module kf_merge (
 
     always @(posedge clk) begin
         arrival_data <= track_in_data;
+    end
+
+    // MINIMUM TRACK QUALITY
+    // A track below the minimum enters the store as not valid.
+    wire         arrival_valid_next;
+    wire         arrival_valid_passed;
+
+    assign arrival_valid_next = rst_n & track_in_valid;
+
+    kf_quality_filter u_quality_filter (
+        .clk          (clk),
+        .reset        (~rst_n),
+        .phase_n      (~phase),
+        .live_n       (~arrival_live),
+        .valid_next   (arrival_valid_next),
+        .quality      (track_in_data[106:99]),
+        .minimum      (minimum_quality),
+        .valid_passed (arrival_valid_passed),
+        .below_count  (below_count)
+    );
+
+    always @(posedge clk) begin
+        arrival_valid <= arrival_valid_passed;
     end
 
     // ARRIVAL AGAINST THE EARLIER SLOTS

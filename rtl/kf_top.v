@@ -367,6 +367,8 @@ module kf_top (
 
     // MERGE UNIT
     wire [2:0]   duplicates_removed;
+    wire [7:0]   minimum_quality;
+    wire         below_count;
 
     kf_merge u_merge (
         .clk                (clk),
@@ -376,7 +378,9 @@ module kf_top (
         .track_in_data      (chain_track_data[8]),
         .track_valid        (trk_valid),
         .track_data         (trk_data),
-        .duplicates_removed (duplicates_removed)
+        .duplicates_removed (duplicates_removed),
+        .minimum_quality    (minimum_quality),
+        .below_count        (below_count)
     );
 
     // RING NODE 0
@@ -397,7 +401,9 @@ module kf_top (
         .seeds_ignored      (seeds_ignored),
         .bx_mismatch        (bx_mismatch),
         .duplicates_removed (duplicates_removed),
-        .track_sent         (trk_valid)
+        .track_sent         (trk_valid),
+        .minimum_quality    (minimum_quality),
+        .below_count        (below_count)
     );
 
     // RING RETURN

@@ -16,7 +16,9 @@ module kf_top_ring_node (
     input  wire [1:0]  seeds_ignored,
     input  wire        bx_mismatch,
     input  wire [2:0]  duplicates_removed,
-    input  wire        track_sent
+    input  wire        track_sent,
+    output wire [7:0]  minimum_quality,
+    input  wire        below_count
 );
 
     localparam COUNTERS = 17;
@@ -168,14 +170,39 @@ module kf_top_ring_node (
         end
     end
 
-    always @(posedge clk) begin
+    reg  [47:0] ring_out_next;
+
+    always @(*) begin
         if (mine) begin
-            ring_out_data <= {word_read, 1'b1, status_error, word_node, word_address, answer_data};
+            ring_out_next = {word_read, 1'b1, status_error, word_node, word_address, answer_data};
         end else if (!word_done && word_node != 4'd0) begin
-            ring_out_data <= {word[47:45], word_node - 4'd1, word[40:0]};
+            ring_out_next = {word[47:45], word_node - 4'd1, word[40:0]};
         end else begin
-            ring_out_data <= word;
+            ring_out_next = word;
         end
+    end
+
+    // MINIMUM TRACK QUALITY
+    // Addresses 0x001 and 0x025 answer from their own module, which replaces
+    // the status and data at the output register's input.
+    wire        status_answer;
+    wire [31:0] data_answer;
+
+    kf_quality_register u_quality_register (
+        .clk           (clk),
+        .reset         (~rst_n),
+        .word_valid_n  (~word_valid),
+        .word_n        (~word),
+        .below_count   (below_count),
+        .status_next   (ring_out_next[45]),
+        .data_next     (ring_out_next[31:0]),
+        .status_answer (status_answer),
+        .data_answer   (data_answer),
+        .minimum       (minimum_quality)
+    );
+
+    always @(posedge clk) begin
+        ring_out_data <= {ring_out_next[47:46], status_answer, ring_out_next[44:32], data_answer};
     end
 
     // SEED LATENCY REGISTER

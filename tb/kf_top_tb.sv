@@ -5,6 +5,7 @@ module kf_top_tb;
     localparam int  MAX_STIM       = 32768;
     localparam int  MAX_TRACKS     = 8192;
     localparam int  MAX_REQUESTS   = 2048;
+    localparam int  MAX_EITHER     = 256;
     localparam real RING_PERIOD_NS = 20.0;
     localparam real RESET_NS       = 80.0;   // minimum length of either reset
     localparam int  ACCEPT_CYCLE   = 2;      // rst_n rising in cycle k: the ports take transfers from cycle k + 2, once the reset has passed its synchronizer
@@ -115,6 +116,7 @@ module kf_top_tb;
     endfunction
 
     // CASE FILES
+    string cases_dir;
     string case_name;
     string test_name;
     logic [31:0]  case_count    [0:2];
@@ -126,6 +128,9 @@ module kf_top_tb;
     int num_tracks;
     int num_requests;
     int first_bx;
+    bit quality_case;           // the case loads a minimum track quality
+    logic [95:0] either_entry [0:MAX_EITHER-1];
+    int num_either;
 
     function automatic bit file_exists(string path);
         int fd;
@@ -135,6 +140,23 @@ module kf_top_tb;
         end
         $fclose(fd);
         return 1;
+    endfunction
+
+    function automatic int count_lines(string path);
+        int fd;
+        int count;
+        string text;
+        count = 0;
+        fd = $fopen(path, "r");
+        while (fd != 0 && $fgets(text, fd) > 0) begin
+            if (text.len() > 1) begin
+                count++;
+            end
+        end
+        if (fd != 0) begin
+            $fclose(fd);
+        end
+        return count;
     endfunction
 
     function automatic string case_base();
@@ -150,7 +172,7 @@ module kf_top_tb;
 
     task automatic read_case();
         string folder;
-        folder = {"tests/cases/", case_name, "/"};
+        folder = {cases_dir, case_name, "/"};
         if (!file_exists({folder, "top_count.hex"})) begin
             abort({"case ", case_name, " has no top_count.hex"});
         end
@@ -210,6 +232,26 @@ module kf_top_tb;
                 first_bx = i;
             end
         end
+        quality_case = 1'b0;
+        for (int i = 0; i < num_requests; i++) begin
+            if (ring_request[i][79:48] == 0 && ring_request[i][47:41] == 7'd0 && ring_request[i][40:32] == 9'h001) begin
+                quality_case = 1'b1;
+            end
+        end
+        num_either = 0;
+        if (file_exists({folder, "top_either.hex"})) begin
+            num_either = count_lines({folder, "top_either.hex"});
+            if (num_either < 1 || num_either > MAX_EITHER) begin
+                abort($sformatf("case %s: top_either.hex has %0d lines", case_name, num_either));
+            end
+            $readmemh({folder, "top_either.hex"}, either_entry);
+        end
+        for (int e = 0; e < num_either; e++) begin
+            if (either_request(e) >= num_requests || either_first(e) + either_count(e, 0) + either_count(e, 1) > num_tracks
+                || either_frame(e) + 100 >= MAX_STIM) begin
+                abort($sformatf("case %s: line %0d of top_either.hex points outside the case", case_name, e));
+            end
+        end
     endtask
 
     // STIMULUS
@@ -221,6 +263,7 @@ module kf_top_tb;
     int  keep_origin = -1;      // bx_start every 25 cycles from this cycle until the replay starts
     int  extras_cycle = -1;     // cycle of the first transfers after rst_n
     bit  junk_active = 1'b0;
+    real edge_time [0:MAX_STIM-1];   // time of the clk edge that begins each traffic cycle
 
     function automatic logic [259:0] junk_line();
         logic [259:0] line;
@@ -257,6 +300,9 @@ module kf_top_tb;
                 line = stim[replay_index];
             end
             traffic_cycle = replay_index;
+            if (traffic_cycle < MAX_STIM) begin
+                edge_time[traffic_cycle] = $realtime;
+            end
             replay_index++;
         end else begin
             traffic_cycle = -1;
@@ -323,6 +369,9 @@ module kf_top_tb;
             if (trk_valid === 1'b1) begin
                 fail($sformatf("track %h after rst_n", trk_data));
             end
+            return;
+        end
+        if (tracks_armed && traffic_cycle >= 0 && check_either()) begin
             return;
         end
         if (!tracks_armed || track_index >= num_tracks || traffic_cycle < 0) begin
@@ -475,6 +524,7 @@ module kf_top_tb;
         request_t r;
         bit issue;
         ring_count++;
+        either_take();
         ring_in_valid <= 1'b0;
         ring_in_data <= {$urandom, $urandom};
         issue = 1'b0;
@@ -493,6 +543,9 @@ module kf_top_tb;
             ring_in_valid <= 1'b1;
             ring_in_data <= r.word;
             r.issued = ring_count;
+            if (r.line >= 0) begin
+                either_issue(r.line);
+            end
             if (!rst_n) begin
                 r.outcome = ERROR_REQUIRED;
             end else if (ring_count - rst_rise_ring <= RING_GRACE && r.outcome == EXACT) begin
@@ -594,6 +647,240 @@ module kf_top_tb;
         repeat (count) @(posedge ring_clk);
     endtask
 
+    // MINIMUM NEAR A JUDGING CYCLE
+    // A case write of the minimum near cycle 81 of a seed frame F may reach F or only the
+    // frame after it. The expected tracks hold F's tracks with the new minimum, then those
+    // with the old one. The ring_clk edge that takes the write picks the set: at or before
+    // t(F + 75) the new one, after t(F + 76) the old one, and in between whichever set the
+    // tracks match. The tail's counter reads expect the new set and are moved for the old one.
+    localparam int CHOICE_NONE = -1;
+    localparam int CHOICE_NEW  = 0;
+    localparam int CHOICE_OLD  = 1;
+
+    real either_taken  [0:MAX_EITHER-1];   // time of the edge that took the write, -1 before
+    int  either_issued [0:MAX_EITHER-1];   // ring cycle of the issue, -1 before
+    int  either_choice [0:MAX_EITHER-1];
+    bit  either_window [0:MAX_EITHER-1];   // taken inside the window of either landing
+    bit  alive [0:1];
+    int  either_active = -1;               // entry whose frame is being matched in the window
+
+    function automatic int either_request(int e);
+        return int'(either_entry[e][95:80]);
+    endfunction
+
+    function automatic int either_frame(int e);
+        return int'(either_entry[e][79:48]);
+    endfunction
+
+    function automatic int either_first(int e);
+        return int'(either_entry[e][47:32]);
+    endfunction
+
+    // tracks, duplicates removed and tracks below the minimum, for the new (0) or old (1) minimum
+    function automatic int either_count(int e, int choice);
+        return int'(either_entry[e][31 - 4 * choice -: 4]);
+    endfunction
+
+    function automatic int either_duplicates(int e, int choice);
+        return int'(either_entry[e][23 - 4 * choice -: 4]);
+    endfunction
+
+    function automatic int either_below(int e, int choice);
+        return int'(either_entry[e][15 - 4 * choice -: 4]);
+    endfunction
+
+    function automatic int either_start(int e, int choice);
+        return either_first(e) + ((choice == CHOICE_OLD) ? either_count(e, CHOICE_NEW) : 0);
+    endfunction
+
+    function automatic void either_clear();
+        for (int e = 0; e < num_either; e++) begin
+            either_taken[e] = -1.0;
+            either_issued[e] = -1;
+            either_choice[e] = CHOICE_NONE;
+            either_window[e] = 1'b0;
+        end
+        either_active = -1;
+    endfunction
+
+    function automatic void either_issue(int line);
+        for (int e = 0; e < num_either; e++) begin
+            if (either_request(e) == line) begin
+                either_issued[e] = ring_count;
+            end
+        end
+    endfunction
+
+    // The write must be taken after the previous frame's window and at or before the next frame's.
+    function automatic void either_take();
+        for (int e = 0; e < num_either; e++) begin
+            if (either_issued[e] >= 0 && either_taken[e] < 0.0 && ring_count == either_issued[e] + 1) begin
+                int frame;
+                frame = either_frame(e);
+                either_taken[e] = $realtime;
+                if (traffic_cycle < frame + 51 || (traffic_cycle == frame + 51 && $realtime <= edge_time[frame + 51])) begin
+                    fail($sformatf("write of the minimum (case line %0d) taken before the window of frame cycle %0d - 25",
+                         either_request(e), frame));
+                end
+                if (traffic_cycle > frame + 100 || (traffic_cycle == frame + 100 && $realtime > edge_time[frame + 100])) begin
+                    fail($sformatf("write of the minimum (case line %0d) taken after the window of frame cycle %0d + 25",
+                         either_request(e), frame));
+                end
+            end
+        end
+    endfunction
+
+    function automatic int either_at(int index);
+        for (int e = 0; e < num_either; e++) begin
+            if (either_choice[e] == CHOICE_NONE && either_first(e) == index) begin
+                return e;
+            end
+        end
+        return -1;
+    endfunction
+
+    // The counter reads still to come expect the new set, so an old set moves them.
+    function automatic void either_choose(int e, int choice);
+        either_choice[e] = choice;
+        if (choice == CHOICE_OLD) begin
+            foreach (case_queue[i]) begin
+                case_queue[i].answer[31:0] = case_queue[i].answer[31:0] + either_delta(case_queue[i], e);
+            end
+            foreach (wait_queue[i]) begin
+                wait_queue[i].answer[31:0] = wait_queue[i].answer[31:0] + either_delta(wait_queue[i], e);
+            end
+        end
+    endfunction
+
+    function automatic logic [31:0] either_delta(request_t r, int e);
+        if (r.line < 0 || !r.word[47] || r.word[44:41] != 4'd0) begin
+            return 32'd0;
+        end
+        case (r.word[40:32])
+            9'h023: return 32'(either_duplicates(e, CHOICE_OLD) - either_duplicates(e, CHOICE_NEW));
+            9'h024: return 32'(either_count(e, CHOICE_OLD) - either_count(e, CHOICE_NEW));
+            9'h025: return 32'(either_below(e, CHOICE_OLD) - either_below(e, CHOICE_NEW));
+            default: return 32'd0;
+        endcase
+    endfunction
+
+    // the lines of an old set after a new one was taken
+    function automatic void either_skip();
+        bit moved;
+        moved = 1'b1;
+        while (moved) begin
+            moved = 1'b0;
+            for (int e = 0; e < num_either; e++) begin
+                if (either_choice[e] == CHOICE_NEW && either_count(e, CHOICE_OLD) > 0
+                    && track_index == either_start(e, CHOICE_OLD)) begin
+                    track_index += either_count(e, CHOICE_OLD);
+                    moved = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    // Returns 1 when it has judged the port in this cycle.
+    function automatic bit check_either();
+        int e;
+        int frame;
+        int step;
+        int survivors;
+        either_skip();
+        if (either_active < 0) begin
+            e = either_at(track_index);
+            if (e < 0) begin
+                return 0;
+            end
+            frame = either_frame(e);
+            if (latency < 0) begin
+                abort($sformatf("frame cycle %0d: its minimum is judged before any crossing gave the latency", frame));
+            end
+            if (traffic_cycle < frame + latency) begin
+                if (trk_valid === 1'b1) begin
+                    fail($sformatf("track %h before frame cycle %0d is due", trk_data, frame));
+                end
+                return 1;
+            end
+            if (either_taken[e] >= 0.0 && either_taken[e] <= edge_time[frame + 75]) begin
+                either_choose(e, CHOICE_NEW);
+                track_index = either_start(e, CHOICE_NEW);
+                either_skip();
+                return 0;
+            end
+            if (either_taken[e] < 0.0 || either_taken[e] > edge_time[frame + 76]) begin
+                either_choose(e, CHOICE_OLD);
+                track_index = either_start(e, CHOICE_OLD);
+                return 0;
+            end
+            either_window[e] = 1'b1;
+            either_active = e;
+            alive[0] = 1'b1;
+            alive[1] = 1'b1;
+        end
+
+        // inside the window: the sets that still match the port
+        e = either_active;
+        frame = either_frame(e);
+        step = traffic_cycle - (frame + latency);
+        survivors = 0;
+        for (int choice = 0; choice < 2; choice++) begin
+            if (alive[choice]) begin
+                if (step < either_count(e, choice)) begin
+                    alive[choice] = (trk_valid === 1'b1) && (trk_data === track_expect[either_start(e, choice) + step][106:0]);
+                end else begin
+                    alive[choice] = (trk_valid !== 1'b1);
+                end
+            end
+            survivors += int'(alive[choice]);
+        end
+        if (trk_valid === 1'b1 && survivors > 0) begin
+            tracks_seen++;
+            if (step == 0) begin
+                crossings_seen++;
+                rank0_cycle = traffic_cycle;
+                latency_min = (latency < latency_min) ? latency : latency_min;
+                latency_max = (latency > latency_max) ? latency : latency_max;
+            end
+        end
+        if (survivors == 0) begin
+            fail($sformatf("frame cycle %0d, rank %0d: %s, which fits neither minimum", frame, step,
+                 (trk_valid === 1'b1) ? $sformatf("track %h", trk_data) : "no track"));
+            either_choose(e, CHOICE_NEW);
+            track_index = either_first(e) + either_count(e, CHOICE_NEW) + either_count(e, CHOICE_OLD);
+            either_active = -1;
+        end else if (survivors == 1) begin
+            int choice;
+            choice = alive[0] ? CHOICE_NEW : CHOICE_OLD;
+            either_choose(e, choice);
+            rank0_cycle = frame + latency;
+            track_index = either_start(e, choice) + ((step + 1 < either_count(e, choice)) ? step + 1 : either_count(e, choice));
+            either_active = -1;
+            $display("write of the minimum (case line %0d) taken %0.3f ns after the edge of frame cycle %0d + 75: frame sent the %s set",
+                     either_request(e), either_taken[e] - edge_time[frame + 75], frame, alive[0] ? "new" : "old");
+        end
+        return 1;
+    endfunction
+
+    function automatic void either_report();
+        int counts [0:3];
+        counts = '{0, 0, 0, 0};
+        for (int e = 0; e < num_either; e++) begin
+            if (either_choice[e] == CHOICE_NONE) begin
+                fail($sformatf("frame cycle %0d of the write of the minimum at case line %0d was never judged",
+                     either_frame(e), either_request(e)));
+            end else if (either_window[e]) begin
+                counts[2 + either_choice[e]]++;
+            end else begin
+                counts[either_choice[e]]++;
+            end
+        end
+        if (num_either > 0) begin
+            $display("writes of the minimum near a judging cycle: %0d taken before the window, %0d after it, %0d inside it (%0d new, %0d old)",
+                     counts[0], counts[1], counts[2] + counts[3], counts[2], counts[3]);
+        end
+    endfunction
+
     // RESETS
     // reset values of the tile tables, and the first transfers after rst_n
     function automatic logic [31:0] table_reset_value(logic [8:0] address);
@@ -668,6 +955,7 @@ module kf_top_tb;
             extras_done = 1'b0;
             junk_active = 1'b1;
             a_value = 32'd2;
+            minimum_value = 32'd0;
             case_queue.delete();
         end
         if (ring) begin
@@ -711,6 +999,9 @@ module kf_top_tb;
                     wait_queue[i].deadline = ring_count + RING_GRACE;
                 end
             end
+            if (quality_case && !ring) begin
+                quality_accesses(1'b1);
+            end
         end
         if (ring) begin
             ring_rst_n = 1'b1;
@@ -722,6 +1013,9 @@ module kf_top_tb;
                 end
             end
             // the first request in the first ring cycle after the reset
+            if (quality_case) begin
+                quality_accesses(compute);
+            end
             bench_read(4'd0, 9'h000, compute ? 32'd2 : a_value);
             bench_probe();
         end
@@ -755,6 +1049,10 @@ module kf_top_tb;
     task automatic read_back_reset_values(bit full);
         wait_ring_cycles(RING_GRACE + 2);
         bench_read(4'd0, 9'h000, 32'd2);
+        if (quality_case) begin
+            bench_read(4'd0, 9'h001, 32'd0);
+            bench_read(4'd0, 9'h025, 32'd0);
+        end
         for (int a = 9'h010; a <= 9'h024; a++) begin
             logic [47:0] request;
             request = ring_word(1'b1, 1'b0, 1'b0, 4'd0, 9'(a), 32'd0);
@@ -782,15 +1080,38 @@ module kf_top_tb;
         wait_ring_idle();
     endtask
 
-    // A as the case has set it, for reads after a ring reset alone
+    // A and the minimum as the case has set them, for reads after a ring reset alone
     logic [31:0] a_value = 32'd2;
+    logic [31:0] minimum_value = 32'd0;
 
     always @(negedge ring_clk) begin
         if (ring_in_valid && ring_rst_n && rst_n && ring_in_data[47:41] == 7'b0000000 && ring_in_data[40:32] == 9'h000
             && ring_in_data[31:0] >= 1 && ring_in_data[31:0] <= 28) begin
             a_value = ring_in_data[31:0];
         end
+        if (ring_in_valid && ring_rst_n && rst_n && ring_in_data[47:41] == 7'b0000000 && ring_in_data[40:32] == 9'h001
+            && ring_in_data[31:0] <= 255) begin
+            minimum_value = ring_in_data[31:0];
+        end
     end
+
+    // Both registers of the minimum, in turn first, right after a reset. After a ring reset
+    // alone the below count moves with the traffic, so only the response's header is checked.
+    bit quality_order = 1'b0;
+
+    function automatic void quality_accesses(bit compute);
+        logic [47:0] below_mask;
+        below_mask = compute ? '1 : {16'hffff, 32'd0};
+        quality_order = !quality_order;
+        if (quality_order) begin
+            bench_read(4'd0, 9'h001, compute ? 32'd0 : minimum_value);
+        end
+        bench_queue.push_back(make_request(ring_word(1'b1, 1'b0, 1'b0, 4'd0, 9'h025, 32'($urandom)),
+                                           ring_word(1'b1, 1'b1, 1'b0, 4'd0, 9'h025, 32'd0), below_mask, -1));
+        if (!quality_order) begin
+            bench_read(4'd0, 9'h001, compute ? 32'd0 : minimum_value);
+        end
+    endfunction
 
     // A write to one tile's entry, then that entry read from every tile: only the addressed node may take it.
     task automatic check_ring_nodes();
@@ -859,6 +1180,7 @@ module kf_top_tb;
         end
         track_index = 0;
         track_cut = -1;
+        either_clear();
         tracks_armed = 1'b1;
         replay_start = start;
         queue_case_requests(1'b0, extras_done);
@@ -888,7 +1210,10 @@ module kf_top_tb;
     endtask
 
     // RUN
+    int part_start = 0;         // clk cycle in which the running case's resets ended
+
     initial begin
+        string then_name;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
         ring_in_valid = 1'b0;
@@ -900,6 +1225,9 @@ module kf_top_tb;
             tile_seeds_taken[i] = '0;
         end
 
+        if (!$value$plusargs("cases=%s", cases_dir)) begin
+            cases_dir = "tests/cases/";
+        end
         if (!$value$plusargs("case=%s", case_name)) begin
             case_name = "workload";
         end
@@ -910,11 +1238,39 @@ module kf_top_tb;
         $display("case %s test %s: %0d cycles, %0d tracks, %0d ring requests", case_name, test_name,
                  num_stim, num_tracks, num_requests);
 
+        if ($test$plusargs("then_test=") && !$test$plusargs("then=")) begin
+            abort("+then_test needs +then");
+        end
+
         // power-up from the random start state: both resets at the minimum length, the first request right after
         #(RESET_NS);
+        release_resets();
+        run_case();
+        check_case();
+
+        // second case
+        if ($value$plusargs("then=%s", then_name) && errors == 0) begin
+            restart_bench();
+            case_name = then_name;
+            if (!$value$plusargs("then_test=%s", test_name)) begin
+                test_name = "normal";
+            end
+            read_case();
+            $display("case %s test %s: %0d cycles, %0d tracks, %0d ring requests", case_name, test_name,
+                     num_stim, num_tracks, num_requests);
+            run_case();
+            check_case();
+        end
+        finish_bench();
+    end
+
+    task automatic release_resets();
         rst_n = 1'b1;
         ring_rst_n = 1'b1;
         rst_rise_ring = ring_count;
+    endtask
+
+    task automatic run_case();
         bench_read(4'd0, 9'h000, 32'd2);
         wait_ring_idle();
         wait_ring_cycles(RING_GRACE);
@@ -959,11 +1315,58 @@ module kf_top_tb;
         end else begin
             abort({"unknown test ", test_name});
         end
-        finish_run();
-    end
+    endtask
+
+    // Both resets again, and the testbench back to its power-up state, so that the second case
+    // starts as its own run would. The ports stay at zero, so no first transfers add to the counters.
+    task automatic restart_bench();
+        settle_off_clk_edge(RESET_NS);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        rst_fall_ring = -1;
+        ring_fall_ring = ring_count;
+
+        tracks_armed = 1'b0;
+        track_index = 0;
+        track_cut = -1;
+        latency = -1;
+        latency_min = 1 << 30;
+        latency_max = -1;
+        rank0_cycle = -1;
+        tracks_seen = 0;
+        crossings_seen = 0;
+
+        replay_active = 1'b0;
+        replay_index = 0;
+        replay_start = -1;
+        keep_origin = -1;
+        extras_cycle = -1;
+        extras_done = 1'b0;
+        junk_active = 1'b0;
+
+        case_queue.delete();
+        bench_queue.delete();
+        wait_queue.delete();
+        case_hold = 1'b1;
+        ignore_ring = 1'b0;
+        responses_seen = 0;
+        ring_latency = -1;
+        for (int i = 0; i < 8; i++) begin
+            tile_seeds_taken[i] = '0;
+        end
+        a_value = 32'd2;
+        minimum_value = 32'd0;
+        quality_order = 1'b0;
+
+        either_clear();
+
+        #(RESET_NS);
+        release_resets();
+        part_start = clk_count;
+    endtask
 
     // FINISH
-    task automatic finish_run();
+    task automatic check_case();
         if (track_index < num_tracks) begin
             fail($sformatf("%0d of %0d expected tracks did not leave", num_tracks - track_index, num_tracks));
         end
@@ -972,17 +1375,21 @@ module kf_top_tb;
         end
         if (latency >= 0) begin
             $display("FIGURE latency_cycles %0d", latency_max);
-            if (case_base() == "slots") begin
+            if (case_base() == "slots" || case_base() == "quality_workload") begin
                 $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
             end
         end else if (num_tracks > 0) begin
             fail("no crossing sent a track");
         end
-        if (case_base() == "workload") begin
+        if (case_base() == "workload" || case_base() == "quality_workload") begin
             report_seed_rate();
         end
+        either_report();
         $display("tracks checked %0d over %0d crossings, ring responses checked %0d, ring latency %0d ring cycles",
                  tracks_seen, crossings_seen, responses_seen, ring_latency);
+    endtask
+
+    task automatic finish_bench();
         if (errors > 0) begin
             $display("BENCH FAIL (%0d errors)", errors);
         end else begin
@@ -1026,7 +1433,7 @@ module kf_top_tb;
 
     // WATCHDOG
     always @(posedge clk) begin
-        if (clk_count > 4 * num_stim + 200000) begin
+        if (clk_count - part_start > 4 * num_stim + 200000) begin
             abort("watchdog: the run did not end");
         end
         if (errors > MAX_ERRORS) begin

@@ -9,7 +9,9 @@
     "rtl/kf_hold_fifo.v",
     "rtl/kf_seed_queue.v",
     "rtl/kf_merge.v",
+    "rtl/kf_quality_filter.v",
     "rtl/kf_top_ring_node.v",
+    "rtl/kf_quality_register.v",
     "rtl/kf_ring_bridge.v",
     "rtl/kf_async_fifo.v",
     "rtl/kf_reset_sync.v",
@@ -68,16 +70,16 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=slots",
-      "+case=window16",
-      "+case=time_weight",
-      "+case=shared_hits",
-      "+case=bx_start",
+      "+case=slots +then=quality_all",
+      "+case=window16 +then=quality_workload",
+      "+case=time_weight +then=quality_window",
+      "+case=shared_hits +then=quality_cut +then_test=reset_both",
+      "+case=bx_start +then=quality_registers",
       "+case=table_writes",
-      "+case=seed_delay_28",
-      "+case=seed_patterns +test=reset_ring",
+      "+case=seed_delay_28 +then=quality_cut +then_test=reset_compute",
+      "+case=seed_patterns +test=reset_ring +then=quality_cut",
       "+case=hit_burst +test=reset_compute",
-      "+case=extra_hits +test=reset_both",
+      "+case=extra_hits +test=reset_both +then=quality_cut +then_test=reset_ring",
       "+case=slots +test=reset_compute"
     ]
   },
