@@ -17,7 +17,6 @@ include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
-include flow/eco.mk
 include flow/handoff/handoff.mk
 include signoff/signoff.mk
 
@@ -27,7 +26,7 @@ include signoff/signoff.mk
 # function checks take longest, so they start first, beside the tile's and the
 # layout steps. top-place builds the tile through its views and the top
 # through detailed placement, which early-top and floorplan-check then share.
-CI_STEPS = bump-sources-check model-test sim-x bench-top bench-eco layout-ci bench-tile top-place:layout-ci early-tile:layout-ci \
+CI_STEPS = bump-sources-check model-test sim-x bench-top layout-ci bench-tile top-place:layout-ci early-tile:layout-ci \
 	equiv-tile:layout-ci early-top:top-place floorplan-check:top-place
 
 # CI_JOBS processors for the whole run, shared by CI_LANES steps at a time
@@ -37,7 +36,7 @@ CI_JOBS ?= 12
 CI_LANES ?=
 CI_LEAD = bench-top
 
-.PHONY: ci bench-tile bench-top bench-eco
+.PHONY: ci bench-tile bench-top
 ci:
 	CI_JOBS=$(CI_JOBS) CI_LANES=$(CI_LANES) CI_LEAD="$(CI_LEAD)" scripts/ci_steps.sh $(CI_STEPS)
 
@@ -52,8 +51,3 @@ bench-top:
 # Every stage writes its DEF beside its database.
 $(BUILD)/%.def: $(BUILD)/%.odb
 	test -f $@
-
-# The release 1.2 ECO's configuration runs its lock, design and bench checks
-# on the patched copy. Its mutants and coverage run in make signoff only.
-bench-eco: $(ECO_CASES)/README.rst
-	$(SIGNOFF) run signoff/kf_top-eco1.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/signoff/kf_top-eco1

@@ -21,7 +21,7 @@ early-top: $(KF_TOP_EARLY)
 # SUPPLY SOURCES
 # The top's static IR is fed at its bumps. Their points in the configuration
 # are generated from the bump plan, and a top run stops while they are stale.
-TOP_CONFIGS = signoff/kf_top.toml signoff/kf_top-eco1.toml
+TOP_CONFIGS = signoff/kf_top.toml
 BUMP_SOURCES = $(PYTHON) scripts/bump_sources.py $(BUMP_PLAN)
 
 .PHONY: bump-sources bump-sources-check
@@ -44,9 +44,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 
 signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds
@@ -55,15 +53,6 @@ signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/fin
 signoff-top: bump-sources-check $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-# The release 1.2 ECO on the released top, with its own configuration: the
-# patched RTL and testbench, the ECO'd layout and the frozen table.
-ECO_SIGNOFF_INPUTS = bump-sources-check $(KF_TOP_ECO_NETLIST) $(ECO_CASES)/README.rst $(ECO_LAYOUT)/final.def \
-	$(ECO_LAYOUT)/final.gds $(BUILD)/kf_top/final.def $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
-
-.PHONY: signoff-eco
-signoff-eco: $(ECO_SIGNOFF_INPUTS)
-	$(SIGNOFF) run signoff/kf_top-eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-
 # RELEASE
 # The release bars on the closed layouts: the same runs with nothing open.
 .PHONY: signoff-release
@@ -71,7 +60,6 @@ signoff-release: bump-sources-check $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.de
 		$(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(KF_TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_tile.toml --release -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/kf_top.toml --release -j $(SIGNOFF_JOBS)
-	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release
 
 # OWN CHECKS
 # What the sign-off command does not measure is checked on the outputs of its
@@ -209,14 +197,3 @@ scan-shift: $(OWN_CHECKS)/scan/kf_tile_rvt.v $(OWN_CHECKS)/scan/kf_top_rvt.v $(S
 	@mkdir -p $(FIGURES)
 	$(call own_scan,kf_tile,$(SIGNOFF_SCRIPTS)/scan_tile_tb.v,$(OWN_CHECKS)/scan/kf_tile_rvt.v,$(FINAL_TILE_CHAINS))
 	$(call own_scan,kf_top,$(SIGNOFF_SCRIPTS)/scan_top_tb.v,$(OWN_CHECKS)/scan/kf_top_rvt.v $(OWN_CHECKS)/scan/kf_tile_rvt.v $(SRAM_MODELS),$(FINAL_TOP_CHAINS))
-
-# OWN CHECKS OF THE ECO'D TOP
-# The same scripts on the ECO configuration's final netlist and parasitics,
-# with the ECO's chain lengths, in folders of their own.
-ECO_OWN_CHECKS = OWN_CHECKS=$(BUILD)/signoff-own-eco1 FIGURES=$(BUILD)/figures-eco1 \
-	FINAL_TOP_NETLIST=$(SIGNOFF_OUT)/kf_top-eco1/layout/final.v FINAL_TOP_DEF=$(SIGNOFF_OUT)/kf_top-eco1/layout/final.def \
-	FINAL_TOP_SPEF=$(SIGNOFF_OUT)/kf_top-eco1/parasitics/CORNER.spef FINAL_TOP_CHAINS=$(ECO_LAYOUT)/scan_chains.txt
-
-.PHONY: own-checks-eco
-own-checks-eco:
-	$(MAKE) -k own-checks $(ECO_OWN_CHECKS)
