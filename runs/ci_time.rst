@@ -130,6 +130,17 @@ bump-sources-check     0     0      0
 The processor time is 5,471 s, so the run stays above the 20 minute aim for
 the reason below, and ``bench-eco`` adds 134 s of it.
 
+Setting
+-------
+
+``.ci/run`` sets ``CI_JOBS=8`` and prints it before the steps start, so CI
+holds its run to eight processors and runs ``bench-tile`` and ``bench-top``
+with ``-j 8``. Before, it left ``CI_JOBS`` unset, and CI ran at the
+Makefile's default of 12. Every time in this record was measured with
+``CI_JOBS=4``. Since the minimum track quality is part of the RTL, the
+twelfth step ``bench-eco`` is gone, and ``bench-top`` runs the quality
+cases and draws its mutants from the two new modules too.
+
 Bound
 -----
 
