@@ -8,8 +8,8 @@ the function in the specification.
 
 Figures name the run that made them. The layouts are T11 (the tile) and TR26
 (the block) of release 1.1, described in the run table. Release 1.2's block is
-TE7, the ECO of TR26 that adds the minimum track quality (record: Minimum
-track quality ECO); it has the same outline, pins, placement and clock tree
+TE7, the ECO of TR26 that added the minimum track quality (record: Minimum
+track quality ECO). It has the same outline, pins, placement and clock tree
 as TR26, so the figures below hold for it unless a release 1.2 figure is
 given. The sign-off figures
 come from the runs S8 (``kf_tile``) and TS5 (``kf_top``) of the clean run of
@@ -89,13 +89,12 @@ repository.
        the tile
      - as for the tile, on the routed, extracted top
      - TR26
-   * - release 1.2 block: GDS, netlist, SPEF and SDC
-     - ``kf_top-eco1/kf_top-eco1.gds``, ``kf_top-eco1.v`` with
-       ``kf_tile.v``, ``kf_top-eco1.spef``, ``kf_top-eco1_func_slow.sdc``
-       and the five others
-     - as for the block, from the ECO'd top (``build/kf_top-eco1``); the
-       tile's views serve it unchanged
-     - TE7, T11
+
+At commit 1e83d81, ``make handoff`` also wrote release 1.2's block TE7 into
+``kf_top-eco1/`` (``kf_top-eco1.gds``, ``kf_top-eco1.v`` with ``kf_tile.v``,
+``kf_top-eco1.spef`` and the six SDC files), made as for the block, with
+the tile's views unchanged. Later commits build the block with the minimum
+track quality from its RTL, and no longer write that folder.
 
 The block's timing with the tile's Liberty views agrees with flat timing
 (below). For flat timing of the whole block, read both netlists with each

@@ -257,7 +257,7 @@ Top registers (node 0)
      - read, write
      - 2
    * - 0x001
-     - minimum track quality, 0 to 255 (a write outside the range has status 1 and leaves it unchanged), from release 1.2
+     - minimum track quality, 0 to 255 (a write outside the range has status 1 and leaves it unchanged)
      - read, write
      - 0
    * - 0x010 .. 0x015
@@ -289,7 +289,7 @@ Top registers (node 0)
      - read
      - 0
    * - 0x025
-     - tracks below the minimum quality, from release 1.2
+     - tracks below the minimum quality
      - read
      - 0
 
@@ -298,16 +298,15 @@ Counters are 32 bits and wrap.
 Minimum track quality
 ~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 the top drops every track whose quality field (bits 106:99)
-is below the minimum at 0x001, before duplicate removal. A dropped track removes
-no other track, is not sent and is counted once at 0x025, never at 0x023. An
-empty tile slot carries no track and is never counted. Because tracks rank by
-quality first, every track that ranks below a dropped one is dropped too, so the
+The top drops every track whose quality field (bits 106:99) is below the
+minimum at 0x001, before duplicate removal. A dropped track removes no other
+track, is not sent and is counted once at 0x025, never at 0x023. An empty tile
+slot carries no track and is never counted. Because tracks rank by quality
+first, every track that ranks below a dropped one is dropped too, so the
 minimum cuts the ranked list of a seed frame. The duplicate count (0x023) and
-the sent count (0x024) keep their meaning over the tracks that pass. A minimum
-of 0 drops nothing. Both registers belong to node 0 alone: a word for a tile
-(node field above 0) at address 0x001 or 0x025 reaches that tile's tables as in
-release 1.1.
+the sent count (0x024) count over the tracks that pass. A minimum of 0 drops
+nothing. Both registers belong to node 0 alone: a word for a tile (node field
+above 0) at address 0x001 or 0x025 reaches that tile's tables.
 
 All tracks of one seed frame are judged against one value of the minimum, the
 value that the register holds in cycle 81 of that seed frame, counted from its
@@ -330,14 +329,15 @@ toggle's path (at most 1 ns) and the two clock trees move the synchronizer's
 sampling edge by up to one ``clk`` cycle either way, so the window of either
 landing widens to the edges after t(c + 74) and at or before t(c + 77).
 
-With the minimum at 0 every port behaves cycle for cycle as in release 1.1, with
-one exception: reads of 0x001 and 0x025 and writes of 0 to 255 to 0x001 now
-complete with status 0 where they had status 1. A write to 0x025 and a write
-above 255 to 0x001 still complete with status 1 and change nothing. Address
-0x100 stays unmapped. In the shift mode the
-chains that hold the new flops are longer (see the specification, Release 1.2
-change). The latency of 93 cycles, the throughput of eight seeds a crossing and
-the spread of zero over tile slots hold at every minimum.
+A write to 0x025 and a write above 255 to 0x001 complete with status 1 and
+change nothing, and address 0x100 is unmapped. The latency of 93 cycles, the
+throughput of eight seeds a crossing and the spread of zero over tile slots
+hold at every minimum.
+
+Release 1.2 added both registers. With the minimum at 0 every port behaves
+cycle for cycle as in release 1.1, except that reads of 0x001 and 0x025 and
+writes of 0 to 255 to 0x001 complete with status 0, where release 1.1 gave
+them status 1.
 
 Tile registers (node k + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from a checkout of its commit into a clean folder,
+with an empty build folder and the tools that the tool notes (Tools) list.
+Release 1.0 predates ``SIGNOFF_FLAGS``, so its release bars come from
+``make signoff-release`` on the same build.
+
+=======  =======  ===============================================================
+release  commit   command
+=======  =======  ===============================================================
+1.2      1e83d81  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+1.1      d27aa4a  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+1.0      4434393  ``make signoff THREADS=8``, then ``make signoff-release THREADS=8``
+=======  =======  ===============================================================
+
+The sign-off command's lock check compares ``tb/kf_top_tb.sv`` with its
+locked copy, which holds the block testbench with the minimum track quality
+since that change entered the RTL. The three commits hold the earlier
+testbench, so the top's lock check now fails at each of them (seen at
+1e83d81), and the top's verdict with it.
+
 Release 1.2
 -----------
 
@@ -9,14 +31,16 @@ its top: a minimum track quality at node 0 (0x001) below which tracks are
 dropped before duplicate removal, and a counter of the dropped tracks
 (0x025) (interface note, Minimum track quality). The tiles, their views and
 sign-off, and the top's floorplan, placement and clock tree stay as
-released.
+released. The patches, the ECO stage, its configuration and the make targets
+below are those of commit 1e83d81. Later commits carry the change in the
+RTL and no longer have them (README, RTL freeze).
 
 What changed since 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * eco/rtl.patch adds two modules that synthesis keeps apart,
   ``kf_quality_filter`` in the merge unit and ``kf_quality_register`` in
-  node 0 (specification, Release 1.2 change). eco/test.patch gives the
+  node 0 (specification, Minimum track quality). eco/test.patch gives the
   model, the case generator and the block testbench the new rule, five new
   cases and a second case in a run. make applies both to a copy under
   build/eco; rtl/, tb/ and model/ are as released.
@@ -71,7 +95,7 @@ from the released RTL (record: Release runs, section Release 1.2).
 Rebuilding release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout of commit 1e83d81 or a later one of release 1.2:
+From a checkout of commit 1e83d81 with an empty build folder:
 
 .. code-block:: sh
 
@@ -80,8 +104,8 @@ From a clean checkout of commit 1e83d81 or a later one of release 1.2:
    make handoff-readback                            # each level timed from its views, against sign-off
    make equiv-tile-final equiv-top-final equiv-top-eco equiv-top-eco-released
 
-Releases 1.1 (commit d27aa4a) and 1.0 (commit 4434393) stay buildable from
-their commits in the same way.
+Releases 1.1 (commit d27aa4a) and 1.0 (commit 4434393) are rebuilt from
+their commits as Rebuilding a release gives.
 
 Known limits
 ~~~~~~~~~~~~

@@ -311,6 +311,52 @@ after the eighth track arrives, and sends the best four of the rest in four
 consecutive cycles. The reference model uses the same rule, so the result never
 depends on the arrival order.
 
+Minimum track quality
+~~~~~~~~~~~~~~~~~~~~~
+
+Before duplicate removal the merge unit drops every track whose quality is
+below the minimum track quality, a register of node 0 (interface, Minimum
+track quality). The logic stands in two modules of its own, which synthesis
+keeps as modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - place
+     - registers
+     - inputs
+     - outputs
+   * - ``kf_quality_filter``
+     - merge unit, east end of the tile row
+     - frame minimum (8), arrival below (1), below count (1)
+     - frame phase, arrival window, the arrival valid register's input (tile 7's track valid, with the reset), tile 7's track quality, the minimum from node 0
+     - the arrival valid register's input, one below count a cycle to node 0
+   * - ``kf_quality_register``
+     - node 0, west edge beside the ring bridge
+     - minimum (8), below increment (1), below counter (32)
+     - node 0's word register, the below count, the answer at the ring output register's input
+     - the answer with the new addresses, the minimum to the merge unit
+
+The merge unit compares each track on tile 7's output with the frame minimum
+before the arrival register. A track below it enters the store as not valid,
+so it removes no track, is not sent and is not counted as a duplicate, and
+its arrival is counted instead. The frame minimum is loaded from node 0's
+register once per frame, in the cycle before tile 7's first track of the
+seed frame arrives (cycle 81 of the seed frame), and holds for all eight
+tracks. The minimum and the count cross the die from node 0 at the west
+edge to the merge unit at the east end and back, register to register at
+the compute clock, as the merge's duplicate count does. Node 0 decodes
+0x001 and 0x025 from its word register and replaces the answer's status
+and data at its output register's input only for its own words (node field
+0) at those addresses.
+
+Release 1.2 added this logic as an ECO on the routed top of release 1.1.
+That is why it stands in modules of its own, takes the rest of the top's
+signals at register outputs and inputs, and takes a register's inverted
+output where the netlist of release 1.1 held that register by its inverted
+output alone.
+
 Ring
 ~~~~
 
@@ -606,119 +652,11 @@ core of 69.12 x 140.40 um, and the block as the floorplan derives it from the
 tile. A later RTL change needs a reason from a report, a review or a failing
 test.
 
-Since the freeze one RTL change has been made, for a reason from a report: the
-ring bridge loads its request word and chooses its output register's read
-address on the falling edge of ``ring_clk``, which takes those registers off
-the hold padding that the clock's 600 ps hold uncertainty asked for (record:
-Hold padding).
-
-Release 1.2 change
-------------------
-
-Release 1.2 adds a minimum track quality at the top (see the interface note,
-Minimum track quality). The tiles and the top's layout of release 1.1 are
-frozen, so the change is made as an ECO on the top's routed database. The
-released RTL, testbench and flow stay as they are, and ``make`` still rebuilds
-the released top. The RTL and test changes are patches that are applied to a
-copy.
-
-New logic
-~~~~~~~~~
-
-The new logic stands in two modules of its own, which synthesis keeps as
-modules, so that the patch can be cut out of the resynthesized netlist by
-module. Each module takes the released logic's signals at register outputs or
-at register inputs, and changes the released logic only at register inputs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - module
-     - place
-     - registers
-     - inputs
-     - outputs
-   * - ``kf_quality_filter``
-     - merge unit, east end of the tile row
-     - frame minimum (8), arrival below (1), below count (1)
-     - frame phase, arrival window, the arrival valid register's input (tile 7's track valid, with the reset), tile 7's track quality, the minimum from node 0
-     - the arrival valid register's input, one below count a cycle to node 0
-   * - ``kf_quality_register``
-     - node 0, west edge beside the ring bridge
-     - minimum (8), below increment (1), below counter (32)
-     - node 0's word register, the below count, the answer at the ring output register's input
-     - the answer with the new addresses, the minimum to the merge unit
-
-The merge unit compares each track on tile 7's output with the frame minimum
-before the arrival register. A track below it enters the store as not valid,
-so it removes no track, is not sent and is not counted as a duplicate, and
-its arrival is counted instead. The frame minimum is loaded from node 0's
-register once per frame, in the cycle before tile 7's first track of the
-seed frame arrives (cycle 81 of the seed frame), and holds for all eight
-tracks. Both crossings of the die are register to register at the compute
-clock, as the merge's duplicate count already is. Node 0 decodes 0x001 and
-0x025 from its word register and replaces the answer's status and data at its
-output register's input only for its own words (node field 0) at those
-addresses.
-
-The modules take the registers' inverted outputs where the released netlist
-holds a register only by its inverted output, so the patch needs no
-inverters at its borders.
-
-ECO stage
-~~~~~~~~~
-
-The ECO stage starts from the rebuilt routed database of the released top and
-makes these steps, each by query:
-
-* Synthesis of the patched RTL with the released synthesis script. The cells
-  of the two modules are the patch.
-* The patch's cells and nets are added under the modules' instance names. Each
-  module port is joined to the released net that carries its signal: a
-  register's output net, a tile pin's net, or the net at a register's input,
-  which then moves to the module's input while the register's input takes the
-  module's output.
-* Each module's cells start at the mean place of the released cells that
-  they connect to. Node 0's logic beside the ring bridge is too dense to take
-  about 250 cells and their wires without moving released wires, so each
-  module then moves to the 10 um square near its start with the most free
-  sites, less a price for distance, and its cells are spread over it. Node
-  0's module lands about 20 um north of the word register, the merge unit's
-  beside it.
-* The nine nets between the modules (the minimum's eight bits west to east,
-  the count east to west) cross about 760 um of the die. Each gets a chain of
-  strong repeaters every 120 um on the line between its ends, each moved to
-  the nearest square with room off the tiles and memories.
-* The new cells are legalized with every released cell locked and two free
-  sites on each side. The fill cells near a new cell are taken out first.
-  After the repair, each of them that no new cell covers goes back under its
-  own name and place, and the gaps left are filled anew.
-* The new flops become scan flops. Each goes into the chain in front of the
-  successor of the nearest released compute flop on an ungated rising-edge
-  leaf, and takes that flop's clock tree leaf and scan enable. A leaf takes
-  at most four new sinks, so that its slew and skew stay as built. No chain
-  passes 1,000 flops, and the stage writes the new chain lengths.
-* The listed nets (the new cells' nets, the rewired register inputs, scan
-  links and clock leaves) lose their wires and are routed again
-  incrementally. The router moves sound wires of other nets to make way, so
-  every other net's wire is copied first and put back wherever it changed.
-  A listed net that then breaks a rule beside a restored wire is routed
-  again, with the restored wires held as special wires that the router does
-  not move, until no violation is left. A released net on whose wire a new
-  cell or pin stands is let go, routed again and listed as displaced.
-* Slew, load, setup and hold are repaired on extracted wires, with every
-  released cell dont_touch, so that no released cell is resized or moved.
-  The released layout meets every limit, so only the patch's paths miss. The
-  repair's buffers and nets are routed in the same way.
-* Fill, and the ECO'd DEF, GDS, netlist and parasitics. The stage's change
-  list names the patch cells, the repeaters and repair cells, the fill cells
-  taken out and put back, and every net routed again.
-
-The ECO'd netlist is proved equal to the patched RTL with ``scan_en`` at 0,
-and the same proof is seen to fail against the released RTL. The ECO has its
-own sign-off configuration with the block's locked limits and a frozen table
-that starts from the released routed database: ports, pins, pin order,
-outline, placement and clock tree keep their state, except for the ECO's own
-cells and clock sinks. Its goals bound the cells added by the patch's cells
-plus the listed repair buffers, and the nets rerouted by the nets that the
-stage lists, beside the released bench figures.
+Since the freeze two RTL changes have been made. For a reason from a report,
+the ring bridge loads its request word and chooses its output register's
+read address on the falling edge of ``ring_clk``, which takes those
+registers off the hold padding that the clock's 600 ps hold uncertainty
+asked for (record: Hold padding). For the change request of release 1.2,
+the minimum track quality (Data flow), which release 1.2 signed off as an
+ECO at commit 1e83d81, is now part of the RTL (record: RTL fold of the
+minimum track quality).
