@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, and the release 1.2 change once
-before its patch was written, by readers who had no part in it and worked
+The plan was reviewed twice before the RTL, the release 1.2 change once
+before its patch was written, and the spare-cell plan of release 1.3 once
+before its flow changes were committed, by readers who had no part in it and worked
 concrete cases through it. Every fault found is listed here with its
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Test names are the testbench runs (``+case=NAME``) and the cases
@@ -186,3 +187,71 @@ Release 1.2 change review
      - low
      - The ECO configuration's goals give numbers, from the stage's change list of the run that they were set on.
      - the ECO configuration's goals check
+
+Spare-cell review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - A spare flop whose inputs are all tied cannot be stitched or pass the scan check, and a clock on a tie stops the stitch stage.
+     - high
+     - Pin classes: a spare flop has D on the tie, its clock on an ungated leaf of ``clk``, SE on ``scan_en`` and SI and QN in a compute chain, never at a chain end.
+     - floorplan and scan check (``spare_flops``) on the placed and the final layouts; scan shift simulation through every chain
+   * - 29
+     - The idle-driver sweep of the scan and clock tree stages deletes spare inverters, buffers and their ties, whatever their dont_touch.
+     - high
+     - The sweep and every deleting, sizing or buffering step skip cells named ``spare_*``; repairs see them dont_touch.
+     - spare count per master on the final layouts (``spare_count``, ``spare_islands``)
+   * - 30
+     - A used spare flop fed from another clock leaf needs a hold cell that a metal-only fix cannot add.
+     - high
+     - Two ``HB4xp67`` and one ``HB1xp67`` stand in each island for its flop.
+     - scratch timing of a used spare flop at FF (specification, Spare cells)
+   * - 31
+     - Top: the merge unit (centre 673.5, 24.5 um) had two islands within 40 um, the third 48 um away; 53% of the top's rows had fewer than four islands within 40 um, because the side columns got one island column.
+     - high
+     - The columns beside the tile row get a 20 um grid of their own; the plan states the top's reach as measured (the distance to the second and fourth island) instead of a 40 um circle.
+     - spare reach figures of the final layouts (specification, Spare cells)
+   * - 32
+     - No metal-only fix path: the flow's ECO steps repair, legalize and fill again, which a ``[frozen]`` table keeping ``base_layers`` fails.
+     - high
+     - The specification states the fix procedure: spares are rewired only, with no repair, legalization or fill, timing is checked and not repaired, and the configuration freezes base layers, placement, clock tree, pins and outline with no added cell.
+     - the next release's fix configuration; not run in this release
+   * - 33
+     - Tile edges: the outer grid columns move inward off the edge strips, so points in the strips are up to 16.1 um from a spare, over the 14 um first planned, and 10.6% of the core has fewer than four islands within 20 um.
+     - medium
+     - The plan's distance is 17 um, and the tile's reach is stated as measured.
+     - floorplan and scan check (``spare_distance``)
+   * - 34
+     - Critical loops: a fix through an island's RVT NOR2 and INV on a chi-square endpoint (``weighted_high[26]``) went from +26.8 to -5.9 ps, and on a multiplier endpoint from +27.6 to -5.0 ps; cells on near-critical tile paths are 42% LVT.
+     - medium
+     - The tile's islands also hold an LVT NAND2, NOR2, INV and AOI21.
+     - spare count per master; a fix on those paths is timed when it is made
+   * - 35
+     - Top reset: the merge unit and ring node 0 use their own registered resets (``merge_rst_n``, ``node_rst_n``), one cycle after the synchronizer, so a spare flop reset from the synchronizer would leave reset a cycle early.
+     - medium
+     - A fix takes the reset that the unit's own registers use.
+     - the fix's equivalence proof and reset cases
+   * - 36
+     - Release 1.1 no longer rebuilds from main once the flow places spares, and the 1.2 ECO would start from a layout that was never released.
+     - medium
+     - Release 1.3 is a new base. The 1.2 ECO leaves main and each earlier release is rebuilt from its own commit.
+     - release notes (commit and command per release)
+   * - 37
+     - The plan pointed to hold results that it did not give. From the tile's chain inputs into the nearest spare flop, three delay cells left +3.5 ps at FF, under the flow's 10 ps margin.
+     - low
+     - The hold table is in the plan; a flop fed from a chain input takes a fourth delay cell from the next island.
+     - scratch timing of a used spare flop at FF
+   * - 38
+     - Figures: four islands give 36 gates, not 40, and 28 once four flop resets use their NAND2 and INV; the tile ended at 57.49%, not 57.4%.
+     - low
+     - Figures corrected from the final layouts.
+     - none beyond the records

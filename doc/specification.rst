@@ -630,6 +630,197 @@ behind the project's wrapper, with the test enable tied to ``scan_en``. The tile
 per-station work registers, the table snapshots, the ring tables and the top's
 hit counts are gated.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a small fix after the base layers are
+made costs metal masks only. The spares stand in islands on a grid over the
+standard-cell rows, placed by the global placement stage before the cells are
+spread, and stay there. Every instance of an island is named
+``spare_<island>_...``, and every flow step that deletes, sizes or buffers
+cells finds them by that prefix and leaves them alone.
+
+Mix
+~~~
+
+Each island of a level holds the same cells. The masters are those that the
+netlists already use, at the smallest drive that the flow allows (synthesis
+bars the ``xp`` cells). Most are RVT, the flavour of most cells. A metal-only
+fix cannot change a cell's threshold flavour, and a fix on the tile's critical
+loops (the multiplier bank and the chi-square unit, where 42% of the cells on
+near-critical paths are LVT) loses about 30 ps through two RVT gates, so the
+tile's islands also hold LVT gates.
+
+.. list-table:: Island
+   :header-rows: 1
+
+   * - master
+     - tile
+     - top
+     - use in a fix
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 2
+     - AND and OR terms, the reset of a spare flop
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 2
+     - AND and OR terms
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 2
+     - polarity, the reset of a spare flop
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - enables and two-input muxes
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - enables and two-input muxes
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI21x1`` in LVT (``_L``)
+     - 1 each
+     - none
+     - gates on the tile's critical loops
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 1
+     - compares and parity (smaller than ``XOR2x1`` in this library)
+   * - ``BUFx12f_ASAP7_75t_R``
+     - 1
+     - 1
+     - a long wire to the fix
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 2
+     - 2
+     - hold delay for the island's flop
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - 1
+     - hold delay, fine step
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 1
+     - a new register, the design's own scan flop
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 1
+     - ties every spare input of the island
+
+An island is one row of abutting cells: 144 sites (7.78 um, 2.10 um2) in the
+tile and 121 sites (6.53 um, 1.76 um2) at the top. Its logic is 13 gates in
+the tile and 9 at the top, with one strong buffer, three delay cells and one
+flop.
+
+Hold of a spare flop
+~~~~~~~~~~~~~~~~~~~~
+
+The delay cells of an island belong to its flop. The hold record of release
+1.1 (layouts T11 and TR26) pads one pin with these numbers of delay cells on
+average:
+
+* a register on another clock leaf of the same level: 1.0 in the tile and in
+  the top;
+* a tile output into the top: 1.0;
+* a tile's chain inputs (``hin``, ``tin``, ``ring_in`` data): 2.6 to 3.0;
+* the top's hit and seed inputs: 1.6.
+
+At FF an ``HB4xp67`` delays by 42 to 50 ps and an ``HB1xp67`` by about 19 ps.
+Three delay cells (two ``HB4xp67`` and one ``HB1xp67``) therefore cover the
+register and tile-output classes with margin. A flop that captures directly
+from a tile's chain inputs takes a fourth delay cell from the next island,
+which stands within one pitch. The table under Results gives the FF hold
+slack of a used spare flop for each class, timed on a scratch copy of the
+layout.
+
+Fixes on ``ring_clk`` paths are outside the spares' scope. The ring domain's
+600 ps hold uncertainty needs about eight delay cells a pin (TR26: 948 on 114
+scan links), and no island is clocked by ``ring_clk``. Spare gates may still
+serve the compute-domain side of the ring bridge.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+The spares are sized for the usual late fix: a few tens of gates and a few
+flops, anywhere in the core. The 1.2 change took 291 cells and 51 flops,
+which is beyond any spare budget and stays a job for a new base. Spare area
+is held to about 2% of each level's cell area, which sets the number of
+islands, and the grid spreads them so that every point of the rows has a
+spare of each master within the plan's distance.
+
+.. list-table:: Spare plan
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - grid pitch (x by y)
+     - 13.824 x 14.04 um
+     - 44 x 28 um, 20 x 20 um beside the tile row
+   * - islands
+     - 50
+     - 60
+   * - largest distance from a point of the rows to a spare of each master
+     - 17 um
+     - 38 um
+   * - spare area
+     - 105 um2
+     - 106 um2
+   * - share of the level's cell area (release 1.2)
+     - 1.9% of 5,451 um2
+     - 2.2% of 4,835 um2
+
+The tile's grid is five columns by ten rows of its core. At the top the grid
+covers the core, and the columns beside the tile row, which hold the feeder's
+output registers and the merge unit, get a finer grid of their
+own. A grid point over a tile, an SRAM or a blockage takes the nearest free
+place within half a pitch diagonal, unless an island already stands within
+half a pitch. The distance is judged from the centre of each spare cell, over
+the rows outside hard blockages and macro halos, on a 0.5 um grid. The tile's
+worst points lie in its edge strips, which hold no island.
+
+Islands keep off macro halos, the placement blockages (the channels, the
+notch and the seed queues' pin strips) and tap cells, and in the tile off the
+input and output register strips along the west and east edges, where the
+chain pins are reached. The tile keeps its released outline (71.28 x
+142.56 um) and every pin, and its spares come out of the rows that release
+1.2 left below the 58% utilization.
+
+Connections
+~~~~~~~~~~~
+
+* A spare gate, buffer or delay cell has every input on its island's tie and
+  its output open. A fix cuts the input from the tie and takes the pin with
+  metal changes alone.
+* A spare flop has its data input on the tie, its clock on an ungated leaf of
+  ``clk``, its scan enable on ``scan_en`` and its scan input and output in a
+  compute chain, never at a chain end. A fix that uses it changes no clock
+  tree cell and no chain.
+* The design's registers reset synchronously through their data input. A fix
+  gives a spare flop its reset the same way, with the island's NAND2 and INV
+  (D = data AND reset_n), from the reset that the registers of the unit it
+  joins use: the tile's ``rst_n`` pin, and at the top the unit's own registered
+  reset (``merge_rst_n`` in the merge unit, ``node_rst_n`` in ring node 0),
+  which come a cycle after the synchronizer.
+
+The floorplan and scan check holds these connections, the count of each
+master and the distance, on the placed layout in CI and on the final layout
+in the sign-off run. A later fix lists the spares that it uses in its change
+list (instance, pin, net), and the check holds those to their new
+connections instead.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix with the spares changes wires only. Its stage opens the routed
+database, rewires the spares that it takes, routes the changed nets with
+every other wire held (the common flow's held-wire routing) and writes the
+database. It repairs, sizes, legalizes and fills nothing, and its timing is
+checked, not repaired. Its sign-off configuration freezes the base layers
+(the same cells in the same places, fill included), placement, clock tree,
+pins and outline, with a goal of no added cell. The tie nets use M2 and M3
+and the flop's pins have M1 and V1 shapes, so no metal layer is frozen.
+
 Power
 -----
 
