@@ -9,7 +9,7 @@ TILE_LAYOUT  ?= $(BUILD)/kf_tile
 TOP_LAYOUT   ?= $(BUILD)/kf_top
 TILE_VIEWS    = $(TILE_LAYOUT)/views
 
-LAYOUT_COMMON = $(PNR_TIMER_SETUP) flow/common/setup.tcl flow/common/netlist.tcl flow/common/floorplan.tcl flow/common/scan.tcl
+LAYOUT_COMMON = $(PNR_TIMER_SETUP) flow/common/setup.tcl flow/common/netlist.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/common/spares.tcl
 VIEW_CORNERS  = slow typical fast
 
 # design, results, netlist, constraints

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 open_stage 6_detail_place both
 set block [ord::get_db_block]
 
@@ -12,6 +13,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # TREE
+# The tree builder and the scan order connect the spare flops, which must
+# not be dont_touch for it.
+release_spare_flops
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 join_regions [dbu $region_reach]
 detailed_placement
@@ -25,9 +29,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend segments [chain_segment [$input getNet] [bterm_center $input] $output]
     lappend scan_outputs [$output getName]
 }
-cut_by_leaf $segments {}
+cut_by_leaf $segments [spare_flops]
 remove_idle_drivers
 name_port_nets $scan_outputs
+hold_spares
 
 # CONSTRAINTS BEHIND THE TREE
 # Port delays count from the mean clock arrival, which exists only once the

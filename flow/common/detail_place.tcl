@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/spares.tcl
 open_stage 5_scan_stitch
 set block [ord::get_db_block]
+hold_spares
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement

@@ -10,6 +10,10 @@ proc is_tie {inst} {
     return [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]
 }
 
+proc is_spare {inst} {
+    return [string match "${::spare_prefix}*" [$inst getName]]
+}
+
 proc is_bterm {object} {
     return [string match {*dbBTerm} $object]
 }

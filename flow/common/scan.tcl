@@ -133,7 +133,8 @@ proc keep_ends_off {flops avoided} {
 }
 
 # Removes ties and repeaters that nothing reads any more, such as those
-# that held the scan outputs low in the netlist.
+# that held the scan outputs low in the netlist. Spare cells stay, although
+# their outputs are open by design.
 proc remove_idle_drivers {} {
     set block [ord::get_db_block]
     set removed 0
@@ -141,7 +142,7 @@ proc remove_idle_drivers {} {
     while {$changed} {
         set changed 0
         foreach inst [$block getInsts] {
-            if {![is_tie $inst] && ![is_repeater $inst]} {
+            if {![is_tie $inst] && ![is_repeater $inst] || [is_spare $inst]} {
                 continue
             }
             set output [$inst getFirstOutput]

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 open_stage 4_global_place
 set block [ord::get_db_block]
 
@@ -27,6 +28,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set chains [lsort -integer -index 0 $chains]
 
 # STITCHING
+# Spare flops stay off the chain ends, where the port nets get buffers.
+set spare_flops [spare_flops]
 set lengths [lrepeat $scan_chain_count 0]
 set link 0.0
 foreach entry $chains lane $lanes {
@@ -34,6 +37,7 @@ foreach entry $chains lane $lanes {
     set input [$block findBTerm [format $scan_in_pattern $chain]]
     set output [$block findBTerm [format $scan_out_pattern $chain]]
     set link [expr {max($link, [longest_link {*}[bterm_center $input] $lane {*}[bterm_center $output]])}]
+    set lane [keep_ends_off $lane $spare_flops]
     connect_segment [port_net [format $scan_in_pattern $chain]] $lane $output
     lset lengths $chain [llength $lane]
 }

@@ -44,6 +44,32 @@ set place_density 0.70
 set setup_margin   5.0       ;# ps kept in hand by the repair at placement, for the wires to come
 set region_reach   1.0       ;# um around a region whose cells join it before legalization
 
+# SPARES
+# One island of each mix stands at every point of the grid that has room.
+set spare_prefix spare_
+set spare_tie    TIELOx1_ASAP7_75t_L
+set spare_island {
+    NAND2x1_ASAP7_75t_R  2
+    NOR2x1_ASAP7_75t_R   2
+    INVx1_ASAP7_75t_R    2
+    AOI21x1_ASAP7_75t_R  1
+    NAND2x1_ASAP7_75t_L  1
+    NOR2x1_ASAP7_75t_L   1
+    INVx1_ASAP7_75t_L    1
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_R  1
+    XOR2x2_ASAP7_75t_R   1
+    BUFx12f_ASAP7_75t_R  1
+    HB4xp67_ASAP7_75t_R  2
+    HB1xp67_ASAP7_75t_R  1
+    SDFHx1_ASAP7_75t_R   1
+}
+set spare_pitch  {13.824 14.04}   ;# um, x and y
+set spare_side_pitch {}
+set spare_keepout_regions {west_inputs east_outputs}   ;# pin-access strips at the west and east edges
+set spare_clock  clk
+set spare_enable scan_en
+
 # ROUTING
 set signal_layers {M2 M5}
 set clock_layers  {M4 M5}

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/top/query.tcl
 source $flow_dir/top/clock.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 open_stage 6_detail_place
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -41,6 +42,7 @@ foreach memory $memories {
 # Both clocks get their trees here: clk for the top's own registers and
 # clock gates, ring_clk for the ring bridge.
 detailed_placement
+release_spare_flops
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -sink_clustering_size $clock_cluster_size -buf_list $clock_tree_buffers -root_buf $clock_root_buffer
 [$trunk_root findITerm A] connect $clock_port_net
@@ -70,9 +72,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend segments [chain_segment [$head getNet] [iterm_center $head] $output]
     lappend scan_outputs [$output getName]
 }
-cut_by_leaf $segments $sync_stages
+cut_by_leaf $segments [concat $sync_stages [spare_flops]]
 order_chains_by_leaf
 name_port_nets $scan_outputs
+hold_spares
 
 set ::clock_tree_built 1
 read_mode_constraints

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/top/query.tcl
+source $flow_dir/common/spares.tcl
 open_stage 4_global_place
 set block [ord::get_db_block]
 set tiles [tiles_in_order]
@@ -86,11 +87,13 @@ set chains [lsort -integer -index 0 $chains]
 set sizes [lmap entry $chains {lindex $segment_sizes [lindex $entry 1]}]
 set lanes [lanes_by_location $compute_flops $sizes decreasing $scan_slice_flops]
 
+# Spare flops stay off the chain ends, where the port nets get buffers.
 set scan_outputs {}
 set link 0.0
+set end_avoided [concat $sync_stages [spare_flops]]
 foreach entry $chains lane $lanes {
     set chain [lindex $entry 1]
-    set segment [keep_ends_off $lane $sync_stages]
+    set segment [keep_ends_off $lane $end_avoided]
     set tail [format $scan_out_pattern $chain]
     set head_box [[[lindex $tiles end] findITerm $tail] getBBox]
     set link [expr {max($link, [longest_link [$head_box xMax] [$head_box yMin] $segment {*}[bterm_center [$block findBTerm $tail]]])}]

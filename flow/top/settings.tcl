@@ -67,6 +67,28 @@ set place_density 0.60
 set setup_margin   5.0       ;# ps kept in hand by the repair at placement, for the wires to come
 set region_reach   3.0       ;# um around a region whose cells join it before legalization
 
+# SPARES
+# One island of each mix stands at every point of the grid that has room.
+set spare_prefix spare_
+set spare_tie    TIELOx1_ASAP7_75t_L
+set spare_island {
+    NAND2x1_ASAP7_75t_R  2
+    NOR2x1_ASAP7_75t_R   2
+    INVx1_ASAP7_75t_R    2
+    AOI21x1_ASAP7_75t_R  1
+    OAI21x1_ASAP7_75t_R  1
+    XOR2x2_ASAP7_75t_R   1
+    BUFx12f_ASAP7_75t_R  1
+    HB4xp67_ASAP7_75t_R  2
+    HB1xp67_ASAP7_75t_R  1
+    SDFHx1_ASAP7_75t_R   1
+}
+set spare_pitch  {44.0 28.0}   ;# um, x and y
+set spare_side_pitch {20.0 20.0}   ;# west and east columns beside the tile row
+set spare_keepout_regions {}
+set spare_clock  clk
+set spare_enable scan_en
+
 # ROUTING
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
