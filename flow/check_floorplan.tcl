@@ -6,8 +6,9 @@ if {$design eq "kf_top"} {
 }
 
 # TARGETS
-# Figures of the specification's floorplan and scan sections, held here
-# apart from the flow's settings so that a changed setting is caught too.
+# Figures of the specification's floorplan, scan and spare-cell sections,
+# held here apart from the flow's settings so that a changed setting is
+# caught too.
 set target [dict create \
     tile_utilization     58.0 \
     tile_height_ratio    2.0 \
@@ -22,7 +23,41 @@ set target [dict create \
     top_top_layer        M7 \
     top_supply_layer     M9 \
     edge_register_reach  10.0 \
-    slvt_share           25.0]
+    slvt_share           25.0 \
+    tile_spare_islands   50 \
+    tile_spare_distance  17.0 \
+    top_spare_islands    56 \
+    top_spare_distance   38.0 \
+    tile_spare_mix {
+        NAND2x1_ASAP7_75t_R  2
+        NOR2x1_ASAP7_75t_R   2
+        INVx1_ASAP7_75t_R    2
+        AOI21x1_ASAP7_75t_R  1
+        OAI21x1_ASAP7_75t_R  1
+        XOR2x2_ASAP7_75t_R   1
+        BUFx12f_ASAP7_75t_R  1
+        HB4xp67_ASAP7_75t_R  2
+        HB1xp67_ASAP7_75t_R  1
+        SDFHx1_ASAP7_75t_R   1
+        TIELOx1_ASAP7_75t_L  1
+        NAND2x1_ASAP7_75t_L  1
+        NOR2x1_ASAP7_75t_L   1
+        INVx1_ASAP7_75t_L    1
+        AOI21x1_ASAP7_75t_L  1
+    } \
+    top_spare_mix {
+        NAND2x1_ASAP7_75t_R  2
+        NOR2x1_ASAP7_75t_R   2
+        INVx1_ASAP7_75t_R    2
+        AOI21x1_ASAP7_75t_R  1
+        OAI21x1_ASAP7_75t_R  1
+        XOR2x2_ASAP7_75t_R   1
+        BUFx12f_ASAP7_75t_R  1
+        HB4xp67_ASAP7_75t_R  2
+        HB1xp67_ASAP7_75t_R  1
+        SDFHx1_ASAP7_75t_R   1
+        TIELOx1_ASAP7_75t_L  1
+    }]
 set ratio_tolerance 0.005
 set share_tolerance 0.01
 
@@ -589,6 +624,542 @@ if {$design eq "kf_tile"} {
 verdict [expr {$scan_chain_count == [dict get $target compute_chains] && $chain_total <= [dict get $target chain_limit]
     && [llength $problems] == 0 && [dict size $visited] == $scan_flops && $plain_flops == 0}] scan_chains \
     "$chain_count chains, $chain_text, [dict size $visited] of $scan_flops scan flops on chains, $plain_flops plain flops, problems: [lrange $problems 0 3]"
+
+# SPARE CELLS
+# Spares are found by their names, spare_<island>_<role>, where the role is
+# "tie" or the master's short name and flavour with a copy number.
+set spare_mix [dict get $target ${level}_spare_mix]
+set spare_roles [dict create]
+dict for {master count} $spare_mix {
+    if {[string match TIE* $master]} {
+        dict set spare_roles tie $master
+        continue
+    }
+    set parts [split $master _]
+    set short [string tolower [lindex $parts 0]_[lindex $parts end]]
+    for {set copy 0} {$copy < $count} {incr copy} {
+        dict set spare_roles ${short}_$copy $master
+    }
+}
+
+set spare_islands [dict create]
+set spares_found [dict create]
+set misfits {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> island role]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $spare_roles $role]} {
+        lappend misfits "[$inst getName] unknown"
+        continue
+    }
+    if {[dict get $spare_roles $role] ne $master} {
+        lappend misfits "[$inst getName] is $master"
+        continue
+    }
+    if {![$inst isFixed]} {
+        lappend misfits "[$inst getName] not fixed"
+    }
+    dict set spare_islands $island $role $inst
+    dict incr spares_found $master
+}
+
+# COUNT
+set planned_islands [dict get $target ${level}_spare_islands]
+set count_ok [expr {[llength $misfits] == 0}]
+set counts {}
+dict for {master per_island} $spare_mix {
+    set found [expr {[dict exists $spares_found $master] ? [dict get $spares_found $master] : 0}]
+    set wanted [expr {$planned_islands * $per_island}]
+    if {$found != $wanted} {
+        set count_ok 0
+    }
+    lappend counts "[lindex [split $master _] 0] $found/$wanted"
+}
+verdict $count_ok spare_count \
+    "found/wanted for $planned_islands islands: [join $counts {, }]; misfits: [llength $misfits] [lrange $misfits 0 3]"
+
+set complete 0
+set incomplete {}
+dict for {island members} $spare_islands {
+    if {[dict size $members] == [dict size $spare_roles]} {
+        incr complete
+    } else {
+        lappend incomplete $island
+    }
+}
+verdict [expr {$complete == $planned_islands && [llength $incomplete] == 0}] spare_islands \
+    "$complete complete islands, $planned_islands planned, incomplete: [llength $incomplete] [lrange [lsort -integer $incomplete] 0 5]"
+
+# DISTANCE
+# The standard-cell area is sampled on a grid: the rows, less hard placement
+# blockages and every macro or block with its halo. Each sample takes its
+# distance to the center of the nearest spare of each master.
+set sample_step [dbu 0.5]
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set holes {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend holes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set default_halo [expr {[info exists macro_halo] ? [dbu $macro_halo] : 0}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo != "NULL"} {
+        lappend holes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    } else {
+        lappend holes [list [expr {[$box xMin] - $default_halo}] [expr {[$box yMin] - $default_halo}] \
+            [expr {[$box xMax] + $default_halo}] [expr {[$box yMax] + $default_halo}]]
+    }
+}
+
+# Stretches of the standard-cell area along the line y, merged and sorted.
+proc area_stretches {y row_boxes holes} {
+    set stretches {}
+    foreach box $row_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y >= $y0 && $y <= $y1} {
+            lappend stretches [list $x0 $x1]
+        }
+    }
+    foreach box $holes {
+        lassign $box x0 y0 x1 y1
+        if {$y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set kept {}
+        foreach stretch $stretches {
+            lassign $stretch low high
+            if {$x1 <= $low || $x0 >= $high} {
+                lappend kept $stretch
+                continue
+            }
+            if {$x0 >= $low} {
+                lappend kept [list $low $x0]
+            }
+            if {$x1 <= $high} {
+                lappend kept [list $x1 $high]
+            }
+        }
+        set stretches $kept
+    }
+    set merged {}
+    foreach stretch [lsort -integer -index 0 $stretches] {
+        lassign $stretch low high
+        if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+        } else {
+            lappend merged $stretch
+        }
+    }
+    return $merged
+}
+
+# Worst squared distance along a line of samples (sorted x) to the points
+# (x, c) of the sites, c being the squared distance across to the line. The
+# lower envelope of the parabolas (x - site_x)^2 + c is built first, so that
+# each sample looks at one site only.
+proc worst_on_line {site_xs site_cs samples} {
+    set hull [list 0]
+    set bounds [list -1e30]
+    for {set site 1} {$site < [llength $site_xs]} {incr site} {
+        set x [lindex $site_xs $site]
+        set c [lindex $site_cs $site]
+        while {1} {
+            set last [lindex $hull end]
+            set last_x [lindex $site_xs $last]
+            set cross [expr {(($c + $x * $x) - ([lindex $site_cs $last] + $last_x * $last_x)) / (2.0 * ($x - $last_x))}]
+            if {[llength $hull] > 1 && $cross <= [lindex $bounds end]} {
+                set hull [lrange $hull 0 end-1]
+                set bounds [lrange $bounds 0 end-1]
+            } else {
+                break
+            }
+        }
+        lappend hull $site
+        lappend bounds $cross
+    }
+    lappend bounds 1e30
+    set piece 0
+    set worst -1.0
+    set worst_x 0
+    foreach x $samples {
+        while {[lindex $bounds [expr {$piece + 1}]] < $x} {
+            incr piece
+        }
+        set site [lindex $hull $piece]
+        set distance [expr {($x - [lindex $site_xs $site]) ** 2 + [lindex $site_cs $site]}]
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_x $x
+        }
+    }
+    return [list $worst $worst_x]
+}
+
+# Sites of each master in columns: each distinct x with the y of every spare there.
+set columns [dict create]
+dict for {island members} $spare_islands {
+    dict for {role inst} $members {
+        lassign [inst_center $inst] x y
+        set master [[$inst getMaster] getName]
+        set column_ys {}
+        if {[dict exists $columns $master $x]} {
+            set column_ys [dict get $columns $master $x]
+        }
+        dict set columns $master $x [concat $column_ys $y]
+    }
+}
+dict for {master column} $columns {
+    set sorted [dict create]
+    foreach x [lsort -integer [dict keys $column]] {
+        dict set sorted $x [dict get $column $x]
+    }
+    dict set columns $master $sorted
+}
+set worst [dict create]
+dict for {master per_island} $spare_mix {
+    dict set worst $master {-1.0 0 0}
+}
+set core [$block getCoreArea]
+set low_y [tcl::mathfunc::min {*}[lmap box $row_boxes {lindex $box 1}]]
+set high_y [tcl::mathfunc::max {*}[lmap box $row_boxes {lindex $box 3}]]
+set samples_total 0
+for {set y $low_y} {$y <= $high_y} {incr y $sample_step} {
+    set samples {}
+    foreach stretch [area_stretches $y $row_boxes $holes] {
+        lassign $stretch low high
+        lappend samples $low
+        set x [expr {[$core xMin] + (($low - [$core xMin]) / $sample_step + 1) * $sample_step}]
+        for {} {$x < $high} {incr x $sample_step} {
+            lappend samples $x
+        }
+        lappend samples $high
+    }
+    if {[llength $samples] == 0} {
+        continue
+    }
+    incr samples_total [llength $samples]
+    dict for {master per_island} $spare_mix {
+        if {![dict exists $columns $master]} {
+            continue
+        }
+        set site_xs {}
+        set site_cs {}
+        dict for {x column_ys} [dict get $columns $master] {
+            set across [tcl::mathfunc::min {*}[lmap site_y $column_ys {expr {abs($site_y - $y)}}]]
+            lappend site_xs $x
+            lappend site_cs [expr {double($across) * $across}]
+        }
+        lassign [worst_on_line $site_xs $site_cs $samples] distance x
+        if {$distance > [lindex [dict get $worst $master] 0]} {
+            dict set worst $master [list $distance $x $y]
+        }
+    }
+}
+
+set distance_limit [dict get $target ${level}_spare_distance]
+set distance_ok [expr {$samples_total > 0}]
+set figures {}
+set overall {-1.0 0 0 none}
+dict for {master per_island} $spare_mix {
+    set parts [split $master _]
+    set short [string tolower [lindex $parts 0]_[lindex $parts end]]
+    if {![dict exists $columns $master]} {
+        set distance_ok 0
+        lappend figures "$short none"
+        continue
+    }
+    lassign [dict get $worst $master] squared x y
+    set distance [microns [expr {sqrt($squared)}]]
+    if {$distance > $distance_limit} {
+        set distance_ok 0
+    }
+    if {$distance > [lindex $overall 0]} {
+        set overall [list $distance $x $y $short]
+    }
+    lappend figures [format "%s %.2f" $short $distance]
+}
+lassign $overall distance x y short
+verdict $distance_ok spare_distance [format "worst %.2f um to a %s at (%.2f, %.2f) um, limit %.1f um; %s; %d samples on a %.1f um grid" \
+    $distance $short [microns $x] [microns $y] $distance_limit [join $figures {, }] $samples_total [microns $sample_step]]
+
+# CHANGE LIST
+# Pins that a fix has taken into use are held to the fix's change list
+# (SPARE_CHANGES, one "instance pin net" a line) instead of their class's rule.
+proc find_by_name {kind name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set object [$block find$kind $candidate]
+        if {$object != "NULL"} {
+            return $object
+        }
+    }
+    return NULL
+}
+
+set exempt [dict create]
+set change_problems {}
+set change_text "no change list (SPARE_CHANGES unset)"
+if {[info exists ::env(SPARE_CHANGES)] && $::env(SPARE_CHANGES) ne ""} {
+    set change_file $::env(SPARE_CHANGES)
+    set changes 0
+    if {[catch {open $change_file} channel]} {
+        lappend change_problems "cannot read $change_file"
+    } else {
+        set number 0
+        while {[gets $channel line] >= 0} {
+            incr number
+            set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+            if {[llength $fields] == 0} {
+                continue
+            }
+            if {[llength $fields] != 3} {
+                lappend change_problems "line $number unread"
+                continue
+            }
+            lassign $fields inst_name pin_name net_name
+            incr changes
+            set inst [find_by_name Inst $inst_name]
+            if {$inst == "NULL" || [$inst findITerm $pin_name] == "NULL"} {
+                lappend change_problems "$inst_name/$pin_name not found"
+                continue
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            set wanted [find_by_name Net $net_name]
+            if {$wanted == "NULL" || $net ne $wanted} {
+                lappend change_problems "$inst_name/$pin_name not on $net_name"
+            }
+            dict set exempt [$inst getName]/$pin_name 1
+        }
+        close $channel
+    }
+    set change_text "change list $change_file with $changes pins"
+}
+verdict [expr {[llength $change_problems] == 0}] spare_changes "$change_text, problems: [llength $change_problems] [lrange $change_problems 0 3]"
+
+# GATES, BUFFERS AND DELAY CELLS
+proc island_tie_net {members} {
+    if {![dict exists $members tie]} {
+        return NULL
+    }
+    set output [[dict get $members tie] getFirstOutput]
+    if {$output == "NULL"} {
+        return NULL
+    }
+    return [$output getNet]
+}
+
+set gates 0
+set gate_pins 0
+set gate_problems {}
+dict for {island members} $spare_islands {
+    set tie_net [island_tie_net $members]
+    dict for {role inst} $members {
+        if {$role eq "tie" || [is_flop $inst]} {
+            continue
+        }
+        incr gates
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || [dict exists $exempt [$inst getName]/$pin]} {
+                continue
+            }
+            incr gate_pins
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {$net == "NULL" || $tie_net == "NULL" || $net ne $tie_net} {
+                    lappend gate_problems "[$inst getName]/$pin off its tie"
+                }
+            } elseif {$net != "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+                lappend gate_problems "[$inst getName]/$pin drives [$net getName]"
+            }
+        }
+    }
+}
+verdict [expr {$gates > 0 && [llength $gate_problems] == 0}] spare_gates \
+    "$gates cells, $gate_pins pins, inputs on the island's tie and outputs open, problems: [llength $gate_problems] [lrange $gate_problems 0 3]"
+
+# TIES
+set ties 0
+set tie_problems {}
+dict for {island members} $spare_islands {
+    if {![dict exists $members tie]} {
+        continue
+    }
+    incr ties
+    set tie [dict get $members tie]
+    set net [island_tie_net $members]
+    if {$net == "NULL"} {
+        lappend tie_problems "[$tie getName] open"
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$inst eq $tie || [dict exists $exempt [$inst getName]/$pin]} {
+            continue
+        }
+        if {![string match spare_${island}_* [$inst getName]]} {
+            lappend tie_problems "[$tie getName] drives [$inst getName]/$pin"
+        }
+    }
+    if {[$net getBTermCount] > 0} {
+        lappend tie_problems "[$tie getName] drives a port"
+    }
+}
+verdict [expr {$ties > 0 && [llength $tie_problems] == 0}] spare_ties \
+    "$ties ties, each driving its own island's pins only, problems: [llength $tie_problems] [lrange $tie_problems 0 3]"
+
+# FLOPS
+# Driver of a net behind buffers and inverters, with the inverters counted.
+proc source_through_repeaters {net} {
+    set inverters 0
+    for {set depth 0} {$net != "NULL" && $depth < 1000} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list $bterm $inverters]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} {
+            return [list $driver $inverters]
+        }
+        if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+            incr inverters
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list NULL $inverters]
+}
+
+# Scan inputs (flop SI, block scan_in) and ports that a net reaches through
+# repeaters.
+proc scan_loads {net} {
+    set inputs 0
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net == "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {($pin eq "SI" && [is_scan_flop $inst]) || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+                incr inputs
+            } elseif {[is_repeater $inst]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return [list $inputs $ports]
+}
+
+set flops 0
+set flop_problems {}
+set off [dict create D 0 CLK 0 SE 0 SI 0 QN 0 chain 0]
+set on_clock_port 0
+dict for {island members} $spare_islands {
+    set tie_net [island_tie_net $members]
+    dict for {role inst} $members {
+        if {![is_flop $inst]} {
+            continue
+        }
+        incr flops
+        set name [$inst getName]
+        set faults {}
+
+        if {![dict exists $exempt $name/D]} {
+            set net [[$inst findITerm D] getNet]
+            if {$net == "NULL" || $tie_net == "NULL" || $net ne $tie_net} {
+                lappend faults D "D off its tie"
+            }
+        }
+
+        if {![dict exists $exempt $name/CLK]} {
+            set net [[$inst findITerm CLK] getNet]
+            lassign [source_through_repeaters $net] source inverters
+            if {$source == "NULL" || ![is_bterm $source] || [$source getName] ne "clk"} {
+                lappend faults CLK "CLK not reached from clk through buffers alone"
+            } elseif {[$net getBTermCount] > 0} {
+                incr on_clock_port
+            }
+        }
+
+        if {![dict exists $exempt $name/SE]} {
+            lassign [source_through_repeaters [[$inst findITerm SE] getNet]] source inverters
+            if {$source == "NULL" || ![is_bterm $source] || [$source getName] ne "scan_en" || $inverters % 2 != 0} {
+                lappend faults SE "SE not on scan_en"
+            }
+        }
+
+        if {![dict exists $exempt $name/SI]} {
+            lassign [source_through_repeaters [[$inst findITerm SI] getNet]] source inverters
+            set chained 0
+            if {$source != "NULL"} {
+                if {[is_bterm $source]} {
+                    set chained [string match scan_in* [$source getName]]
+                } else {
+                    set driver [$source getInst]
+                    set pin [[$source getMTerm] getName]
+                    set chained [expr {([is_scan_flop $driver] && $pin in {Q QN})
+                        || ([[$driver getMaster] isBlock] && [string match scan_out* $pin])}]
+                }
+            }
+            if {!$chained} {
+                lappend faults SI "SI not driven from a chain"
+            }
+        }
+
+        if {![dict exists $exempt $name/QN]} {
+            lassign [scan_loads [[$inst findITerm QN] getNet]] inputs ports
+            if {$inputs == 0 || [llength $ports] > 0} {
+                lappend faults QN "QN feeds $inputs scan inputs and [llength $ports] ports [join $ports]"
+            }
+        }
+
+        if {![dict exists $exempt $name/SI] && ![dict exists $exempt $name/QN]} {
+            if {![dict exists $visited $inst]} {
+                lappend faults chain "not on a traced chain"
+            } elseif {[dict get $visited $inst] >= $scan_chain_count} {
+                lappend faults chain "on the ring chain"
+            }
+        }
+
+        foreach {kind text} $faults {
+            dict incr off $kind
+            lappend flop_problems "$name $text"
+        }
+    }
+}
+set off_text [join [lmap {kind count} $off {list $kind $count}] ", "]
+verdict [expr {$flops > 0 && [llength $flop_problems] == 0}] spare_flops \
+    "$flops flops, $on_clock_port on the clk port net, off their rule: $off_text; problems: [lrange $flop_problems 0 3]"
 
 puts "CHECK $design: $failures failed"
 if {$failures > 0} {

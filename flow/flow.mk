@@ -224,6 +224,29 @@ floorplan-check: $(TILE_LAYOUT)/6_detail_place.odb $(TOP_LAYOUT)/6_detail_place.
 	$(check_env) DESIGN=kf_tile RESULTS=$(TILE_LAYOUT) DEF=$(TILE_LAYOUT)/6_detail_place.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 	$(check_env) DESIGN=kf_top RESULTS=$(TOP_LAYOUT) DEF=$(TOP_LAYOUT)/6_detail_place.def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
+# The floorplan check on two spoiled copies of the placed tile: one with an
+# island of spare cells taken out, one with a spare input moved off its tie.
+# It passes only where the check fails both, on the spare items concerned.
+SPARE_BAD_SOURCE ?= $(TILE_LAYOUT)/6_detail_place.def
+SPARE_BAD_DIR = $(BUILD)/floorplan-bad
+SPARE_BAD_CASES = no_island:spare_islands off_tie:spare_gates
+
+.PHONY: floorplan-check-bad
+floorplan-check-bad: $(SPARE_BAD_SOURCE) scripts/spare_bad_defs.py flow/check_floorplan.tcl
+	@mkdir -p $(SPARE_BAD_DIR)
+	$(PYTHON) scripts/spare_bad_defs.py $(SPARE_BAD_SOURCE) $(SPARE_BAD_DIR)
+	@for case in $(SPARE_BAD_CASES); do \
+		name=$${case%%:*}; item=$${case#*:}; \
+		$(check_env) CHECK_DIR=$(SPARE_BAD_DIR) DESIGN=kf_tile RESULTS=$(SPARE_BAD_DIR) DEF=$(SPARE_BAD_DIR)/$$name.def \
+			$(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(SPARE_BAD_DIR)/$$name.log 2>&1; \
+		status=$$?; \
+		echo "$$name.def: exit $$status"; \
+		grep -E '^FAIL spare_|^CHECK ' $(SPARE_BAD_DIR)/$$name.log; \
+		if [ $$status -eq 0 ] || ! grep -q "^FAIL $$item:" $(SPARE_BAD_DIR)/$$name.log; then \
+			echo "floorplan-check-bad: the check did not fail $$item on $$name.def"; exit 1; \
+		fi; \
+	done
+
 # The integration notes' pin table, from the block's routed DEF. RUN names the
 # layout in the run table that the DEF comes from.
 .PHONY: doc-pins

@@ -156,7 +156,13 @@ define own_floorplan
 		&& [ $$status -eq 0 ]
 endef
 
-floorplan-final: $(FINAL_TILE_DEF) $(FINAL_TOP_DEF) $(KF_TILE_VIEWS)/kf_tile.lef flow/check_floorplan.tcl
+# The tile keeps the pins and size of release 1.2, so its new LEF must give
+# the same pin table.
+TILE_PINS_RELEASED = tests/cases/kf_tile_pins_release_1_2.txt
+
+floorplan-final: $(FINAL_TILE_DEF) $(FINAL_TOP_DEF) $(KF_TILE_VIEWS)/kf_tile.lef flow/check_floorplan.tcl \
+		scripts/lef_pins.py $(TILE_PINS_RELEASED)
+	$(PYTHON) scripts/lef_pins.py $(KF_TILE_VIEWS)/kf_tile.lef --against $(TILE_PINS_RELEASED)
 	$(call own_floorplan,kf_tile,$(FINAL_TILE_DEF))
 	$(call own_floorplan,kf_top,$(FINAL_TOP_DEF))
 

@@ -3,6 +3,8 @@ lassign $argv level log_path figures_path
 # The floorplan check's verdict lines, each with the figures to take from it.
 set patterns {
     slvt {([0-9.]+)% of ([0-9]+) cells} {slvt_pct cells}
+    spare_islands {([0-9]+) complete islands} {spare_islands}
+    spare_distance {worst ([0-9.]+) um} {spare_distance_um}
 }
 if {$level eq "kf_tile"} {
     lappend patterns \
