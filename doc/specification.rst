@@ -729,9 +729,66 @@ At FF an ``HB4xp67`` delays by 42 to 50 ps and an ``HB1xp67`` by about 19 ps.
 Three delay cells (two ``HB4xp67`` and one ``HB1xp67``) therefore cover the
 register and tile-output classes with margin. A flop that captures directly
 from a tile's chain inputs takes a fourth delay cell from the next island,
-which stands within one pitch. The table under Results gives the FF hold
-slack of a used spare flop for each class, timed on a scratch copy of the
-layout.
+which stands within one pitch.
+
+``make spare-hold`` times a used spare flop on scratch copies of the final
+layouts: the flop nearest the core's middle is fed from the worst of the
+registers on other clock leaves within 20 um (tile) or 40 um (top), and the
+flop nearest an input port or a tile output from that pin, through none to
+all three of its island's delay cells. The new nets have no wires, so the
+data arrives early and the slack errs low. On the trial layouts T12 and TR27
+the worst hold slack over both modes at SS and FF was (ps):
+
+.. list-table:: Hold of a used spare flop
+   :header-rows: 1
+
+   * - source
+     - level
+     - no cell
+     - one HB4
+     - two HB4
+     - all three
+   * - register on another leaf (worst of 1,090 within 20 um)
+     - tile
+     - +19.5
+     - +68.7
+     - +110.0
+     - +120.0
+   * - chain inputs ``hin_data``, ``tin_data``, ``ring_in_data``
+     - tile
+     - -101.0 to -90.7
+     - -41.8 to -34.1
+     - -3.7 to +3.7
+     - +6.4 to +13.6
+   * - register on another leaf (worst of 106 within 40 um)
+     - top
+     - +39.4
+     - +91.3
+     - +131.9
+     - +142.2
+   * - tile output ``u_tile7/tout_data``
+     - top
+     - +9.0
+     - +53.0
+     - +90.0
+     - +98.9
+   * - tile output ``u_tile0/hout_data``
+     - top
+     - +74.6
+     - +133.4
+     - +172.2
+     - +181.7
+   * - hit and seed inputs
+     - top
+     - -43.5 to -35.5
+     - +12.1 to +16.6
+     - +48.9 to +54.2
+     - +58.6 to +63.9
+
+A used spare flop fed from a register on another leaf therefore meets hold
+at FF without a delay cell, and the flow's 10 ps hold margin is kept from one
+``HB4xp67`` on. The tile's chain inputs need all three and, for the flow's
+margin, a fourth from the next island.
 
 Fixes on ``ring_clk`` paths are outside the spares' scope. The ring domain's
 600 ps hold uncertainty needs about eight delay cells a pin (TR26: 948 on 114
@@ -761,8 +818,8 @@ spare of each master within the plan's distance.
      - 50
      - 60
    * - largest distance from a point of the rows to a spare of each master
-     - 17 um
-     - 38 um
+     - 18 um
+     - 32 um
    * - spare area
      - 105 um2
      - 106 um2

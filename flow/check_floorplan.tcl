@@ -25,9 +25,9 @@ set target [dict create \
     edge_register_reach  10.0 \
     slvt_share           25.0 \
     tile_spare_islands   50 \
-    tile_spare_distance  17.0 \
-    top_spare_islands    56 \
-    top_spare_distance   38.0 \
+    tile_spare_distance  18.0 \
+    top_spare_islands    60 \
+    top_spare_distance   32.0 \
     tile_spare_mix {
         NAND2x1_ASAP7_75t_R  2
         NOR2x1_ASAP7_75t_R   2

@@ -247,6 +247,23 @@ floorplan-check-bad: $(SPARE_BAD_SOURCE) scripts/spare_bad_defs.py flow/check_fl
 		fi; \
 	done
 
+# SPARE FLOP HOLD
+# The FF hold slack of a used spare flop, fed from each hold class through
+# none to all of its island's delay cells, on scratch copies of the final
+# layouts. Nothing is written back.
+SPARE_HOLD = $(BUILD)/spare_hold
+
+.PHONY: spare-hold
+spare-hold: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef scripts/spare_hold.tcl
+	@mkdir -p $(SPARE_HOLD)
+	$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) STAGE=final SPEF=$(TILE_LAYOUT)/final.spef \
+		SPARE_REACH=20 SPARE_PORTS="hin_data* tin_data* ring_in_data*" \
+		$(pnr_run) -no_init -exit scripts/spare_hold.tcl > $(SPARE_HOLD)/kf_tile.log 2>&1
+	$(call layout_env,kf_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC)) STAGE=final SPEF=$(TOP_LAYOUT)/final.spef \
+		SPARE_REACH=40 SPARE_PORTS="hit_* seed*" SPARE_BLOCK_PINS="u_tile7/tout_data* u_tile0/hout_data*" \
+		$(pnr_run) -no_init -exit scripts/spare_hold.tcl > $(SPARE_HOLD)/kf_top.log 2>&1
+	@grep -h "^SPARE HOLD" $(SPARE_HOLD)/kf_tile.log $(SPARE_HOLD)/kf_top.log
+
 # The integration notes' pin table, from the block's routed DEF. RUN names the
 # layout in the run table that the DEF comes from.
 .PHONY: doc-pins
