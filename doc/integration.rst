@@ -189,6 +189,57 @@ names exactly sign-off's register at its corner. The router's timer finds the
 register by another search, so it does not write them. An integrator who
 times a corner must read that corner's SDC.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes with metal masks alone
+(specification, Spare cells). They stand in islands of one row, named
+``spare_<island>_<master>_<flavour>_<copy>`` with the island's tie
+``spare_<island>_tie``, and are fixed in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - in each tile island
+     - in each top island
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R``
+     - 2 each
+     - 2 each
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``, ``XOR2x2_ASAP7_75t_R``, ``BUFx12f_ASAP7_75t_R``
+     - 1 each
+     - 1 each
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI21x1`` in LVT (``_L``)
+     - 1 each
+     - none
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 2
+     - 2
+   * - ``HB1xp67_ASAP7_75t_R``, ``SDFHx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - 1 each
+   * - islands
+     - 50 in each tile (400 in the block)
+     - 60
+   * - cells
+     - 850 in each tile
+     - 780
+
+The spares are in the DEF and the netlist of each level's hand-off. The
+tile's LEF abstract and Liberty models hold none of them: the abstract
+obstructs the tile's whole area, and no spare reaches a pin or a timing arc.
+The tile's LEF keeps release 1.2's pins and size exactly, which the final
+floorplan check compares.
+
+Every spare flop is a link of a compute chain, so the chain lengths below
+include them. With ``scan_en`` at 0 a spare flop's data input is a tie and
+its output reaches only scan inputs, and a spare gate's output is open. The
+equivalence proofs (``make equiv-tile-final``, ``make equiv-top-final``)
+therefore find that no output depends on a spare: they take the spare flops
+as registers without a counterpart in the RTL and the gates as logic that
+reaches nothing. They do not judge the spares' connections, which the final
+floorplan check holds by pin class.
+
 Model against flat
 ------------------
 

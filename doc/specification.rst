@@ -827,6 +827,14 @@ spare of each master within the plan's distance.
      - 1.9% of 5,451 um2
      - 2.2% of 4,835 um2
 
+On the trial layouts (T12, TR27) every point of the tile's rows has four
+islands (36 RVT and 16 LVT gates, four flops) within 30 um, and 90% of them
+within 20 um. At the top, where the rows are long and thin, the second island
+is within 48 um and the fourth within 80 um of every point. The densest
+areas are better served: the merge unit has seven islands within 40 um of
+its centre (the fourth at 23 um), the feeder three (the fourth at 42 um) and
+ring node 0 three (the fourth at 49 um).
+
 The tile's grid is five columns by ten rows of its core. At the top the grid
 covers the core, and the columns beside the tile row, which hold the feeder's
 output registers and the merge unit, get a finer grid of their
