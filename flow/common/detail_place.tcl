@@ -28,6 +28,23 @@ improve_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# The repairs of later stages take out buffers that they find redundant. In
+# layout TR27 the one behind scan_en went at the top's repair stage, which
+# left the port driving ring bridge registers directly, so the buffers that
+# the input ports drive now stay.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net == "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {clk ring_clk}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[is_repeater [$iterm getInst]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
 # REPORTS
 report_stage_figures 6_detail_place
 

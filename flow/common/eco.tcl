@@ -77,6 +77,13 @@ set recovered 0
 foreach name [lsort -decreasing -dictionary [lmap inst [$block getInsts] {
     expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}
 }]] {
+    # A buffer right behind an input port stays, so that the port keeps its
+    # buffer: taking out the one in front of the ring bridge's scan enables
+    # left scan_en driving register pins directly.
+    set input_net [[[$block findInst $name] findITerm A] getNet]
+    if {$input_net != "NULL" && [llength [$input_net getBTerms]] > 0} {
+        continue
+    }
     set input [get_pins $name/A]
     set output [get_pins $name/Y]
     set slack [get_property $output slack_min]
