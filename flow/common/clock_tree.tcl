@@ -46,6 +46,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
 join_regions [dbu $region_reach]
 detailed_placement
 check_placement -verbose

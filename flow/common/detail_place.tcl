@@ -20,6 +20,7 @@ estimate_parasitics -placement
 
 # SETUP
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_ports
 
 # LEGALIZATION
 join_regions [dbu $region_reach]
@@ -27,23 +28,6 @@ detailed_placement
 improve_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# PORT BUFFERS
-# The repairs of later stages take out buffers that they find redundant. In
-# layout TR27 the one behind scan_en went at the top's repair stage, which
-# left the port driving ring bridge registers directly, so the buffers that
-# the input ports drive now stay.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net == "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {clk ring_clk}} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[is_repeater [$iterm getInst]]} {
-            [$iterm getInst] setDoNotTouch 1
-        }
-    }
-}
 
 # REPORTS
 report_stage_figures 6_detail_place

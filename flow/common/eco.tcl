@@ -31,6 +31,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_design
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

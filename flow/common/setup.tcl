@@ -163,6 +163,36 @@ proc die_outline {} {
     return $outline
 }
 
+# PORT BUFFERS
+# Setup repair may take out the buffer behind an input port as redundant. In
+# layout TR27 the top's repair stage did so behind scan_en, which left the
+# port driving ring bridge registers directly, against sign-off's rule that a
+# port meets logic only through a buffer. Such a port gets a buffer again,
+# in front of all its loads, before the stage legalizes.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set mended {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net == "NULL" || [$net getSigType] eq "CLOCK"
+            || [$bterm getName] in {clk ring_clk}} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![is_repeater [$iterm getInst]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            insert_buffer -buffer_cell $::port_buffer_cell \
+                -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_name port_buffer
+            lappend mended [$bterm getName]
+        }
+    }
+    puts "PORT BUFFERS $::design: [llength $mended] input ports buffered again [lrange $mended 0 9]"
+}
+
 # LEGALIZATION
 # The legalizer keeps every cell outside a region that is not a member of it,
 # however the region was declared, and moved port buffers at the merge unit

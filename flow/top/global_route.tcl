@@ -16,6 +16,7 @@ estimate_parasitics -global_routing
 # the ECO stage repairs hold on the extracted routes.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
+buffer_bare_ports
 join_regions [dbu $region_reach]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/9_global_route_incremental.rpt

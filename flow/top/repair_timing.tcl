@@ -17,6 +17,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+buffer_bare_ports
 join_regions [dbu $region_reach]
 detailed_placement
 check_placement -verbose

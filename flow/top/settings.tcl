@@ -65,6 +65,7 @@ set scan_out_pattern {scan_out[%d]}
 set place_overflow 0.03     ;# cells left over the tiles at a higher overflow are moved far by legalization
 set place_density 0.60
 set setup_margin   5.0       ;# ps kept in hand by the repair at placement, for the wires to come
+set port_buffer_cell BUFx4_ASAP7_75t_R   ;# for a port whose buffer a repair took out
 set region_reach   3.0       ;# um around a region whose cells join it before legalization
 
 # SPARES
