@@ -1,50 +1,33 @@
 name,figure,value
 kf_tile,bench_seeds_per_crossing,1
 kf_tile,bench_tile_latency_cycles,59
-kf_tile,cell_area_um2,5516.65
+kf_tile,cell_area_um2,5561.79
 kf_tile,core_area_um2,9704.45
 kf_tile,die_area_um2,10161.7
 kf_tile,excepted_endpoints,0
 kf_tile,exceptions,1
 kf_tile,height_over_width,2
-kf_tile,hold_slack_ns,0.00975
+kf_tile,hold_slack_ns,0.0129
 kf_tile,period_ns,0.998
-kf_tile,power_mw,13.4793
-kf_tile,setup_slack_ns,0.029279
+kf_tile,power_mw,13.5343
+kf_tile,setup_slack_ns,0.012244
 kf_tile,synth_cells,30773
-kf_tile,timed_endpoints,34245
-kf_tile,wire_length_um,215912
+kf_tile,timed_endpoints,34395
+kf_tile,wire_length_um,222373
 kf_top,bench_latency_cycles,93
 kf_top,bench_latency_spread_cycles,0
 kf_top,bench_seeds_per_crossing,8
-kf_top,cell_area_um2,4846.61
+kf_top,cell_area_um2,4996.87
 kf_top,core_area_um2,159246
 kf_top,die_area_um2,163259
 kf_top,excepted_endpoints,883
 kf_top,exceptions,9
-kf_top,hold_slack_ns,0.005892
+kf_top,hold_slack_ns,0.008751
 kf_top,max_delays_ns,15.998
 kf_top,period_ns,0.998
 kf_top,power_mw,157.81
-kf_top,setup_slack_ns,0.130972
-kf_top,synth_cells,20438
-kf_top,timed_endpoints,45916
+kf_top,setup_slack_ns,0.115074
+kf_top,synth_cells,21143
+kf_top,timed_endpoints,46351
 kf_top,width_over_height,3
-kf_top,wire_length_um,423623
-kf_top-eco1,bench_latency_cycles,93
-kf_top-eco1,bench_latency_spread_cycles,0
-kf_top-eco1,bench_seeds_per_crossing,8
-kf_top-eco1,cell_area_um2,4891.46
-kf_top-eco1,core_area_um2,159246
-kf_top-eco1,die_area_um2,163259
-kf_top-eco1,excepted_endpoints,883
-kf_top-eco1,exceptions,9
-kf_top-eco1,hold_slack_ns,0.010631
-kf_top-eco1,max_delays_ns,15.998
-kf_top-eco1,period_ns,0.998
-kf_top-eco1,power_mw,157.78
-kf_top-eco1,setup_slack_ns,0.044634
-kf_top-eco1,synth_cells,21440
-kf_top-eco1,timed_endpoints,46171
-kf_top-eco1,width_over_height,3
-kf_top-eco1,wire_length_um,438443
+kf_top,wire_length_um,435737
