@@ -221,9 +221,9 @@ Both levels carry spare cells for fixes with metal masks alone
    * - islands
      - 50 in each tile (400 in the block)
      - 60
-   * - cells
-     - 850 in each tile
-     - 780
+   * - cells, ties and flops included
+     - 950 in each tile
+     - 900
 
 The spares are in the DEF and the netlist of each level's hand-off. The
 tile's LEF abstract and Liberty models hold none of them: the abstract

@@ -736,8 +736,8 @@ layouts: the flop nearest the core's middle is fed from the worst of the
 registers on other clock leaves within 20 um (tile) or 40 um (top), and the
 flop nearest an input port or a tile output from that pin, through none to
 all three of its island's delay cells. The new nets have no wires, so the
-data arrives early and the slack errs low. On the trial layouts T12 and TR27
-the worst hold slack over both modes at SS and FF was (ps):
+data arrives early and the slack errs low. On the release layouts T13 and
+TR28 the worst hold slack over both modes at SS and FF was (ps):
 
 .. list-table:: Hold of a used spare flop
    :header-rows: 1
@@ -762,28 +762,28 @@ the worst hold slack over both modes at SS and FF was (ps):
      - +6.4 to +13.6
    * - register on another leaf (worst of 106 within 40 um)
      - top
-     - +39.4
+     - +39.8
      - +91.3
-     - +131.9
-     - +142.2
+     - +132.0
+     - +142.5
    * - tile output ``u_tile7/tout_data``
      - top
-     - +9.0
-     - +53.0
-     - +90.0
-     - +98.9
+     - +5.8
+     - +49.1
+     - +85.8
+     - +94.7
    * - tile output ``u_tile0/hout_data``
      - top
-     - +74.6
-     - +133.4
-     - +172.2
-     - +181.7
+     - +65.5
+     - +124.0
+     - +162.9
+     - +172.5
    * - hit and seed inputs
      - top
-     - -43.5 to -35.5
-     - +12.1 to +16.6
-     - +48.9 to +54.2
-     - +58.6 to +63.9
+     - -45.2 to -37.6
+     - +10.7 to +14.9
+     - +47.4 to +52.5
+     - +57.1 to +62.2
 
 A used spare flop fed from a register on another leaf therefore meets hold
 at FF without a delay cell, and the flow's 10 ps hold margin is kept from one
@@ -827,13 +827,14 @@ spare of each master within the plan's distance.
      - 1.9% of 5,451 um2
      - 2.2% of 4,835 um2
 
-On the trial layouts (T12, TR27) every point of the tile's rows has four
-islands (36 RVT and 16 LVT gates, four flops) within 30 um, and 90% of them
-within 20 um. At the top, where the rows are long and thin, the second island
-is within 48 um and the fourth within 80 um of every point. The densest
-areas are better served: the merge unit has seven islands within 40 um of
-its centre (the fourth at 23 um), the feeder three (the fourth at 42 um) and
-ring node 0 three (the fourth at 49 um).
+``make spare-reach`` measures the reach on the final layouts. On the
+release layouts (T13, TR28) every point of the tile's rows has four islands
+(36 RVT and 16 LVT gates, four flops) within 31 um, and the nearest within
+15 um. At the top, where the rows are long and thin, the second island is
+within 48 um and the fourth within 79 um of every point. The densest areas
+are better served: the merge unit has seven islands within 40 um of its
+centre (the fourth at 23 um), the feeder three (the fourth at 41 um) and
+ring node 0 three (the fourth at 48 um).
 
 The tile's grid is five columns by ten rows of its core. At the top the grid
 covers the core, and the columns beside the tile row, which hold the feeder's
@@ -849,7 +850,8 @@ notch and the seed queues' pin strips) and tap cells, and in the tile off the
 input and output register strips along the west and east edges, where the
 chain pins are reached. The tile keeps its released outline (71.28 x
 142.56 um) and every pin, and its spares come out of the rows that release
-1.2 left below the 58% utilization.
+1.2 left below the 58% utilization: the tile went from 56.6% of its rows
+(T11) to 57.8% (T13), of which the spares take 1.1 points.
 
 Connections
 ~~~~~~~~~~~

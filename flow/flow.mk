@@ -264,6 +264,14 @@ spare-hold: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef $(TOP_LAYOUT)/fin
 		$(pnr_run) -no_init -exit scripts/spare_hold.tcl > $(SPARE_HOLD)/kf_top.log 2>&1
 	@grep -h "^SPARE HOLD" $(SPARE_HOLD)/kf_tile.log $(SPARE_HOLD)/kf_top.log
 
+# SPARE REACH
+# How far the nearest to the fourth spare island stands from any point of the
+# rows, and the islands around the units that fixes are most likely to touch.
+.PHONY: spare-reach
+spare-reach: $(TILE_LAYOUT)/final.def $(TOP_LAYOUT)/final.def scripts/spare_reach.py
+	$(PYTHON) scripts/spare_reach.py $(TILE_LAYOUT)/final.def --step 0.5 --units u_core.bank u_core.station
+	$(PYTHON) scripts/spare_reach.py $(TOP_LAYOUT)/final.def --step 2 --units u_merge u_ring_node u_feeder
+
 # The integration notes' pin table, from the block's routed DEF. RUN names the
 # layout in the run table that the DEF comes from.
 .PHONY: doc-pins
