@@ -101,8 +101,11 @@ $(TILE_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef 
 	@mkdir -p $(@D)
 	$(call run_logged,$(TILE_LAYOUT),views_$*,$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) VIEW_CORNER=$* $(pnr_run) -no_init -exit flow/tile/views.tcl)
 
+# The abstract is written before the timing model in the same session, so
+# it takes the model's time stamp; otherwise every later make would find it
+# stale and lay out the top again.
 $(TILE_VIEWS)/kf_tile.lef: $(TILE_VIEWS)/kf_tile_slow.lib
-	@test -f $@
+	@test -f $@ && touch -r $< $@
 
 # The slow corner's view is written first, with the abstract.
 $(TILE_VIEWS)/kf_tile_typical.lib $(TILE_VIEWS)/kf_tile_fast.lib: $(TILE_VIEWS)/kf_tile_slow.lib
