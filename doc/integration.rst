@@ -6,15 +6,14 @@ These notes are for the chip team that places the Kalman track finder block
 registers are in the interface document (Kalman track finder: interface), and
 the function in the specification.
 
-Figures name the run that made them. The layouts are T11 (the tile) and TR26
-(the block) of release 1.1, described in the run table. Release 1.2's block is
-TE7, the ECO of TR26 that added the minimum track quality (record: Minimum
-track quality ECO). It has the same outline, pins, placement and clock tree
-as TR26, so the figures below hold for it unless a release 1.2 figure is
-given. The sign-off figures
-come from the runs S8 (``kf_tile``) and TS5 (``kf_top``) of the clean run of
-release 1.1 (commit 2bf1bcb) on those layouts, and the model and flat timing
-figures from the project's own checks on the same runs.
+Figures name the run that made them. The hand-off views of release 1.3
+come from the layouts T13 (the tile) and TR28 (the block), described in the
+run table and signed off in the clean run of commit a90d0c4 (S10 and TS7,
+record: Release runs). They hold the minimum track quality and the spare
+cells (Spare cells, below), and keep release 1.2's outlines and pins. The
+figures below that name T11 and TR26 come from release 1.1's layouts and
+the runs S8 and TS5 of its clean run; the 1.3 figures that changed are in
+the README and the record Spare cells and the 1.3 base.
 
 Hand-off views
 --------------
@@ -225,8 +224,10 @@ Both levels carry spare cells for fixes with metal masks alone
      - 950 in each tile
      - 900
 
-The spares are in the DEF and the netlist of each level's hand-off. The
-tile's LEF abstract and Liberty models hold none of them: the abstract
+The spares are in each level's hand-off netlist and GDS (950 in the
+tile's netlist, 900 in the top's) and in the final DEF of the build, which
+the hand-off does not copy. The tile's LEF abstract and Liberty models hold
+none of them: the abstract
 obstructs the tile's whole area, and no spare reaches a pin or a timing arc.
 The tile's LEF keeps release 1.2's pins and size exactly, which the final
 floorplan check compares.

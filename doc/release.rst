@@ -12,6 +12,7 @@ Release 1.0 predates ``SIGNOFF_FLAGS``, so its release bars come from
 =======  =======  ===============================================================
 release  commit   command
 =======  =======  ===============================================================
+1.3      a90d0c4  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.2      1e83d81  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.1      d27aa4a  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.0      4434393  ``make signoff THREADS=8``, then ``make signoff-release THREADS=8``
@@ -22,6 +23,101 @@ locked copy, which holds the block testbench with the minimum track quality
 since that change entered the RTL. The three commits hold the earlier
 testbench, so the top's lock check now fails at each of them (seen at
 1e83d81), and the top's verdict with it.
+
+Release 1.3
+-----------
+
+Release 1.3 is the function of release 1.2 on a new base. The minimum
+track quality is part of the RTL, and both levels are laid out again from
+it, each with islands of spare cells for fixes with metal masks alone. The
+tile keeps release 1.2's outline, pins and pin order exactly, and the block
+its outline, macro places, power grid and bump plan. The layouts are T13
+(the tile) and TR28 (the block), signed off from one clean run of commit
+a90d0c4.
+
+What changed since 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL, model, block testbench and cases are the patched copy that make
+  built at commit 1e83d81 (README, RTL freeze). eco/, the ECO stage, its
+  configuration ``kf_top-eco1`` and their make targets have left main. The
+  ECO stage's routing of changed nets with every other wire held stays in
+  ``flow/common/held_route.tcl`` for the next fix. The top's own
+  configuration now runs the new logic's bench, coverage and mutants, in CI
+  too.
+* Both levels carry spare cells (specification, Spare cells): 50 islands of
+  19 cells in each tile and 60 islands of 15 cells in the top, placed by
+  the global placement stage on a grid, with tied inputs, open outputs and
+  each island's scan flop in a compute chain. Every deleting, sizing or
+  buffering step skips them by the ``spare_`` prefix. The plan was reviewed
+  before the flow changed (design review, Spare-cell review).
+* The floorplan and scan check holds the spares' count, reach and
+  connections on the placed layouts in CI and on the final layouts in
+  ``make signoff``, and compares the tile's new LEF pins with release 1.2's
+  (``make floorplan-check-bad`` shows it failing on a placed tile with an
+  island taken out and with a spare input off its tie). ``make spare-hold``
+  times a used spare flop on scratch copies of the final layouts.
+* A repair that takes out the buffer behind an input port is now mended at
+  the end of each repair stage. The trial top TR27 had lost the one behind
+  ``scan_en`` and failed sign-off's port buffer rule (record: Spare cells and
+  the 1.3 base).
+* ``.ci/run`` sets ``CI_JOBS=8``.
+
+Sign-off
+~~~~~~~~
+
+The clean run of commit a90d0c4 (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and
+an empty home folder, 7,650 s) built T13 and TR28 and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT_TIMING FAIL: 2 misses, figures in build/figures/flat_timing.txt
+   MODEL_FLAT PASS: figures in build/figures/model_flat.txt
+   CLOCK_TREE PASS: figures in build/figures/clock_tree.txt
+   PINS PASS: 1003 pins and the size of kf_tile in build/kf_tile/views/kf_tile.lef as in tests/cases/kf_tile_pins_release_1_2.txt
+   FLOORPLAN kf_tile PASS: figures in build/figures/floorplan_kf_tile.txt
+   FLOORPLAN kf_top PASS: figures in build/figures/floorplan_kf_top.txt
+   SCAN kf_tile PASS: 96 chains, longest 70 flops
+   SCAN kf_top PASS: 97 chains, longest 631 flops
+
+and ended with status 2 for the flat timing check, which misses hold by
+2.5 ps at FF in both modes on one path from ``seed1_data[19]`` into the
+feeder (record: Spare cells and the 1.3 base). Release 1.3 is therefore not
+signed off; the miss stands on the pending list. On the same build ``make
+handoff`` and ``make handoff-readback`` passed (12 runs, worst difference
+0.5 ps), and ``make equiv-tile-final`` and ``make equiv-top-final`` proved
+the signed-off netlists, spares included, equal to the RTL.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a checkout of commit a90d0c4 with an empty build folder:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release   # tile, top, own checks
+   make handoff THREADS=4                           # the hand-off views with a manifest
+   make handoff-readback                            # each level timed from its views, against sign-off
+   make equiv-tile-final equiv-top-final
+   make spare-hold                                  # a used spare flop timed at FF
+
+Known limits
+~~~~~~~~~~~~
+
+* The flat timing miss above: the top's flow repairs the front inputs' hold
+  to 10 ps in the view with the tile models, which flat timing reads up to
+  8.4 ps lower at FF, and one path keeps only +5.9 ps there.
+* The spares have not been used by a fix; the metal-only fix stage and its
+  frozen configuration are specified, not built.
+* At the top the fourth spare island can be 79 um from a point of the rows.
+* A spare flop fed from a tile's chain inputs needs a fourth delay cell from
+  the next island.
+* The release 1.1 limits that the README lists as open (hold buffers over
+  the tile's aim, sampled DRC, typical-only SRAM views, surviving mutants)
+  hold for release 1.3 too.
 
 Release 1.2
 -----------

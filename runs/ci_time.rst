@@ -159,3 +159,32 @@ four processors. A step's failure was seen to end CI with an error once
 SIM_X_RUN=false``), with sim-x failed, floorplan-check failed unrun and
 ``ci: 1 passed, 2 failed``. A step name with no make target fails in the
 same way.
+
+Release 1.3 at CI_JOBS=8
+------------------------
+
+``.ci/run`` sets ``CI_JOBS=8``, and the figures above were taken at
+``CI_JOBS=4``. CI on commit 667ba81 (the spare cells in the layout steps
+and the floorplan check, the minimum track quality in the top's bench,
+coverage and mutants, and no ECO step), from a fresh clone with an empty
+home folder, passed all 11 steps in 1,199 s, one second under the aim of
+1,200 s. The clean run's last own check had ended before it started, and
+the machine ran nothing else heavy meanwhile.
+
+.. code-block:: text
+
+   PASS  101 s  layout-ci  (cpu 69 s)
+   PASS   87 s  equiv-tile  (cpu 70 s)
+   PASS  381 s  early-tile  (cpu 443 s)
+   PASS  528 s  bench-tile  (cpu 954 s)
+   PASS  645 s  top-place  (cpu 715 s)
+   PASS   27 s  floorplan-check  (cpu 25 s)
+   PASS  210 s  early-top  (cpu 499 s)
+   PASS 1199 s  bench-top  (cpu 3543 s)
+   ci: 1199 s in all
+   ci: 11 passed, 0 failed
+
+``bench-top`` sets the length as before: its 3,543 processor seconds at
+``-j 8`` now hold the new modules' mutants and cases too. With no margin
+left, a slower machine or a few more mutant proofs would take CI over the
+aim.

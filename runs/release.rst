@@ -1,6 +1,59 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 is judged by one clean ``make signoff`` with the release bars
+on the tile and the top, both laid out again with spare cells from the RTL
+that holds the minimum track quality.
+
+Clean run of a90d0c4 (S10 and TS7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit a90d0c4 was cloned afresh, with an empty build folder and an empty
+home folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on
+eight processors for 7,650 s and ended with exit status 2. Both sign-off
+runs passed; one own check failed.
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   MISS flat_timing_hold         -2.5 ps at FF func, TNS -2.5 ps
+   MISS flat_timing_hold         -2.5 ps at FF shift, TNS -2.5 ps
+   FLAT_TIMING FAIL: 2 misses, figures in build/figures/flat_timing.txt
+   MODEL_FLAT PASS: figures in build/figures/model_flat.txt
+   CLOCK_TREE PASS: figures in build/figures/clock_tree.txt
+   PINS PASS: 1003 pins and the size of kf_tile in build/kf_tile/views/kf_tile.lef as in tests/cases/kf_tile_pins_release_1_2.txt
+   FLOORPLAN kf_tile PASS: figures in build/figures/floorplan_kf_tile.txt
+   FLOORPLAN kf_top PASS: figures in build/figures/floorplan_kf_top.txt
+   SCAN kf_tile PASS: 96 chains, longest 70 flops
+   SCAN kf_top PASS: 97 chains, longest 631 flops
+
+The layouts equal the working build's T13 and TR28, whose figures the
+``--record`` runs wrote before the run, so every record item passed. The
+failing path and its cause are in the record Spare cells and the 1.3 base;
+the check lists are in runs/signoff/ (``kf_tile_a90d0c4.txt``,
+``kf_top_a90d0c4.txt``).
+
+On the clean run's own build, after the sign-off runs:
+
+* ``make handoff THREADS=4`` wrote the views of both levels in 1,024 s.
+  It ran with ``-o build/kf_tile/views/kf_tile.lef``: the views rule gave
+  the abstract an earlier time stamp than its timing model, so make would
+  have laid the top out again. Commit 667ba81 mends the rule. The tile's
+  LEF and Liberty views hold no spare cell; its netlist holds all 950, and
+  the top's netlist its 900.
+* ``make handoff-readback`` timed both levels from their views alone in
+  510 s: ``HANDOFF_READBACK PASS: 12 runs, worst difference 0.5 ps against
+  1.0 ps allowed``.
+* ``make equiv-tile-final`` and ``make equiv-top-final`` gave ``Verdict:
+  EQUIVALENT (exit 0)`` on the signed-off netlists with their spares.
+* ``make floorplan-check-bad`` and ``make spare-hold`` ran on the working
+  build of the same layouts (T13, TR28): the check failed both spoiled
+  copies as it must, and the hold table is in the specification.
+
 Release 1.2
 -----------
 

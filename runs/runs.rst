@@ -873,6 +873,50 @@ clocks.
      - 5321
      - 3.4%
      - 6047 hold buffers; commit 93433a7, the flow of TR10, built again (TR10 had 5,573)
+   * - T12
+     - kf_tile
+     - final
+     - +11.4
+     - 0
+     - +12.5
+     - not read
+     - 0
+     - 5607
+     - 7.1%
+     - RTL with the minimum track quality; 50 spare islands with LVT gates, 1535 hold buffers; sign-off in a working folder: all checks but record (wire length +3.0%), +12.2 / +12.9 ps (record: Spare cells and the 1.3 base)
+   * - TR27
+     - kf_top
+     - final, GDS
+     - +109.3
+     - 0
+     - +13.2
+     - not read
+     - 0
+     - 5227
+     - 5.6%
+     - RTL with the minimum track quality; 60 spare islands; T12's views; sign-off in a working folder: timing, DRC, LVS and IR pass, +115.3 / +7.3 ps; failed port_buffers (scan_en left bare by the repair stage) and record
+   * - T13
+     - kf_tile
+     - final
+     - +11.4
+     - 0
+     - +12.5
+     - not read
+     - 0
+     - 5607
+     - 7.1%
+     - T12 at 8 threads, the same layout; 1535 hold buffers; the release 1.3 tile; S10 of the clean run of a90d0c4, SIGNOFF PASS, +12.2 / +12.9 ps, proved equal to the RTL
+   * - TR28
+     - kf_top
+     - final, GDS
+     - +109.8
+     - 0
+     - +12.6
+     - not read
+     - 0
+     - 5225
+     - 5.1%
+     - TR27 with the bare ports buffered again after each repair (scan_en at the repair stage); 2539 hold buffers; T13's views; the release 1.3 block; TS7 of the clean run of a90d0c4, SIGNOFF PASS, +115.1 / +8.8 ps, proved equal to the RTL; flat timing misses hold by 2.5 ps at FF
 
 Layouts T4 to T11, TR13 to TR26 and TR10b are sorted by cause in the record
 Hold padding by cause. The netlists of T6 to T9 and TR17 to TR24 were not
@@ -885,6 +929,9 @@ The ECO layouts TE1 to TE7 start from the rebuilt TR26 and are timed by the
 ECO stage on the router's extraction at SS and FF. Their SLVT share counts
 the fill cells too, so it reads lower than the other rows. TE7's area is
 TR26's with the 56.4 um2 of its new cells.
+
+T12, TR27, T13 and TR28 carry the spare cells of release 1.3, which the
+area counts. Their hold buffers are counted on the final layouts.
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).

@@ -97,3 +97,84 @@ The layouts are the same at 6 and 8 threads for the tile (T12's flow
 figures, setup +11.4 ps, hold +12.5 ps, 35,967 cells, repeat exactly), and
 the top rebuilt with the port mend reads setup +109.8 ps, hold +12.6 ps and
 29,498 cells in the flow.
+
+Block clock skew
+----------------
+
+Release 1.1 recorded the block's skew at SS rising from 46.7 ps (TR25) to
+63.7 ps (TR26), with the earliest register in the feeder's FIFOs and the
+latest in a tile. On TR28 the own clock check reads 449.7 ps from the root
+to the latest register and 48.2 ps of skew at SS, and both ends of the
+spread are registers of the top:
+
+.. code-block:: text
+
+   EARLIEST {u_feeder.payload_stage[0][15]$_DFF_P_/CLK} 401.489868
+   LATEST {u_feeder.payload_stage[1][183]$_DFF_P_/CLK} 449.675568
+
+Both are payload stages of the feeder in the band, and both hang on the
+top's register tree, which they share down to its third level
+(``clkbuf_3_0_0_clk``, 203.1 ps at its output). Their eighth-level buffers
+still agree within 3 ps (336.5 and 333.5 ps). The difference is made in the
+last two stages, because the tree builder clusters sinks by place and not by
+load. The earliest register's ninth-level buffer drives 10 leaves (368.0 ps)
+and its leaf drives 7 sinks (401.0 ps); the latest register's ninth-level
+buffer drives 13 leaves (389.8 ps) and its leaf drives 24 sinks, the cluster
+limit (442.5 ps). At SS the tiles' registers lie inside that spread: each tile's
+insertion fell from 259.2 to 251.5 ps, and the trunk is balanced to the
+mean arrival of the top's registers. In TR26 the latest register was a
+tile's (468.2 ps); in TR28 no tile register sets either end.
+
+At FF the spread is 57.5 ps (41.2 ps in TR26): the earliest register is a
+tile's (``u_tile3/u_core.u_predict.stage2_vv[15]``, 252.5 ps) and the
+latest is the same feeder payload register (310.0 ps). The tiles' insertion
+shrinks more from SS to FF than the top's long leaves do.
+
+Release 1.2 against release 1.3
+-------------------------------
+
+Release 1.2's figures are TR26's (its released top, S9 and TS6 of the clean
+run of 1e83d81, T11 for the tile); release 1.3's come from S10 and TS7 of
+the clean run of a90d0c4 on T13 and TR28, and from the own checks and the
+flow on the same build.
+
+=============================================  ======================  ======================
+figure                                         1.2 (T11, TR26)         1.3 (T13, TR28)
+=============================================  ======================  ======================
+tile setup (SS) / hold (FF), sign-off          +23.1 / +8.9 ps         +12.2 / +12.9 ps
+top setup (SS) / hold (FF), sign-off           +120.5 / +10.1 ps       +115.1 / +8.8 ps
+flat timing, func SS setup / FF hold           +33.0 / +10.1 ps        +23.8 / -2.5 ps (miss)
+tile hold buffers (aim 1,200)                  1,724                   1,535
+top hold buffers (aim 3,500)                   2,592                   2,539
+tile placed cells, spares apart                35,084                  35,017 + 950 spares
+top placed cells, spares apart                 27,710                  28,598 + 900 spares
+block placed cells                             308,382                 317,234 (8,500 spares)
+spare area, tile / top                         none                    105.0 / 105.9 um2
+spare share of sign-off cell area              none                    1.9% / 2.1%
+tile utilization of its rows                   56.6%                   57.8%
+power at the sign-off workload, tile / block   13.35 / 157.69 mW       13.53 / 159.65 mW
+static IR drop, tile VDD / VSS                 0.21% / 0.22%           0.20% / 0.22%
+static IR drop, top VDD / VSS                  1.77% / 1.58%           1.76% / 1.58%
+tile insertion / skew (SS, worst tile)         259.2 / 30.1 ps         251.5 / 32.5 ps
+block root to flop / skew (SS)                 468.2 / 63.7 ps         449.7 / 48.2 ps
+block root to flop / skew (FF)                 300.7 / 40.8 ps         310.0 / 57.5 ps
+clock slew at TT, tile / top                   36.3 / 44.8 ps          36.5 / 41.4 ps
+scan chains, tile longest / block longest      69 / 626                70 / 631
+=============================================  ======================  ======================
+
+The block's power rose by 2.0 mW, 1.3% (the tile's by 0.19 mW, of which
+the 50 clocked spare flops and their leaves take part; the minimum track
+quality's logic and the top's own spare flops take the rest). The spare
+flops lengthen each tile chain by one flop at most.
+
+Flat timing misses hold by 2.5 ps at FF, in both modes, on one path from
+``seed1_data[19]`` to the feeder's seed input register
+``u_feeder.seed_data_in[47]``. The data path is the same in both views; the
+port budget is not. It counts from the register nearest the mean clock
+arrival, which over the flat block's 60,547 registers lies 8.4 ps earlier
+(227.5 ps at FF) than over the top with the tiles' views (235.9 ps), where
+the path keeps +5.9 ps. The top's flow repairs hold to 10 ps in that view
+on its own extraction, and sign-off reads the top's worst hold at +8.8 ps.
+The miss is on the pending list; the fix, a hold margin at the top's front
+inputs that covers the difference between the two references, has not been
+laid out yet.
