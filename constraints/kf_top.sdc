@@ -25,6 +25,14 @@ if {$kf_mode eq "shift"} {
 }
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty [expr {0.03 * $ring_period}] [get_clocks ring_clk]
+# The ring paths meet that hold uncertainty with long chains of delay
+# cells, which the layout flow's timer reads slower than sign-off does. The
+# flow's repairs set ::ring_hold_guard, a share of the uncertainty, to hold
+# the chains that much longer. Read without it, as sign-off reads it, the
+# file gives the uncertainty alone.
+if {[info exists ::ring_hold_guard]} {
+    set_clock_uncertainty -hold [expr {0.03 * $ring_period * (1 + $::ring_hold_guard)}] [get_clocks ring_clk]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -52,13 +60,30 @@ set_load 4 [all_outputs]
 # HITS, SEEDS AND CROSSING START
 source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
+
+# BLOCK REFERENCE
+# The compute ports' budgets count from the register nearest the mean clock
+# arrival over the registers that the timer sees. With the tile views those
+# are the top's own registers; timed flat, the tiles' registers, nearly nine
+# in ten of the block's, move the mean by several picoseconds, and at some
+# corners earlier. The layout flow estimates that shift and sets
+# ::port_reference_shift to {early late} in ps, the most negative and the
+# most positive over its corners, so that the layout meets each budget
+# against both means. Read without it, as sign-off reads it, the file gives
+# the budgets alone.
+set early_shift 0.0
+set late_shift 0.0
+if {[info exists ::port_reference_shift]} {
+    lassign $::port_reference_shift early_shift late_shift
+}
+# An input's delay takes the shift, an output's its negative.
 set front_inputs [get_ports {hit_* seed* bx_start}]
-set_input_delay {*}$compute -max 350 $front_inputs
-set_input_delay {*}$compute -min 0 $front_inputs
+set_input_delay {*}$compute -max [expr {350 + $late_shift}] $front_inputs
+set_input_delay {*}$compute -min [expr {0 + $early_shift}] $front_inputs
 
 # TRACKS
-set_output_delay {*}$compute -max 540 [get_ports trk_*]
-set_output_delay {*}$compute -min 0 [get_ports trk_*]
+set_output_delay {*}$compute -max [expr {540 - $early_shift}] [get_ports trk_*]
+set_output_delay {*}$compute -min [expr {0 - $late_shift}] [get_ports trk_*]
 
 # RING PORTS
 set ring [at_mean_arrival ring_clk]
@@ -78,10 +103,10 @@ for {set chain 0} {$chain < 96} {incr chain} {
     lappend compute_scan_out "scan_out\[$chain\]"
 }
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$compute -max $scan_budget [get_ports $compute_scan_in]
-set_input_delay {*}$compute -min 0 [get_ports $compute_scan_in]
-set_output_delay {*}$compute -max $scan_budget [get_ports $compute_scan_out]
-set_output_delay {*}$compute -min 0 [get_ports $compute_scan_out]
+set_input_delay {*}$compute -max [expr {$scan_budget + $late_shift}] [get_ports $compute_scan_in]
+set_input_delay {*}$compute -min [expr {0 + $early_shift}] [get_ports $compute_scan_in]
+set_output_delay {*}$compute -max [expr {$scan_budget - $early_shift}] [get_ports $compute_scan_out]
+set_output_delay {*}$compute -min [expr {0 - $late_shift}] [get_ports $compute_scan_out]
 
 set_input_delay {*}$ring -max $ring_budget [get_ports {scan_in[96]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[96]}]
@@ -91,8 +116,8 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[96]}]
 # scan_en is timed in the shift mode, where the tester takes 40% of the
 # period and the top's tree must reach the tile pins within half of it. Its
 # paths to the ring chain's flops are crossings and take the bound below.
-set_input_delay {*}$compute -max $scan_budget [get_ports scan_en]
-set_input_delay {*}$compute -min 0 [get_ports scan_en]
+set_input_delay {*}$compute -max [expr {$scan_budget + $late_shift}] [get_ports scan_en]
+set_input_delay {*}$compute -min [expr {0 + $early_shift}] [get_ports scan_en]
 
 # RESETS
 # rst_n and ring_rst_n are asynchronous at the pins and go straight into

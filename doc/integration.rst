@@ -449,6 +449,12 @@ corner (section Hand-off views).
 All outputs leave from registers. The budgets above were met with a
 ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF on every output.
 
+The mean arrival is the whole block's, tile registers included. Sign-off times
+the top with the tile views and so refers the compute ports to the mean of the
+top's own registers; the layout meets each compute port budget against both
+means (specification, section Clocking), and ``make flat-timing`` times them
+against the flat block's.
+
 Reset order
 -----------
 

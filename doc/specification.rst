@@ -504,7 +504,11 @@ synchronous reset through registered stages, because no ASAP7 scan flop has an
 asynchronous reset. A tile's ``rst_n`` pin takes the synchronized compute reset.
 The ring bridge keeps only its input register, the response FIFO's read side and
 the output register on ``ring_clk`` (116 flops), because the 600 ps hold
-uncertainty of that clock makes every ring-domain register costly. The request
+uncertainty of that clock makes every ring-domain register costly. Its hold is
+met with chains of up to 16 delay cells, whose delay the router's timer reads
+about 1.5% longer than sign-off does (layout TR29: 9.1 ps on the chain from
+``ring_in_valid``, which left 1.6 ps of the flow's 10 ps margin), so the top's
+repairs take that uncertainty 2% larger. The request
 word is loaded on every falling edge, half a period away from the edge that
 launches it at the port, and the output register's read address is chosen on the
 falling edge before each rising edge. Neither register therefore has an enable
@@ -590,6 +594,22 @@ clock distribution delivers the clock to the block's registers. The 540 ps outpu
 delay of the track port is therefore met by a registered output with about 400 ps
 to spare, whatever the insertion delay, as long as the track registers stay near
 the mean arrival.
+
+The mean is over all the block's registers, nearly nine in ten of them in the
+tiles. Sign-off and the top's layout time the top with the tile views, which
+hide the tiles' registers, so their reference is the top's own register nearest
+the mean of the top's registers alone. The two means part where the tiles' trees
+and the top's scale differently between corners: the trunk is balanced at SS,
+and on layout TR28 the flat block's reference came 8.4 ps earlier at FF, which
+left a seed input's hold 2.5 ps short in flat timing. The top's layout flow
+therefore repairs each compute port budget against both means. It estimates the
+block's mean at each corner from the top's registers and, for each tile, its
+clock pin's arrival plus the view's insertion delay midway between early and
+late, weighted by the tile's flops; an input's minimum delay and an output's
+maximum delay take the most negative shift from the reference over the corners,
+an input's maximum and an output's minimum the most positive. Sign-off reads the
+budgets as this section gives them, and flat timing judges them against the flat
+block's own reference.
 
 Tile boundary budgets: outputs reach the pin within 400 ps of the tile's mean
 clock arrival, and inputs get the rest of the period less setup and uncertainty.

@@ -10,6 +10,15 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/${eco_stage}_before.spef
 read_spef $results/${eco_stage}_before.spef
+# At the top the ports are repaired against the flat block's mean arrival as
+# well. Constraints read after the parasitics time loads wrongly until these
+# are read again.
+if {[llength $block_masters] > 0} {
+    source $flow_dir/top/query.tcl
+    source $flow_dir/top/clock.tcl
+    read_repair_constraints {slow fast}
+    read_spef $results/${eco_stage}_before.spef
+}
 puts [format "ECO %s before: setup %.1f ps, hold %.1f ps" $design \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -247,3 +247,76 @@ proc report_block_clock {tiles {corner ""}} {
         [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}] \
         [expr {max($top_late, $tile_late) - min($top_early, $tile_early)}]]
 }
+
+# REPAIR CONSTRAINTS
+# The top's repairs read the SDC with two flow settings that sign-off does
+# not take: the shift of the port budgets' reference below, and a guard on
+# the ring clock's hold uncertainty.
+#
+# BLOCK REFERENCE
+# The SDC counts the compute ports' budgets from the register nearest the
+# mean clock arrival over the registers that the timer sees: here the top's
+# own, since the tile views hide the tiles' registers. Timed flat, the
+# tiles' registers move that mean. In layout TR28 the flat block's reference
+# came 8.4 ps earlier at the fast corner, which left a seed input's hold,
+# repaired to its margin here, 2.5 ps short. The block's mean is estimated
+# from the top's registers and each tile's registers, at its pin's arrival
+# plus its view's insertion midway between early and late, weighted by the
+# flops of the tile's scan chains. The shift from the SDC's reference pin to
+# that mean at each corner goes to the SDC as ::port_reference_shift, the
+# most negative and the most positive.
+#
+# RING HOLD GUARD
+# The ring ports and the ring bridge meet the ring clock's hold uncertainty
+# of 600 ps with chains of up to 16 delay cells. On layout TR29's routed top,
+# with the same parasitics, the router's timer gave the chain from
+# ring_in_valid to the bridge 9.1 ps (1.4%) more delay than OpenSTA, which
+# left 1.6 ps of the 10 ps margin. The repairs take the uncertainty larger
+# by ring_hold_guard_share (settings), to cover twice that share.
+#
+# With both set, the constraints are read again.
+proc tile_register_count {} {
+    set channel [open $::env(TILE_CHAINS)]
+    set count 0
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} {
+            incr count [lindex $line 1]
+        }
+    }
+    close $channel
+    if {$count == 0} {
+        error "$::env(TILE_CHAINS) lists no flops"
+    }
+    return $count
+}
+
+proc read_repair_constraints {corners} {
+    set tiles [tiles_in_order]
+    set per_tile [tile_register_count]
+    set reference [at_mean_arrival clk]
+    set at [lsearch -exact $reference -reference_pin]
+    if {$at < 0} {
+        error "the compute clock's port budgets have no reference pin"
+    }
+    set pin [lindex $reference [expr {$at + 1}]]
+    set early 0.0
+    set late 0.0
+    foreach corner $corners {
+        set own [top_register_arrivals $corner]
+        set inner [tile_register_arrivals $tiles $corner]
+        set tile_count [expr {$per_tile * [llength $inner]}]
+        set block [expr {([llength $own] * [mean_arrival $own] + $tile_count * [mean_arrival $inner])
+                         / ([llength $own] + $tile_count)}]
+        lassign [clock_arrival $pin $corner] pin_early pin_late
+        set shift [expr {$block - ($pin_early + $pin_late) / 2}]
+        puts [format "PORTS kf_top %s: %d own and %d tile registers, block mean %.1f ps, reference %s at %.1f ps, shift %.1f ps" \
+            $corner [llength $own] $tile_count $block [get_full_name $pin] [expr {($pin_early + $pin_late) / 2}] $shift]
+        set early [expr {min($early, $shift)}]
+        set late [expr {max($late, $shift)}]
+    }
+    set ::port_reference_shift [list $early $late]
+    puts [format "PORTS kf_top budgets met against both means: inputs %+.1f ps early, %+.1f ps late" $early $late]
+    set ::ring_hold_guard $::ring_hold_guard_share
+    puts [format "PORTS kf_top ring clock hold uncertainty taken %.0f%% larger" [expr {100 * $::ring_hold_guard}]]
+    read_mode_constraints
+}

@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/top/query.tcl
+source $flow_dir/top/clock.tcl
 set ::clock_tree_built 1
 open_stage 8_repair_timing both
 
@@ -7,6 +9,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # ROUTES
 global_route -verbose -congestion_report_file $results/9_global_route_congestion.rpt
+estimate_parasitics -global_routing
+read_repair_constraints {slow fast}
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED ESTIMATES

@@ -8,6 +8,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# PORT BUDGETS
+# The ports are repaired against the flat block's mean arrival as well.
+read_repair_constraints {slow fast}
+estimate_parasitics -placement
+
 # REPAIR
 # The ring domain's hold uncertainty of 600 ps and the SRAM inputs' hold
 # times are met here, at the slow and the fast corner together. The ring

@@ -107,6 +107,7 @@ set clock_cluster_size 24
 set hold_margin        10.0       ;# ps, at the slow and the fast corner
 set route_setup_margin 15.0       ;# ps on global routes, against the 10 to 15 ps that sign-off reads worse
 set hold_delay_cells   {*/HB*xp67_ASAP7_75t_R}
+set ring_hold_guard_share 0.02  ;# of ring_clk's hold uncertainty, for the timer's delay-cell chains
 
 # ECO
 set eco_input        10_detail_route
