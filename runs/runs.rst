@@ -917,6 +917,28 @@ clocks.
      - 5225
      - 5.1%
      - TR27 with the bare ports buffered again after each repair (scan_en at the repair stage); 2539 hold buffers; T13's views; the release 1.3 block; TS7 of the clean run of a90d0c4, SIGNOFF PASS, +115.1 / +8.8 ps, proved equal to the RTL; flat timing misses hold by 2.5 ps at FF
+   * - TR29
+     - kf_top
+     - final
+     - +85.5
+     - 0
+     - +9.4
+     - not read
+     - 0
+     - 5198
+     - 4.5%
+     - TR28 from its clock tree, with the compute ports repaired against the flat block's mean arrival as well (shift -12.9 ps at FF at the repair stage, -10.6 ps at the ECO); flat hold at FF +1.6 ps, on the ring input's delay-cell chain, which the router's timer read at +11.0 ps (record: Flat timing reference)
+   * - TR30
+     - kf_top
+     - final
+     - +110.0
+     - 0
+     - +11.3
+     - not read
+     - 0
+     - 5224
+     - 4.7%
+     - TR29 with the ring clock's hold uncertainty taken 2% larger by the repairs; 2681 hold buffers; flat hold at FF +10.0 ps, model view +13.4 ps, timed in OpenSTA on the router's extraction (record: Flat timing reference)
 
 Layouts T4 to T11, TR13 to TR26 and TR10b are sorted by cause in the record
 Hold padding by cause. The netlists of T6 to T9 and TR17 to TR24 were not
