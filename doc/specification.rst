@@ -757,7 +757,7 @@ registers on other clock leaves within 20 um (tile) or 40 um (top), and the
 flop nearest an input port or a tile output from that pin, through none to
 all three of its island's delay cells. The new nets have no wires, so the
 data arrives early and the slack errs low. On the release layouts T13 and
-TR28 the worst hold slack over both modes at SS and FF was (ps):
+TR30 the worst hold slack over both modes at SS and FF was (ps):
 
 .. list-table:: Hold of a used spare flop
    :header-rows: 1
@@ -782,33 +782,36 @@ TR28 the worst hold slack over both modes at SS and FF was (ps):
      - +6.4 to +13.6
    * - register on another leaf (worst of 106 within 40 um)
      - top
-     - +39.8
-     - +91.3
-     - +132.0
-     - +142.5
+     - +39.0
+     - +90.9
+     - +131.6
+     - +141.9
    * - tile output ``u_tile7/tout_data``
      - top
-     - +5.8
-     - +49.1
-     - +85.8
-     - +94.7
+     - +6.1
+     - +49.3
+     - +86.1
+     - +95.2
    * - tile output ``u_tile0/hout_data``
      - top
-     - +65.5
-     - +124.0
-     - +162.9
-     - +172.5
+     - +67.9
+     - +127.0
+     - +165.8
+     - +175.2
    * - hit and seed inputs
      - top
-     - -45.2 to -37.6
-     - +10.7 to +14.9
-     - +47.4 to +52.5
-     - +57.1 to +62.2
+     - -43.9 to -36.2
+     - +12.0 to +16.2
+     - +48.8 to +53.9
+     - +58.4 to +63.6
 
 A used spare flop fed from a register on another leaf therefore meets hold
 at FF without a delay cell, and the flow's 10 ps hold margin is kept from one
 ``HB4xp67`` on. The tile's chain inputs need all three and, for the flow's
-margin, a fourth from the next island.
+margin, a fourth from the next island. The hit and seed inputs are timed here
+against the top's own mean clock arrival, as sign-off times them; against the
+flat block's, which the top's repairs also meet (section Clocking), they have
+about 11 ps less at FF, so a spare flop behind them takes two ``HB4xp67``.
 
 Fixes on ``ring_clk`` paths are outside the spares' scope. The ring domain's
 600 ps hold uncertainty needs about eight delay cells a pin (TR26: 948 on 114
@@ -848,9 +851,9 @@ spare of each master within the plan's distance.
      - 2.2% of 4,835 um2
 
 ``make spare-reach`` measures the reach on the final layouts. On the
-release layouts (T13, TR28) every point of the tile's rows has four islands
-(36 RVT and 16 LVT gates, four flops) within 31 um, and the nearest within
-15 um. At the top, where the rows are long and thin, the second island is
+release layouts (T13, TR30; TR30's spares stand as on TR28) every point of
+the tile's rows has four islands (36 RVT and 16 LVT gates, four flops)
+within 31 um, and the nearest within 15 um. At the top, where the rows are long and thin, the second island is
 within 48 um and the fourth within 79 um of every point. The densest areas
 are better served: the merge unit has seven islands within 40 um of its
 centre (the fourth at 23 um), the feeder three (the fourth at 41 um) and
