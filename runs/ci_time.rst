@@ -188,3 +188,27 @@ the machine ran nothing else heavy meanwhile.
 ``-j 8`` now hold the new modules' mutants and cases too. With no margin
 left, a slower machine or a few more mutant proofs would take CI over the
 aim.
+
+CI on commit b02114a (the top's repairs against the flat block's mean
+arrival; CI's steps lay the top out only to detailed placement, so only
+the SDC and the tile's ECO script changed under them), from a fresh clone
+with an empty home folder, held to processors 0 to 7 while a clean ``make
+signoff`` ran its tile sign-off on processors 8 to 14, passed all 11 steps
+in 1,124 s:
+
+.. code-block:: text
+
+   PASS  132 s  layout-ci  (cpu 75 s)
+   PASS   95 s  equiv-tile  (cpu 76 s)
+   PASS  297 s  early-tile  (cpu 402 s)
+   PASS  517 s  bench-tile  (cpu 891 s)
+   PASS  565 s  top-place  (cpu 613 s)
+   PASS   15 s  floorplan-check  (cpu 15 s)
+   PASS  180 s  early-top  (cpu 431 s)
+   PASS 1124 s  bench-top  (cpu 3456 s)
+   ci: 1124 s in all
+   ci: 11 passed, 0 failed
+
+The 75 s against 667ba81 come with 87 fewer processor seconds in
+``bench-top``, whose proofs vary from run to run; the margin under the aim
+is still only about 6%.
