@@ -7,8 +7,8 @@ registers are in the interface document (Kalman track finder: interface), and
 the function in the specification.
 
 Figures name the run that made them. The hand-off views of release 1.3
-come from the layouts T13 (the tile) and TR28 (the block), described in the
-run table and signed off in the clean run of commit a90d0c4 (S10 and TS7,
+come from the layouts T13 (the tile) and TR30 (the block), described in the
+run table and signed off in the clean run of commit 340abe2 (S11 and TS8,
 record: Release runs). They hold the minimum track quality and the spare
 cells (Spare cells, below), and keep release 1.2's outlines and pins. The
 figures below that name T11 and TR26 come from release 1.1's layouts and

@@ -12,7 +12,7 @@ Release 1.0 predates ``SIGNOFF_FLAGS``, so its release bars come from
 =======  =======  ===============================================================
 release  commit   command
 =======  =======  ===============================================================
-1.3      a90d0c4  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+1.3      340abe2  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.2      1e83d81  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.1      d27aa4a  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.0      4434393  ``make signoff THREADS=8``, then ``make signoff-release THREADS=8``
@@ -32,8 +32,8 @@ track quality is part of the RTL, and both levels are laid out again from
 it, each with islands of spare cells for fixes with metal masks alone. The
 tile keeps release 1.2's outline, pins and pin order exactly, and the block
 its outline, macro places, power grid and bump plan. The layouts are T13
-(the tile) and TR28 (the block), signed off from one clean run of commit
-a90d0c4.
+(the tile) and TR30 (the block), signed off from one clean run of commit
+340abe2.
 
 What changed since 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -62,19 +62,26 @@ What changed since 1.2
   ``scan_en`` and failed sign-off's port buffer rule (record: Spare cells and
   the 1.3 base).
 * ``.ci/run`` sets ``CI_JOBS=8``.
+* The top's repair stages meet the compute ports' budgets against the
+  whole block's mean clock arrival as well as against the top's own, which
+  sign-off reads (specification, section Clocking), and take the ring
+  clock's hold uncertainty 2% larger for the delay-cell chains that meet
+  it. The first clean run, of commit a90d0c4 on T13 and TR28, had missed
+  flat timing by 2.5 ps of hold at FF on a seed input (record: Flat timing
+  reference).
 
 Sign-off
 ~~~~~~~~
 
-The clean run of commit a90d0c4 (``make signoff THREADS=8
+The clean run of commit 340abe2 (``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and
-an empty home folder, 7,650 s) built T13 and TR28 and gave:
+an empty home folder, 8,643 s, exit status 0) built T13 and TR30 and gave:
 
 .. code-block:: text
 
    SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   FLAT_TIMING FAIL: 2 misses, figures in build/figures/flat_timing.txt
+   FLAT_TIMING PASS: figures in build/figures/flat_timing.txt
    MODEL_FLAT PASS: figures in build/figures/model_flat.txt
    CLOCK_TREE PASS: figures in build/figures/clock_tree.txt
    PINS PASS: 1003 pins and the size of kf_tile in build/kf_tile/views/kf_tile.lef as in tests/cases/kf_tile_pins_release_1_2.txt
@@ -83,18 +90,15 @@ an empty home folder, 7,650 s) built T13 and TR28 and gave:
    SCAN kf_tile PASS: 96 chains, longest 70 flops
    SCAN kf_top PASS: 97 chains, longest 631 flops
 
-and ended with status 2 for the flat timing check, which misses hold by
-2.5 ps at FF in both modes on one path from ``seed1_data[19]`` into the
-feeder (record: Spare cells and the 1.3 base). Release 1.3 is therefore not
-signed off; the miss stands on the pending list. On the same build ``make
-handoff`` and ``make handoff-readback`` passed (12 runs, worst difference
-0.5 ps), and ``make equiv-tile-final`` and ``make equiv-top-final`` proved
-the signed-off netlists, spares included, equal to the RTL.
+On the same build ``make handoff`` and ``make handoff-readback`` passed,
+and ``make equiv-tile-final`` and ``make equiv-top-final`` proved the
+signed-off netlists, spares included, equal to the RTL (record: Release
+runs, section Release 1.3).
 
 Rebuilding release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From a checkout of commit a90d0c4 with an empty build folder:
+From a checkout of commit 340abe2 with an empty build folder:
 
 .. code-block:: sh
 
@@ -107,9 +111,9 @@ From a checkout of commit a90d0c4 with an empty build folder:
 Known limits
 ~~~~~~~~~~~~
 
-* The flat timing miss above: the top's flow repairs the front inputs' hold
-  to 10 ps in the view with the tile models, which flat timing reads up to
-  8.4 ps lower at FF, and one path keeps only +5.9 ps there.
+* Sign-off judges the compute ports against the top's own mean clock
+  arrival; the whole block's, which the repairs estimate from the tile
+  views, is judged by ``make flat-timing`` alone.
 * The spares have not been used by a fix; the metal-only fix stage and its
   frozen configuration are specified, not built.
 * At the top the fourth spare island can be 79 um from a point of the rows.

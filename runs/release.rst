@@ -8,6 +8,67 @@ Release 1.3 is judged by one clean ``make signoff`` with the release bars
 on the tile and the top, both laid out again with spare cells from the RTL
 that holds the minimum track quality.
 
+Clean run of 340abe2 (S11 and TS8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 340abe2 was cloned afresh, with an empty build folder and an empty
+home folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran for
+8,643 s and ended with exit status 0. For about 20 minutes of the tile's
+sign-off it was held to seven processors while CI ran on eight others
+(record: CI run time). Both sign-off runs and every own check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT_TIMING PASS: figures in build/figures/flat_timing.txt
+   MODEL_FLAT PASS: figures in build/figures/model_flat.txt
+   CLOCK_TREE PASS: figures in build/figures/clock_tree.txt
+   PINS PASS: 1003 pins and the size of kf_tile in build/kf_tile/views/kf_tile.lef as in tests/cases/kf_tile_pins_release_1_2.txt
+   FLOORPLAN kf_tile PASS: figures in build/figures/floorplan_kf_tile.txt
+   FLOORPLAN kf_top PASS: figures in build/figures/floorplan_kf_top.txt
+   SCAN kf_tile PASS: 96 chains, longest 70 flops
+   SCAN kf_top PASS: 97 chains, longest 631 flops
+
+The tile's DEF equals T13's of the clean run of a90d0c4 byte for byte, and
+the top's equals the working build's TR30 (MD5 55d2b36c...). Every record
+item passed against runs/signoff.csv, which holds TR28's figures: the top's
+hold slack moved from +8.8 to +13.4 ps, its placed cells from 29,498 to
+29,639 (+0.5%) and its power by less than 0.01 mW. The check lists are in
+runs/signoff/ (``kf_tile_340abe2.txt``, ``kf_top_340abe2.txt``).
+
+=========================================  ==================  ==================
+figure                                     TS7 (TR28)          TS8 (TR30)
+=========================================  ==================  ==================
+top setup (SS) / hold (FF), sign-off       +115.1 / +8.8 ps    +115.0 / +13.4 ps
+flat timing, func SS setup / FF hold       +23.8 / -2.5 ps     +23.8 / +10.0 ps
+flat timing, shift FF hold                 -2.5 ps             +10.0 ps
+model against flat, worst difference       1.9 ps              1.9 ps
+block root to flop / skew (SS)             449.7 / 48.2 ps     444.4 / 43.9 ps
+block root to flop / skew (FF)             310.0 / 57.5 ps     306.2 / 54.5 ps
+top hold buffers                           2,539               2,681
+top placed cells                           29,498              29,639
+top wire length                            435,737 um          435,801 um
+block power at the sign-off workload       159.65 mW           159.65 mW
+=========================================  ==================  ==================
+
+On the clean run's own build, after the sign-off runs:
+
+* ``make handoff THREADS=4`` wrote the views of both levels in 807 s,
+  without ``-o``: no layout stage ran again. The tile's LEF and Liberty
+  views hold no spare cell; the netlists hold all 950 of the tile's and
+  the top's 900 (ties included). The top's hand-off SDC gives the port
+  budgets and the ring clock's 600 ps uncertainty unshifted, as sign-off
+  reads them.
+* ``make handoff-readback`` timed both levels from their views alone in
+  536 s: ``HANDOFF_READBACK PASS: 12 runs, worst difference 0.4 ps against
+  1.0 ps allowed``.
+* ``make equiv-tile-final`` and ``make equiv-top-final`` gave ``Verdict:
+  EQUIVALENT (exit 0)`` on the signed-off netlists with their spares.
+* ``make spare-hold`` and ``make spare-reach`` gave the figures of the
+  specification's spare plan (the top's hold figures from TR30; the reach
+  is TR28's, since the spares stand where they stood).
+
 Clean run of a90d0c4 (S10 and TS7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

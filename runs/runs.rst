@@ -905,7 +905,7 @@ clocks.
      - 0
      - 5607
      - 7.1%
-     - T12 at 8 threads, the same layout; 1535 hold buffers; the release 1.3 tile; S10 of the clean run of a90d0c4, SIGNOFF PASS, +12.2 / +12.9 ps, proved equal to the RTL
+     - T12 at 8 threads, the same layout; 1535 hold buffers; the release 1.3 tile; S10 of the clean run of a90d0c4 and S11 of the clean run of 340abe2, SIGNOFF PASS, +12.2 / +12.9 ps, proved equal to the RTL
    * - TR28
      - kf_top
      - final, GDS
@@ -916,7 +916,7 @@ clocks.
      - 0
      - 5225
      - 5.1%
-     - TR27 with the bare ports buffered again after each repair (scan_en at the repair stage); 2539 hold buffers; T13's views; the release 1.3 block; TS7 of the clean run of a90d0c4, SIGNOFF PASS, +115.1 / +8.8 ps, proved equal to the RTL; flat timing misses hold by 2.5 ps at FF
+     - TR27 with the bare ports buffered again after each repair (scan_en at the repair stage); 2539 hold buffers; T13's views; TS7 of the clean run of a90d0c4, SIGNOFF PASS, +115.1 / +8.8 ps, proved equal to the RTL; flat timing misses hold by 2.5 ps at FF
    * - TR29
      - kf_top
      - final
@@ -930,7 +930,7 @@ clocks.
      - TR28 from its clock tree, with the compute ports repaired against the flat block's mean arrival as well (shift -12.9 ps at FF at the repair stage, -10.6 ps at the ECO); flat hold at FF +1.6 ps, on the ring input's delay-cell chain, which the router's timer read at +11.0 ps (record: Flat timing reference)
    * - TR30
      - kf_top
-     - final
+     - final, GDS
      - +110.0
      - 0
      - +11.3
@@ -938,7 +938,7 @@ clocks.
      - 0
      - 5224
      - 4.7%
-     - TR29 with the ring clock's hold uncertainty taken 2% larger by the repairs; 2681 hold buffers; flat hold at FF +10.0 ps, model view +13.4 ps, timed in OpenSTA on the router's extraction (record: Flat timing reference)
+     - TR29 with the ring clock's hold uncertainty taken 2% larger by the repairs; 2681 hold buffers; flat hold at FF +10.0 ps, model view +13.4 ps, timed in OpenSTA on the router's extraction (record: Flat timing reference); the release 1.3 block, whose DEF the clean run of 340abe2 built again byte for byte: TS8, SIGNOFF PASS, +115.0 / +13.4 ps, flat timing +23.8 / +10.0 ps, proved equal to the RTL
 
 Layouts T4 to T11, TR13 to TR26 and TR10b are sorted by cause in the record
 Hold padding by cause. The netlists of T6 to T9 and TR17 to TR24 were not
@@ -952,8 +952,8 @@ ECO stage on the router's extraction at SS and FF. Their SLVT share counts
 the fill cells too, so it reads lower than the other rows. TE7's area is
 TR26's with the 56.4 um2 of its new cells.
 
-T12, TR27, T13 and TR28 carry the spare cells of release 1.3, which the
-area counts. Their hold buffers are counted on the final layouts.
+T12, TR27, T13 and TR28 to TR30 carry the spare cells of release 1.3,
+which the area counts. Their hold buffers are counted on the final layouts.
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).

@@ -130,25 +130,33 @@ tile's (``u_tile3/u_core.u_predict.stage2_vv[15]``, 252.5 ps) and the
 latest is the same feeder payload register (310.0 ps). The tiles' insertion
 shrinks more from SS to FF than the top's long leaves do.
 
+TR30, the released top, keeps TR28's tree (only the repairs after it
+changed), and the same registers set both ends in the clean run of
+340abe2: 400.5 and 444.4 ps at SS (43.9 ps of skew), 251.7 and 306.2 ps at
+FF (54.5 ps). That the tiles' registers come earlier than the top's at FF
+is also why the flat block's mean clock arrival lies earlier than the
+top's own there (record: Flat timing reference).
+
 Release 1.2 against release 1.3
 -------------------------------
 
 Release 1.2's figures are TR26's (its released top, S9 and TS6 of the clean
-run of 1e83d81, T11 for the tile); release 1.3's come from S10 and TS7 of
-the clean run of a90d0c4 on T13 and TR28, and from the own checks and the
-flow on the same build.
+run of 1e83d81, T11 for the tile); release 1.3's come from S11 and TS8 of
+the clean run of 340abe2 on T13 and TR30, and from the own checks and the
+flow on the same build. TR28, the top of the first clean run (a90d0c4),
+differs from TR30 only in the repairs after the clock tree.
 
 =============================================  ======================  ======================
-figure                                         1.2 (T11, TR26)         1.3 (T13, TR28)
+figure                                         1.2 (T11, TR26)         1.3 (T13, TR30)
 =============================================  ======================  ======================
 tile setup (SS) / hold (FF), sign-off          +23.1 / +8.9 ps         +12.2 / +12.9 ps
-top setup (SS) / hold (FF), sign-off           +120.5 / +10.1 ps       +115.1 / +8.8 ps
-flat timing, func SS setup / FF hold           +33.0 / +10.1 ps        +23.8 / -2.5 ps (miss)
+top setup (SS) / hold (FF), sign-off           +120.5 / +10.1 ps       +115.0 / +13.4 ps
+flat timing, func SS setup / FF hold           +33.0 / +10.1 ps        +23.8 / +10.0 ps
 tile hold buffers (aim 1,200)                  1,724                   1,535
-top hold buffers (aim 3,500)                   2,592                   2,539
+top hold buffers (aim 3,500)                   2,592                   2,681
 tile placed cells, spares apart                35,084                  35,017 + 950 spares
-top placed cells, spares apart                 27,710                  28,598 + 900 spares
-block placed cells                             308,382                 317,234 (8,500 spares)
+top placed cells, spares apart                 27,710                  28,739 + 900 spares
+block placed cells                             308,382                 317,375 (8,500 spares)
 spare area, tile / top                         none                    105.0 / 105.9 um2
 spare share of sign-off cell area              none                    1.9% / 2.1%
 tile utilization of its rows                   56.6%                   57.8%
@@ -156,9 +164,9 @@ power at the sign-off workload, tile / block   13.35 / 157.69 mW       13.53 / 1
 static IR drop, tile VDD / VSS                 0.21% / 0.22%           0.20% / 0.22%
 static IR drop, top VDD / VSS                  1.77% / 1.58%           1.76% / 1.58%
 tile insertion / skew (SS, worst tile)         259.2 / 30.1 ps         251.5 / 32.5 ps
-block root to flop / skew (SS)                 468.2 / 63.7 ps         449.7 / 48.2 ps
-block root to flop / skew (FF)                 300.7 / 40.8 ps         310.0 / 57.5 ps
-clock slew at TT, tile / top                   36.3 / 44.8 ps          36.5 / 41.4 ps
+block root to flop / skew (SS)                 468.2 / 63.7 ps         444.4 / 43.9 ps
+block root to flop / skew (FF)                 300.7 / 40.8 ps         306.2 / 54.5 ps
+clock slew at TT, tile / top                   36.3 / 44.8 ps          36.5 / 42.9 ps
 scan chains, tile longest / block longest      69 / 626                70 / 631
 =============================================  ======================  ======================
 
@@ -167,14 +175,11 @@ the 50 clocked spare flops and their leaves take part; the minimum track
 quality's logic and the top's own spare flops take the rest). The spare
 flops lengthen each tile chain by one flop at most.
 
-Flat timing misses hold by 2.5 ps at FF, in both modes, on one path from
-``seed1_data[19]`` to the feeder's seed input register
-``u_feeder.seed_data_in[47]``. The data path is the same in both views; the
-port budget is not. It counts from the register nearest the mean clock
-arrival, which over the flat block's 60,547 registers lies 8.4 ps earlier
-(227.5 ps at FF) than over the top with the tiles' views (235.9 ps), where
-the path keeps +5.9 ps. The top's flow repairs hold to 10 ps in that view
-on its own extraction, and sign-off reads the top's worst hold at +8.8 ps.
-The miss is on the pending list; the fix, a hold margin at the top's front
-inputs that covers the difference between the two references, has not been
-laid out yet.
+In the first clean run (a90d0c4, TR28) flat timing missed hold by 2.5 ps
+at FF, in both modes, on one path from ``seed1_data[19]`` to the feeder's
+seed input register ``u_feeder.seed_data_in[47]``. The port budget counts
+from the register nearest the mean clock arrival, which over the flat
+block's 60,547 registers lay 8.4 ps earlier (227.5 ps at FF) than over the
+top with the tiles' views (235.9 ps), where the path kept +5.9 ps. The
+top's repairs now meet the compute ports' budgets against both means, and
+TR30 keeps +10.0 ps flat (record: Flat timing reference).
