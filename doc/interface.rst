@@ -260,6 +260,10 @@ Top registers (node 0)
      - minimum track quality, 0 to 255 (a write outside the range has status 1 and leaves it unchanged)
      - read, write
      - 0
+   * - 0x002
+     - hit quality check enable in bit 0 (release 1.4)
+     - read, write
+     - 0
    * - 0x010 .. 0x015
      - hits received, streams own1, own2, own3, nbr1, nbr2, nbr3
      - read
@@ -338,6 +342,54 @@ Release 1.2 added both registers. With the minimum at 0 every port behaves
 cycle for cycle as in release 1.1, except that reads of 0x001 and 0x025 and
 writes of 0 to 255 to 0x001 complete with status 0, where release 1.1 gave
 them status 1.
+
+Hit quality check
+~~~~~~~~~~~~~~~~~
+
+The station link receivers mark a hit whose link word failed its check with a
+quality field (bits 3:0) of 0. With the check enabled (bit 0 of 0x002 at 1),
+a valid hit with quality 0 is handled as a ninth hit of its crossing: it is
+counted at 0x010 to 0x015 as received and at 0x018 to 0x01D as dropped, gets
+no index, is not kept and reaches no tile. The k-th valid hit of a stream in
+a crossing that passes the check gets index k, so a stream can deliver eight
+good hits among more than eight valid words. A hit with quality 1 to 15, and
+every hit while the check is disabled, is handled as in release 1.3. Before
+the first ``bx_start`` every hit is ignored, whatever its quality.
+
+A write to 0x002 takes bit 0 of the data field and ignores the others, and
+completes with status 0. A read completes with status 0 and carries the
+enable in bit 0, and returns bits 31:1 of the data field as the request sent
+them. Software should send those bits at 0. The register belongs to node 0
+alone: a word for a tile at 0x002 reaches that tile, and 0x003 stays
+unmapped.
+
+Each hit is judged against the enable in the cycle in which its stream takes
+it, the cycle after the hit is at the ports. Node 0 applies a write in the
+cycle after it answers it, so a write that node 0 answers in cycle m judges
+every hit at the ports in cycle m or later, and the hits up to cycle m - 1
+are judged with the old value.
+
+Counted at the ring pins, node 0 answers a write taken at a ``ring_clk`` edge
+in the fifth or sixth ``clk`` cycle that begins after that edge, as for the
+minimum track quality. Let t(n) be the time of the ``clk`` edge at the port
+that begins cycle n, in which a hit is at the ports. With ideal clocks, a
+write taken at a ``ring_clk`` edge at or before t(n - 5) judges that hit, one
+taken after t(n - 4) does not, and one taken in between can land either way.
+In the layout the window of either landing widens to the edges after
+t(n - 6) and at or before t(n - 3).
+
+``rst_n`` clears the enable, and during the reset the bridge answers a read
+or write of 0x002 itself, as for every address, so the write is not applied.
+``ring_rst_n`` alone leaves the enable as it is: a write of 0x002 that is
+already inside the compute-domain ring when the ring reset begins is applied,
+and its answer is dropped.
+
+With the enable at 0 every port behaves cycle for cycle as in release 1.3,
+except that reads and writes of 0x002 that node 0 answers complete with
+status 0 where release 1.3 gave status 1, and a read of 0x002 carries the
+enable in bit 0. The latency of 93 cycles, the throughput of eight seeds a
+crossing and the spread of zero over tile slots hold with the check on and
+off.
 
 Tile registers (node k + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,7 +474,7 @@ Resets
      - during the reset
    * - ``rst_n``
      - 80 ns
-     - crossing counter (the next ``bx_start`` restarts it), hit counts, seed valid bits, every pipeline, merge, tables (reset values), A, the minimum track quality, counters
+     - crossing counter (the next ``bx_start`` restarts it), hit counts, seed valid bits, every pipeline, merge, tables (reset values), A, the minimum track quality, the hit quality check enable, counters
      - hits, seeds and ``bx_start`` are ignored; the bridge answers every ring request itself, as below
    * - ``ring_rst_n``
      - 80 ns
