@@ -37,6 +37,13 @@ hold slack moved from +8.8 to +13.4 ps, its placed cells from 29,498 to
 29,639 (+0.5%) and its power by less than 0.01 mW. The check lists are in
 runs/signoff/ (``kf_tile_340abe2.txt``, ``kf_top_340abe2.txt``).
 
+runs/signoff.csv now holds the figures of this run: the tile's rows were
+already T13's, and the top's rows were written from the top's report of
+this run (hold +13.4 ps, power 159.65 mW, wire 435,801 um). The sign-off
+command writes the file with ``--record``, which a whole run of 76 minutes
+would have repeated, so the top's values were copied from its
+``report.json`` instead.
+
 =========================================  ==================  ==================
 figure                                     TS7 (TR28)          TS8 (TR30)
 =========================================  ==================  ==================

@@ -17,17 +17,17 @@ kf_tile,wire_length_um,222373
 kf_top,bench_latency_cycles,93
 kf_top,bench_latency_spread_cycles,0
 kf_top,bench_seeds_per_crossing,8
-kf_top,cell_area_um2,4996.87
+kf_top,cell_area_um2,4996.23
 kf_top,core_area_um2,159246
 kf_top,die_area_um2,163259
 kf_top,excepted_endpoints,883
 kf_top,exceptions,9
-kf_top,hold_slack_ns,0.008751
+kf_top,hold_slack_ns,0.013444
 kf_top,max_delays_ns,15.998
 kf_top,period_ns,0.998
-kf_top,power_mw,157.81
-kf_top,setup_slack_ns,0.115074
+kf_top,power_mw,159.651
+kf_top,setup_slack_ns,0.115
 kf_top,synth_cells,21143
 kf_top,timed_endpoints,46351
 kf_top,width_over_height,3
-kf_top,wire_length_um,435737
+kf_top,wire_length_um,435801
