@@ -32,7 +32,7 @@ spare_0_nand2x1_r_1 A eco_check_read_n  # spare_0_tie_net, data bit 0 as before 
 spare_0_nand2x1_r_1 B _14510_  # spare_0_tie_net, data bit 0 as before unless 0x002 is read
 spare_0_nand2x1_r_1 Y eco_check_data_keep_n  # open, data bit 0 as before unless 0x002 is read
 spare_0_oai21x1_r_0 A1 eco_check_read_n  # spare_0_tie_net, data bit 0: the enable on a read of 0x002
-spare_0_oai21x1_r_0 A2 spare_1_sdfhx1_r_0_scan_out  # spare_0_tie_net, data bit 0: the enable on a read of 0x002
+spare_0_oai21x1_r_0 A2 eco_check_enable_n  # spare_0_tie_net, data bit 0: the enable on a read of 0x002
 spare_0_oai21x1_r_0 B eco_check_data_keep_n  # spare_0_tie_net, data bit 0: the enable on a read of 0x002
 spare_0_oai21x1_r_0 Y eco_check_data_0  # open, data bit 0: the enable on a read of 0x002
 u_ring_node.ring_out_data[0]$_DFF_P_ D eco_check_data_0  # _14510_, data bit 0 of the answer
@@ -52,6 +52,8 @@ spare_1_nor2x1_r_0 Y eco_check_next  # open, synchronous reset from node 0's reg
 spare_1_sdfhx1_r_0 D eco_check_next  # spare_1_tie_net, the enable register, QN the enable inverted
 spare_1_invx1_r_0 A spare_1_sdfhx1_r_0_scan_out  # spare_1_tie_net, the enable
 spare_1_invx1_r_0 Y eco_check_enable  # open, the enable
+spare_1_invx1_r_1 A eco_check_enable  # spare_1_tie_net, the enable inverted, for the answer at island 0
+spare_1_invx1_r_1 Y eco_check_enable_n  # open, the enable inverted, for the answer at island 0
 spare_1_bufx12f_r_0 A eco_check_enable  # spare_1_tie_net, repeater of the enable
 spare_1_bufx12f_r_0 Y eco_check_enable_east  # open, repeater of the enable
 spare_21_bufx12f_r_0 A eco_check_enable_east  # spare_21_tie_net, repeater of the enable
@@ -156,9 +158,9 @@ _32857_ C eco_valid_5_n  # _06390_, stream 5 take condition
 # Spares used, by master and island
 # AOI21x1_ASAP7_75t_R: 6 (4, 5, 22, 23, 33, 34)
 # BUFx12f_ASAP7_75t_R: 5 (1, 21, 24, 25, 37)
-# INVx1_ASAP7_75t_R: 4 (1, 23, 33, 34)
+# INVx1_ASAP7_75t_R: 5 (1, 1, 23, 33, 34)
 # NAND2x1_ASAP7_75t_R: 19 (0, 0, 1, 1, 14, 14, 17, 22, 22, 24, 24, 25, 25, 33, 33, 34, 34, 37, 37)
 # NOR2x1_ASAP7_75t_R: 12 (0, 0, 1, 14, 14, 17, 22, 24, 25, 33, 34, 37)
 # OAI21x1_ASAP7_75t_R: 2 (0, 1)
 # SDFHx1_ASAP7_75t_R: 1 (1)
-# 49 spare cells
+# 50 spare cells

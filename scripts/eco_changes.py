@@ -82,7 +82,7 @@ def gates():
          "read of 0x002, inverted")
     gate(spare(0, "nand2x1", 1), {"A": "eco_check_read_n", "B": DATA_0_NEXT, "Y": "eco_check_data_keep_n"},
          "data bit 0 as before unless 0x002 is read")
-    gate(spare(0, "oai21x1", 0), {"A1": "eco_check_read_n", "A2": ENABLE_N, "B": "eco_check_data_keep_n",
+    gate(spare(0, "oai21x1", 0), {"A1": "eco_check_read_n", "A2": "eco_check_enable_n", "B": "eco_check_data_keep_n",
                                   "Y": "eco_check_data_0"},
          "data bit 0: the enable on a read of 0x002")
     rows.append(("u_ring_node.ring_out_data[0]$_DFF_P_", "D", "eco_check_data_0", "data bit 0 of the answer"))
@@ -99,6 +99,11 @@ def gates():
          "synchronous reset from node 0's registered reset")
     gate(spare(1, "sdfhx1", 0), {"D": "eco_check_next"}, "the enable register, QN the enable inverted")
     gate(spare(1, "invx1", 0), {"A": ENABLE_N, "Y": "eco_check_enable"}, "the enable")
+
+    # The register's own output stays local: it is an SDFHx1, and its load
+    # sets the start of the enable's long path to the take gates.
+    gate(spare(1, "invx1", 1), {"A": "eco_check_enable", "Y": "eco_check_enable_n"},
+         "the enable inverted, for the answer at island 0")
     gate(spare(ENABLE_ISLANDS[0], "bufx12f"), {"A": "eco_check_enable", "Y": "eco_check_enable_east"},
          "repeater of the enable")
     gate(spare(ENABLE_ISLANDS[1], "bufx12f"), {"A": "eco_check_enable_east", "Y": "eco_check_enable_notch"},
