@@ -9,7 +9,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Signals and clocks stay on M2 to M7. M8 and M9 carry the supply mesh only.
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -output_drc $results/10_detail_route_drc.rpt -verbose 1
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "WIRING $design: $faults faults by metal alone"
 
 save_stage 10_detail_route

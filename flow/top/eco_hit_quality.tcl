@@ -223,7 +223,7 @@ proc wire_shapes {net} {
 
 set start_cells [cell_states]
 set start_wires [wire_states]
-set start_faults [check_wiring]
+set start_faults [wiring_faults]
 
 # VIA RESISTANCE
 # The technology LEF gives the cut layers no resistance. For extraction they
@@ -403,7 +403,7 @@ if {![file exists $results/final_drc.rpt]} {
         lappend failures "$violations routing violations"
     }
 }
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "WIRING $design: $faults faults by metal alone, $start_faults at the start"
 if {$faults > $start_faults} {
     lappend failures "$faults wiring faults, $start_faults at the start"

@@ -9,7 +9,7 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "WIRING $design: $faults faults by metal alone"
 detailed_route -check_only -output_drc $results/final_drc.rpt
 
