@@ -160,7 +160,7 @@ def main():
     rows = gates()
     problems = []
     lines = ["# Change list of the hit quality check, written by scripts/eco_changes.py",
-             "# from the released top's netlist. instance pin net_after  # net_before, reason"]
+             "# from the released top's netlist: instance pin net_after  # net_before (- for an open pin), reason"]
     used = collections.Counter()
     islands = collections.defaultdict(set)
     seen = set()
@@ -172,7 +172,7 @@ def main():
         if (instance, pin) in seen:
             problems.append(f"{instance}/{pin}: listed twice")
         seen.add((instance, pin))
-        before = pins.get(pin) or "open"
+        before = pins.get(pin) or "-"
         if not net.startswith("eco_") and net not in nets:
             problems.append(f"{instance}/{pin}: net {net} not in the netlist")
         if instance.startswith("spare_"):
@@ -180,7 +180,7 @@ def main():
             if (instance, island) not in islands[master]:
                 used[master] += 1
                 islands[master].add((instance, island))
-            if before != "open" and not before.endswith("_tie_net") and not (master.startswith("SDF") and pin == "QN"):
+            if before != "-" and not before.endswith("_tie_net") and not (master.startswith("SDF") and pin == "QN"):
                 problems.append(f"{instance}/{pin}: on {before}, not on its tie")
         lines.append(f"{instance} {pin} {net}  # {before}, {reason}")
 
