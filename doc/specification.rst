@@ -357,6 +357,62 @@ signals at register outputs and inputs, and takes a register's inverted
 output where the netlist of release 1.1 held that register by its inverted
 output alone.
 
+Hit quality check
+~~~~~~~~~~~~~~~~~
+
+Each stream's take condition has one more term in release 1.4. With the
+check enabled, a hit whose quality field (bits 3:0) is 0 is not taken: it
+gets no index, the stream's count of the crossing does not advance, and the
+dropped flag that a hit beyond the eighth raises is raised for it. The
+enable is a register of node 0 (interface, Hit quality check), reset by the
+node's registered reset and loaded from node 0's word register in the cycle
+in which node 0 answers the write. Node 0 clears the status and puts the
+enable into data bit 0 at its output register's input, only for its own
+words at 0x002.
+
+Release 1.4 adds the check to the released top with metal changes alone
+(section Metal-only fix). The patched RTL gives the function, and the change
+list gives the gates, 50 spare cells from 14 islands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - islands
+     - cells
+   * - decode of 0x002 from node 0's word register
+     - 14, 17, 0
+     - 3 NAND2, 4 NOR2
+   * - status and data bit 0 of the answer
+     - 0
+     - 2 NAND2, 1 NOR2, 1 OAI21
+   * - enable register, its next state and reset
+     - 1
+     - SDFH, 2 NAND2, 1 OAI21, 1 NOR2, 2 INV
+   * - enable to the take gates
+     - 1, 21
+     - 2 BUFx12f
+   * - zero quality, per stream
+     - 33, 22, 34, 24, 25, 37
+     - 2 NAND2 and 1 NOR2 each, 3 BUFx12f
+   * - take term, per stream
+     - 33, 22, 23, 5, 4, 34
+     - 1 AOI21 each, 3 INV
+
+The netlist of release 1.3 keeps most of the word register's address bits
+in both polarities, and the decode takes them from there. Every take gate
+stands at the notch's inner edge (x 242 to 265 um), while the quality
+registers of streams 3 to 5 stand up to 170 um further east, so their
+zero-quality decodes stand beside the registers and drive the distance
+through their island's strong buffer. Where the released take gate reads
+the valid bit inverted (streams 0, 2 and 5, an OR3), the term is followed by
+its island's inverter.
+
+The enable runs 357 um from island 1 beside node 0 to the six take terms,
+through the strong buffers of islands 1 and 21. Its register drives only
+two gates of its own island and its scan successor, because the SDFHx1's
+output sets the start of that path (record: Hit quality check).
+
 Ring
 ~~~~
 
@@ -908,8 +964,15 @@ every other wire held (the common flow's held-wire routing) and writes the
 database. It repairs, sizes, legalizes and fills nothing, and its timing is
 checked, not repaired. Its sign-off configuration freezes the base layers
 (the same cells in the same places, fill included), placement, clock tree,
-pins and outline, with a goal of no added cell. The tie nets use M2 and M3
-and the flop's pins have M1 and V1 shapes, so no metal layer is frozen.
+pins and outline, with a goal of no added cell.
+
+The fix of release 1.4 (layout TQ2) routed 112 nets again and changed the
+masks of M1 to M7 and the cuts V1 to V6: M1 and V1 where a pin was reached
+or left, M2 to M5 at the islands and the pins, and M6 and M7 on the long
+nets. V7, M8, V8 and M9 keep their masks, and its sign-off configuration
+freezes them. Held to M2 to M5 (TQ3), the router took the released wires on
+M6 and M7 as violations and began to route the whole top again (30,753
+violations in its first pass), so the fix's nets keep the top's M2 to M7.
 
 Power
 -----
