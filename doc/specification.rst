@@ -947,7 +947,10 @@ Connections
   (D = data AND reset_n), from the reset that the registers of the unit it
   joins use: the tile's ``rst_n`` pin, and at the top the unit's own registered
   reset (``merge_rst_n`` in the merge unit, ``node_rst_n`` in ring node 0),
-  which come a cycle after the synchronizer.
+  which come a cycle after the synchronizer. Where the data is at hand
+  inverted and an active-high copy of that reset is buffered nearby, one NOR2
+  does the same. The fix of release 1.4 resets its enable so, from the
+  buffered inverse of ``node_rst_n``.
 
 The floorplan and scan check holds these connections, the count of each
 master and the distance, on the placed layout in CI and on the final layout
