@@ -17,6 +17,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/handoff/handoff.mk
 include signoff/signoff.mk
 

@@ -157,11 +157,16 @@ $(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/11_eco.odb flow/top/finish.tcl
 TOP_STREAM_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
 	$(TILE_VIEWS)/kf_tile.lef
 
-$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds flow/top/stream.py
-	$(call run_logged,$(TOP_LAYOUT),stream,$(KLAYOUT) -zz -r flow/top/stream.py \
-		-rd def_file=$(TOP_LAYOUT)/final.def -rd lef_files="$(strip $(TOP_STREAM_LEFS))" \
+# layout folder
+define stream_top
+	$(call run_logged,$(1),stream,$(KLAYOUT) -zz -r flow/top/stream.py \
+		-rd def_file=$(1)/final.def -rd lef_files="$(strip $(TOP_STREAM_LEFS))" \
 		-rd cell_gds="$(CELL_GDS)" -rd block_gds=$(TILE_LAYOUT)/final.gds -rd allow_empty='fakeram7_.*' \
-		-rd layer_tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out_file=$@)
+		-rd layer_tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out_file=$(1)/final.gds)
+endef
+
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds flow/top/stream.py
+	$(call stream_top,$(TOP_LAYOUT))
 
 # PICTURES AND CHECKS
 # The router's own database format is not read by the open tools, so they
