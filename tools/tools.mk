@@ -122,14 +122,19 @@ EQUIV_MACRO_LIBS = $(LIB_BUILD)/fakeram7_256x32.lib $(LIB_BUILD)/fakeram7_64x28.
 
 top_real = $(realpath $(BUILD))/kf_top
 
+# run folder, RTL files, netlist
+define top_equiv_inputs
+	test -f $(3)
+	rm -rf $(1)/equiv
+	mkdir -p $(1)/equiv
+	$(SYNTH_TOOL) ref --top kf_top -I rtl $(addprefix --lib ,$(SYNTH_LIBS) $(EQUIV_MACRO_LIBS)) --blackbox kf_tile \
+	    --remove-port scan_out --findings $(1)/equiv/ref.findings -o $(1)/equiv/ref.v $(2)
+	$(PYTHON) tools/remove_ports.py scan_out < $(3) > $(1)/equiv/net.v
+endef
+
 .PHONY: equiv-top
 equiv-top: $(KF_TOP_NETLIST) $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
-	test -f $(KF_TOP_EQUIV_NETLIST)
-	rm -rf $(top_real)/equiv
-	mkdir -p $(top_real)/equiv
-	$(SYNTH_TOOL) ref --top kf_top -I rtl $(addprefix --lib ,$(SYNTH_LIBS) $(EQUIV_MACRO_LIBS)) --blackbox kf_tile \
-	    --remove-port scan_out --findings $(top_real)/equiv/ref.findings -o $(top_real)/equiv/ref.v $(RTL_FILES)
-	$(PYTHON) tools/remove_ports.py scan_out < $(KF_TOP_EQUIV_NETLIST) > $(top_real)/equiv/net.v
+	$(call top_equiv_inputs,$(top_real),$(RTL_FILES),$(KF_TOP_EQUIV_NETLIST))
 	cd $(top_real) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml
 
 # The signed-off top: the final netlist of the last whole sign-off run.
@@ -148,3 +153,51 @@ PNR_STRICT = --no-guess
 
 # FOUR-STATE RESET CHECK
 SIM_X_RUN = $(SIM_TOOL) sim -f $(BUILD)/sim/kf_reset_x.f --top kf_reset_x_tb --seed 1
+
+# METAL-ONLY FIX
+# The patched copy of release 1.4 (flow/eco.mk) is synthesized with the
+# released script and settings. That file is read after this one, so the
+# copy's paths are written out here. Headers still come from rtl/, which the
+# patches leave alone.
+KF_TOP_ECO_NETLIST = $(BUILD)/eco/synth/kf_top.v
+ECO_RTL_FILES = $(addprefix $(BUILD)/eco/src/,$(RTL_FILES))
+
+$(KF_TOP_ECO_NETLIST): tools/synth.tcl constraints/kf_top.sdc $(BUILD)/eco/src/applied $(SYNTH_LIBS) $(KF_TILE_SLOW_LIB)
+	mkdir -p $(@D)
+	$(synth_env) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_TOP=kf_top SYNTH_SDC=constraints/kf_top.sdc SYNTH_BLACKBOXES=kf_tile \
+	    SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(KF_TILE_SLOW_LIB)" $(run_synth)
+
+.PHONY: synth-eco
+synth-eco: $(KF_TOP_ECO_NETLIST)
+
+# The fixed top of the last whole sign-off run of its configuration, proved
+# against the patched RTL with scan_en at 0, as the released top is. The job
+# is the top's, run in the copy's folder, so it takes that synthesis's stages
+# as hints.
+SIGNED_ECO_NETLIST ?= $(BUILD)/signoff/kf_top-eco2/layout/final.v
+eco_real = $(realpath $(BUILD))/eco
+
+.PHONY: equiv-top-eco equiv-top-eco-released
+equiv-top-eco: $(KF_TOP_ECO_NETLIST) $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
+	$(call top_equiv_inputs,$(eco_real),$(ECO_RTL_FILES),$(SIGNED_ECO_NETLIST))
+	cd $(eco_real) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml
+
+# The same proof against the released RTL, with the released synthesis's
+# hints, must find a difference, or the fix did not reach the netlist. Only
+# exit 1 with the verdict NOT-EQUIVALENT passes: no answer (2), a refused
+# input or a crash is no result.
+eco_released = $(realpath $(BUILD))/eco_released
+
+equiv-top-eco-released: $(KF_TOP_NETLIST) $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
+	rm -rf $(eco_released)
+	mkdir -p $(eco_released)/synth
+	cp -r $(realpath $(BUILD))/kf_top/synth/stages $(eco_released)/synth/
+	$(call top_equiv_inputs,$(eco_released),$(RTL_FILES),$(SIGNED_ECO_NETLIST))
+	cd $(eco_released) && { $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml > equiv/run.log 2>&1; \
+	    status=$$?; grep 'Verdict' equiv/run.log; \
+	    if [ $$status -ne 1 ] || ! grep -q 'Verdict: NOT-EQUIVALENT' equiv/run.log; then \
+	        echo "ECO EQUIV FAIL: exit $$status, where 1 (not equivalent) is expected"; exit 1; fi; \
+	    echo "ECO EQUIV PASS: the fixed top differs from the released RTL"; }
+
+# FOUR-STATE RESET CHECK OF THE PATCHED COPY
+SIM_X_ECO_RUN = $(SIM_TOOL) sim -f $(BUILD)/eco/sim/kf_reset_x.f --top kf_reset_x_tb --seed 1
