@@ -69,18 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload +cases=build/eco/tests/cases/",
-      "+case=slots +then=quality_all +cases=build/eco/tests/cases/",
+      "+case=workload +then=check_window +landing=ideal +cases=build/eco/tests/cases/",
+      "+case=slots +then=quality_all:check_before_bx +cases=build/eco/tests/cases/",
       "+case=window16 +then=quality_workload +cases=build/eco/tests/cases/",
       "+case=time_weight +then=quality_window +cases=build/eco/tests/cases/",
       "+case=shared_hits +then=quality_cut +then_test=reset_both +cases=build/eco/tests/cases/",
       "+case=bx_start +then=quality_registers +cases=build/eco/tests/cases/",
-      "+case=table_writes +then=hit_quality_placeholder +cases=build/eco/tests/cases/",
+      "+case=table_writes +then=check_streams +cases=build/eco/tests/cases/",
       "+case=seed_delay_28 +then=quality_cut +then_test=reset_compute +cases=build/eco/tests/cases/",
-      "+case=seed_patterns +test=reset_ring +then=quality_cut +cases=build/eco/tests/cases/",
-      "+case=hit_burst +test=reset_compute +cases=build/eco/tests/cases/",
+      "+case=seed_patterns +test=reset_ring +then=quality_cut:check_ninth +then_test=normal:reset_ring +cases=build/eco/tests/cases/",
+      "+case=hit_burst +test=reset_compute +then=check_registers +then_test=reset_enable +cases=build/eco/tests/cases/",
       "+case=extra_hits +test=reset_both +then=quality_cut +then_test=reset_ring +cases=build/eco/tests/cases/",
-      "+case=slots +test=reset_compute +cases=build/eco/tests/cases/"
+      "+case=slots +test=reset_compute +then=check_streams +then_test=reset_compute +cases=build/eco/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",
