@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL, the release 1.2 change once
-before its patch was written, and the spare-cell plan of release 1.3 once
-before its flow changes were committed, by readers who had no part in it and worked
-concrete cases through it. Every fault found is listed here with its
+before its patch was written, the spare-cell plan of release 1.3 once
+before its flow changes were committed, and the hit quality check of release
+1.4 once as a request and once as a fix plan before its stage was built, by
+readers who had no part in it and worked concrete cases through it. Every fault found is listed here with its
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Test names are the testbench runs (``+case=NAME``) and the cases
 under tests/cases.
@@ -255,3 +256,85 @@ Spare-cell review
      - low
      - Figures corrected from the final layouts.
      - none beyond the records
+
+Hit quality check review
+------------------------
+
+The first four items come from the review of the change request, the rest
+from the review of the fix's plan (interface text, RTL patch, change list and
+the stage's steps). That review ran the gates of the change list against the
+patched RTL on 8,192 random vectors a seed (biased towards quality 0, address
+0x002 and reset) and found no flop whose next state differed, and timed the
+fix in OpenSTA on the released parasitics with estimated wires for the
+changed nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 39
+     - A read of 0x002 in release 1.3 answers status 1 with the request's data bits returned, so an answer of status 0 alone was wrong, and zeroing bits 31:1 would take a term on 31 data bits of the answer.
+     - medium
+     - Bits 31:1 return as the request sent them, and bit 0 carries the enable.
+     - case ``check_registers``: reads of 0x002 with nonzero data bits
+   * - 40
+     - The reset tests left out a 0x002 transfer between the clocks under each reset at its minimum length, alone and together, from a random start state.
+     - medium
+     - A write and a read of 0x002 under ``rst_n``, ``ring_rst_n`` and both, at 39 points over the request's and the answer's transfer.
+     - ``+then_test=reset_enable`` (run ``hit_burst``)
+   * - 41
+     - A change list of four fields fails the floorplan and scan check, which reads instance, pin and net, so a correct layout would fail.
+     - high
+     - Three fields, with the net before and the reason in a comment.
+     - the floorplan and scan check on the fixed top, and its run on a list that does not match
+   * - 42
+     - The take logic reads the input registers at the notch, so the enable's long net ends there and all six terms need islands in one thinly served corner.
+     - medium
+     - The endpoints are named, and the island distances and the paths from the input registers are recorded.
+     - the fix's timing at SS and FF (record: Hit quality check)
+   * - 43
+     - The enable's setup rests on estimated wires: -24 to +90 ps at SS on the released parasitics, with the new wires scaled from raw to median extraction. The first routed trial TQ1 missed by 8.5 ps, because the spare SDFHx1 also drove the answer's gate 44 um away.
+     - medium
+     - The register drives only gates of its own island; TQ2 met with +60.3 ps in the stage's timing.
+     - the stage's timing, and sign-off's slack on the fixed top
+   * - 44
+     - 112 nets change their connections, 49 new and 63 released ones (14 tie nets and four nets that only lose a pin among them), but only 94 stand as the net after. A goal that counted those would fail.
+     - medium
+     - The goal counts every net before and after (112), written from the change list.
+     - ``nets_rerouted`` goal of the fixed top's configuration
+   * - 45
+     - The routes use M2 to M7 and pin access adds M1 and V1 shapes, while the specification said that no metal layer was frozen.
+     - medium
+     - The specification gives the masks that the fix changed, and the configuration freezes V7, M8, V8 and M9.
+     - ``frozen`` on the fixed top
+   * - 46
+     - The specification asked for a NAND2 and an INV on the unit's reset; the list uses one NOR2 on a buffered active-high copy of ``node_rst_n``.
+     - low
+     - Equivalent; the specification allows it.
+     - equivalence of the fixed top with the patched RTL
+   * - 47
+     - A quality-0 hit as the ninth valid word and a good hit as the tenth, with one of the first eight failing: the ninth is counted as received and dropped and the tenth is taken with index 7. Confirmed on the take gates of streams 0 (inverted valid) and 1.
+     - none
+     - none needed
+     - case ``check_ninth``
+   * - 48
+     - A write of 0x002 around its applying cycle: the bridge's toggle and node 0's pipeline give the answer in the fifth or sixth ``clk`` cycle after the ring edge, so the interface's window holds.
+     - none
+     - none needed
+     - case ``check_window`` with the window of ideal clocks
+   * - 49
+     - ``rst_n`` alone: the feeder leaves reset a cycle before node 0, so a write answered in that cycle is applied for one cycle and then cleared; no hit can see it. ``ring_rst_n`` alone keeps the enable.
+     - none
+     - none needed
+     - reset runs with the check on
+   * - 50
+     - Hold of the used spare flop at FF with the shortest wires: +51.8 ps on its own hold loop, +79 ps from ``word[47]``, +105 ps from the reset.
+     - none
+     - no delay cell
+     - sign-off's hold at FF on the fixed top
+
