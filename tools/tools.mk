@@ -172,26 +172,24 @@ synth-eco: $(KF_TOP_ECO_NETLIST)
 
 # The fixed top of the last whole sign-off run of its configuration, proved
 # against the patched RTL with scan_en at 0, as the released top is. The job
-# is the top's, run in the copy's folder, so it takes that synthesis's stages
-# as hints.
+# runs without synthesis stages as hints: the fixed netlist is the released
+# one with spares rewired, and with the released synthesis's stages the
+# checker paired registers wrongly and gave no answer (exit 2).
 SIGNED_ECO_NETLIST ?= $(BUILD)/signoff/kf_top-eco2/layout/final.v
-eco_real = $(realpath $(BUILD))/eco
-
-.PHONY: equiv-top-eco equiv-top-eco-released
-equiv-top-eco: $(KF_TOP_ECO_NETLIST) $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
-	$(call top_equiv_inputs,$(eco_real),$(ECO_RTL_FILES),$(SIGNED_ECO_NETLIST))
-	cd $(eco_real) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml
-
-# The same proof against the released RTL, with the released synthesis's
-# hints, must find a difference, or the fix did not reach the netlist. Only
-# exit 1 with the verdict NOT-EQUIVALENT passes: no answer (2), a refused
-# input or a crash is no result.
+eco_fixed = $(realpath $(BUILD))/eco_fixed
 eco_released = $(realpath $(BUILD))/eco_released
 
-equiv-top-eco-released: $(KF_TOP_NETLIST) $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
+.PHONY: equiv-top-eco equiv-top-eco-released
+equiv-top-eco: $(BUILD)/eco/src/applied $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
+	rm -rf $(eco_fixed)
+	$(call top_equiv_inputs,$(eco_fixed),$(ECO_RTL_FILES),$(SIGNED_ECO_NETLIST))
+	cd $(eco_fixed) && $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml
+
+# The same job against the released RTL must find a difference, or the fix
+# did not reach the netlist. Only exit 1 with the verdict NOT-EQUIVALENT
+# passes: no answer (2), a refused input or a crash is no result.
+equiv-top-eco-released: $(EQUIV_MACRO_LIBS) tools/eqcheck/kf_top.yaml tools/remove_ports.py
 	rm -rf $(eco_released)
-	mkdir -p $(eco_released)/synth
-	cp -r $(realpath $(BUILD))/kf_top/synth/stages $(eco_released)/synth/
 	$(call top_equiv_inputs,$(eco_released),$(RTL_FILES),$(SIGNED_ECO_NETLIST))
 	cd $(eco_released) && { $(EQUIV_TOOL) --config $(CURDIR)/tools/eqcheck/kf_top.yaml > equiv/run.log 2>&1; \
 	    status=$$?; grep 'Verdict' equiv/run.log; \
