@@ -37,7 +37,7 @@ CI_JOBS ?= 12
 CI_LANES ?=
 CI_LEAD = bench-top
 
-.PHONY: ci bench-tile bench-top
+.PHONY: ci bench-tile bench-top bench-eco
 ci:
 	CI_JOBS=$(CI_JOBS) CI_LANES=$(CI_LANES) CI_LEAD="$(CI_LEAD)" scripts/ci_steps.sh $(CI_STEPS)
 
@@ -48,6 +48,12 @@ bench-tile:
 
 bench-top:
 	$(SIGNOFF) run signoff/kf_top.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(BUILD)/ci/signoff/kf_top
+
+# The fixed top's lock, design and bench checks on the patched copy. They
+# took 521 s at CI_JOBS=4, which the CI run's 20 minute aim has no room for,
+# so the step is run by hand, and make signoff runs them with the rest.
+bench-eco: $(ECO_CASES)/README.rst
+	$(SIGNOFF) run signoff/kf_top-eco2.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/signoff/kf_top-eco2
 
 # Every stage writes its DEF beside its database.
 $(BUILD)/%.def: $(BUILD)/%.odb

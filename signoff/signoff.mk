@@ -21,7 +21,7 @@ early-top: $(KF_TOP_EARLY)
 # SUPPLY SOURCES
 # The top's static IR is fed at its bumps. Their points in the configuration
 # are generated from the bump plan, and a top run stops while they are stale.
-TOP_CONFIGS = signoff/kf_top.toml
+TOP_CONFIGS = signoff/kf_top.toml signoff/kf_top-eco2.toml
 BUMP_SOURCES = $(PYTHON) scripts/bump_sources.py $(BUMP_PLAN)
 
 .PHONY: bump-sources bump-sources-check
@@ -30,6 +30,19 @@ bump-sources:
 
 bump-sources-check:
 	for config in $(TOP_CONFIGS); do $(BUMP_SOURCES) $$config --check || exit 1; done
+
+# CHANGE LIST NETS
+# The fixed top's configuration bounds the nets routed again by the nets of
+# the change list. The bound is generated from the list, and a run of that
+# configuration stops while it is stale.
+ECO_GOALS = $(PYTHON) scripts/change_list_nets.py $(ECO_CHANGES) signoff/kf_top-eco2.toml
+
+.PHONY: eco-goals eco-goals-check
+eco-goals: $(ECO_CHANGES)
+	$(ECO_GOALS)
+
+eco-goals-check: $(ECO_CHANGES)
+	$(ECO_GOALS) --check
 
 # FULL SIGN-OFF
 # The top's check of its levels needs a passing tile run on the same GDS, so
@@ -44,7 +57,9 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 
 signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds
@@ -53,6 +68,16 @@ signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/fin
 signoff-top: bump-sources-check $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
+# The fix on the released top, with its own configuration: the patched RTL
+# and testbench, the rewired layout and the frozen table against the
+# released top's routed DEF.
+ECO_SIGNOFF_INPUTS = bump-sources-check eco-goals-check $(KF_TOP_ECO_NETLIST) $(ECO_CASES)/README.rst \
+	$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(BUILD)/kf_top/final.def $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
+
+.PHONY: signoff-eco
+signoff-eco: $(ECO_SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/kf_top-eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
 # RELEASE
 # The release bars on the closed layouts: the same runs with nothing open.
 .PHONY: signoff-release
@@ -60,6 +85,7 @@ signoff-release: bump-sources-check $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.de
 		$(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(KF_TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_tile.toml --release -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/kf_top.toml --release -j $(SIGNOFF_JOBS)
+	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release
 
 # OWN CHECKS
 # What the sign-off command does not measure is checked on the outputs of its
@@ -78,6 +104,7 @@ FINAL_TILE_SPEF ?= $(SIGNOFF_OUT)/kf_tile/parasitics/CORNER.spef
 FINAL_TOP_SPEF ?= $(SIGNOFF_OUT)/kf_top/parasitics/CORNER.spef
 FINAL_TILE_CHAINS ?= $(BUILD)/kf_tile/scan_chains.txt
 FINAL_TOP_CHAINS ?= $(BUILD)/kf_top/scan_chains.txt
+FINAL_TOP_CHANGES ?=
 
 # The flat timing and the model comparison run in OpenSTA, which times every
 # cell by its tables as sign-off does. The router's timer adds delay where a
@@ -146,10 +173,10 @@ clock-figures: $(foreach run,$(CLOCK_RUNS),$(OWN_CHECKS)/$(run)/clocks.txt)
 floorplan_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BLOCK_VIEWS=$(KF_TILE_VIEWS) \
 	CHECK_DIR=$(OWN_CHECKS)/floorplan RESULTS=$(OWN_CHECKS)/floorplan
 
-# level, DEF
+# level, DEF, change list
 define own_floorplan
 	@mkdir -p $(OWN_CHECKS)/floorplan
-	$(floorplan_env) DESIGN=$(1) DEF=$(2) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+	$(floorplan_env) DESIGN=$(1) DEF=$(2) SPARE_CHANGES=$(3) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
 		> $(OWN_CHECKS)/floorplan/$(1).log 2>&1; \
 	status=$$?; \
 	tclsh $(SIGNOFF_SCRIPTS)/floorplan_figures.tcl $(1) $(OWN_CHECKS)/floorplan/$(1).log $(FIGURES)/floorplan_$(1).txt \
@@ -161,10 +188,10 @@ endef
 TILE_PINS_RELEASED = tests/cases/kf_tile_pins_release_1_2.txt
 
 floorplan-final: $(FINAL_TILE_DEF) $(FINAL_TOP_DEF) $(KF_TILE_VIEWS)/kf_tile.lef flow/check_floorplan.tcl \
-		scripts/lef_pins.py $(TILE_PINS_RELEASED)
+		scripts/lef_pins.py $(TILE_PINS_RELEASED) $(FINAL_TOP_CHANGES)
 	$(PYTHON) scripts/lef_pins.py $(KF_TILE_VIEWS)/kf_tile.lef --against $(TILE_PINS_RELEASED)
-	$(call own_floorplan,kf_tile,$(FINAL_TILE_DEF))
-	$(call own_floorplan,kf_top,$(FINAL_TOP_DEF))
+	$(call own_floorplan,kf_tile,$(FINAL_TILE_DEF),)
+	$(call own_floorplan,kf_top,$(FINAL_TOP_DEF),$(FINAL_TOP_CHANGES))
 
 # SCAN SHIFT
 # The kit's cell models exist for RVT only; the threshold flavours share
@@ -203,3 +230,44 @@ scan-shift: $(OWN_CHECKS)/scan/kf_tile_rvt.v $(OWN_CHECKS)/scan/kf_top_rvt.v $(S
 	@mkdir -p $(FIGURES)
 	$(call own_scan,kf_tile,$(SIGNOFF_SCRIPTS)/scan_tile_tb.v,$(OWN_CHECKS)/scan/kf_tile_rvt.v,$(FINAL_TILE_CHAINS))
 	$(call own_scan,kf_top,$(SIGNOFF_SCRIPTS)/scan_top_tb.v,$(OWN_CHECKS)/scan/kf_top_rvt.v $(OWN_CHECKS)/scan/kf_tile_rvt.v $(SRAM_MODELS),$(FINAL_TOP_CHAINS))
+
+# OWN CHECKS OF THE FIXED TOP
+# The same scripts on the final netlist and parasitics of the fixed top's
+# sign-off run, with the tile of the tile's run, the chain lengths that the
+# stage wrote and the change list, in folders of their own.
+ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/kf_top-eco2
+ECO_OWN_CHECKS = OWN_CHECKS=$(BUILD)/signoff-own-eco2 FIGURES=$(BUILD)/figures-eco2 \
+	FINAL_TOP_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v FINAL_TOP_DEF=$(ECO_SIGNOFF_OUT)/layout/final.def \
+	FINAL_TOP_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/CORNER.spef FINAL_TOP_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
+	FINAL_TOP_CHANGES=$(ECO_CHANGES)
+
+.PHONY: own-checks-eco
+own-checks-eco:
+	$(MAKE) -k own-checks $(ECO_OWN_CHECKS)
+
+# The floorplan check on the fixed top with a spoiled change list, which
+# names each pin on the net that it had before the fix. It passes only where
+# the check fails the change list. The tile's run writes the chain lengths
+# that the top's run reads.
+ECO_BAD_DIR = $(BUILD)/floorplan-bad-eco
+ECO_BAD_DEF ?= $(ECO_LAYOUT)/final.def
+ECO_BAD_TILE_DEF ?= $(TILE_LAYOUT)/final.def
+eco_bad_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BLOCK_VIEWS=$(KF_TILE_VIEWS) \
+	CHECK_DIR=$(ECO_BAD_DIR) RESULTS=$(ECO_BAD_DIR)
+
+.PHONY: floorplan-check-eco-bad
+floorplan-check-eco-bad: $(ECO_BAD_DEF) $(ECO_BAD_TILE_DEF) $(ECO_CHANGES) flow/check_floorplan.tcl
+	@mkdir -p $(ECO_BAD_DIR)
+	awk -F '#' '{ split($$1, fields, " "); if (length(fields) == 0) next; split($$2, before, /[ ,]+/); \
+		net = before[1] == "" ? before[2] : before[1]; \
+		if (length(fields) != 3 || net == "") { print FILENAME ":" NR ": no net before the fix" > "/dev/stderr"; exit 1 } \
+		print fields[1], fields[2], net }' $(ECO_CHANGES) > $(ECO_BAD_DIR)/changes_before.txt
+	$(eco_bad_env) DESIGN=kf_tile DEF=$(ECO_BAD_TILE_DEF) SPARE_CHANGES= $(OPENROAD) -no_init -exit flow/check_floorplan.tcl \
+		> $(ECO_BAD_DIR)/kf_tile.log 2>&1 || { tail -n 20 $(ECO_BAD_DIR)/kf_tile.log; exit 1; }
+	$(eco_bad_env) DESIGN=kf_top DEF=$(ECO_BAD_DEF) SPARE_CHANGES=$(ECO_BAD_DIR)/changes_before.txt \
+		$(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(ECO_BAD_DIR)/kf_top.log 2>&1; \
+	status=$$?; \
+	grep -E '^FAIL |^CHECK ' $(ECO_BAD_DIR)/kf_top.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL spare_changes:' $(ECO_BAD_DIR)/kf_top.log; then \
+		echo "floorplan-check-eco-bad: the check did not fail the spoiled change list"; exit 1; \
+	fi

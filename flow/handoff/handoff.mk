@@ -5,6 +5,7 @@
 #   build/handoff/kf_top:  GDS with the tiles and cells merged, netlist with
 #                          the tile as a macro, the tile's netlist, SPEF, and
 #                          the SDC of each mode and corner
+#   build/handoff/kf_top-eco2: the same views of the fixed top
 # and build/handoff/manifest.txt, which names the commit and gives each file's
 # size and SHA-256 sum.
 HANDOFF = $(BUILD)/handoff
@@ -79,12 +80,38 @@ $(HANDOFF_TOP)/kf_top_%.sdc: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.spef $(
 		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) flow/common/setup.tcl flow/handoff/constraints.tcl
 	$(call handoff_constraints,kf_top,$(TOP_LAYOUT),$(TOP_SDC),$*,$@)
 
+# THE FIXED TOP
+# Release 1.4's top, the metal-only fix of the released one, beside it in a
+# folder of its own, with the views made the same way from its routed
+# database.
+HANDOFF_ECO = $(HANDOFF)/kf_top-eco2
+
+$(ECO_LAYOUT)/final.spef: $(ECO_LAYOUT)/final.def $(TILE_VIEW_FILES) flow/common/extract.tcl
+	$(call run_logged,$(ECO_LAYOUT),extract,$(call layout_env,kf_top,$(ECO_LAYOUT),,) $(OPENROAD) -no_init -exit flow/common/extract.tcl)
+
+$(HANDOFF_ECO)/kf_top-eco2.gds: $(ECO_LAYOUT)/final.gds
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_ECO)/kf_top-eco2.v: $(ECO_LAYOUT)/final.v
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_ECO)/kf_top-eco2.spef: $(ECO_LAYOUT)/final.spef
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_ECO)/kf_tile.v: $(TILE_LAYOUT)/11_fill.v
+	$(call handoff_copy,$@,$<)
+
+$(HANDOFF_ECO)/kf_top-eco2_%.sdc: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
+		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) flow/common/setup.tcl flow/handoff/constraints.tcl
+	$(call handoff_constraints,kf_top,$(ECO_LAYOUT),$(TOP_SDC),$*,$@)
+
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)_$(mode)_$(corner).sdc))
 
 HANDOFF_FILES = \
 	$(addprefix $(HANDOFF_TILE)/,kf_tile.gds kf_tile.lef $(foreach corner,$(VIEW_CORNERS),kf_tile_$(corner).lib) \
 		kf_tile.v kf_tile.spef $(call handoff_sdc,kf_tile)) \
-	$(addprefix $(HANDOFF_TOP)/,kf_top.gds kf_top.v kf_tile.v kf_top.spef $(call handoff_sdc,kf_top))
+	$(addprefix $(HANDOFF_TOP)/,kf_top.gds kf_top.v kf_tile.v kf_top.spef $(call handoff_sdc,kf_top)) \
+	$(addprefix $(HANDOFF_ECO)/,kf_top-eco2.gds kf_top-eco2.v kf_tile.v kf_top-eco2.spef $(call handoff_sdc,kf_top-eco2))
 
 # The manifest is written last, so a hand-off folder without one is
 # incomplete.
@@ -106,7 +133,7 @@ handoff: $(HANDOFF)/manifest.txt
 # (ps) away from sign-off's fails.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 READBACK_TOLERANCE = 1.0
-READBACK_RUNS = $(foreach level,kf_tile kf_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(level)_$(mode)_$(corner))))
+READBACK_RUNS = $(foreach level,kf_tile kf_top kf_top-eco2,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(level)_$(mode)_$(corner))))
 
 $(HANDOFF)/readback/%.txt: $(HANDOFF)/manifest.txt flow/handoff/readback.tcl
 	@mkdir -p $(@D)
@@ -119,4 +146,4 @@ $(HANDOFF)/readback/%.txt: $(HANDOFF)/manifest.txt flow/handoff/readback.tcl
 .PHONY: handoff-readback
 handoff-readback: $(foreach run,$(READBACK_RUNS),$(HANDOFF)/readback/$(run).txt) flow/handoff/compare.tcl
 	tclsh flow/handoff/compare.tcl $(HANDOFF_SIGNOFF) $(READBACK_TOLERANCE) \
-		"kf_tile $(TILE_LAYOUT)/final.def kf_top $(TOP_LAYOUT)/final.def" $(filter %.txt,$^)
+		"kf_tile $(TILE_LAYOUT)/final.def kf_top $(TOP_LAYOUT)/final.def kf_top-eco2 $(ECO_LAYOUT)/final.def" $(filter %.txt,$^)
