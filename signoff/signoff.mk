@@ -48,24 +48,37 @@ eco-goals-check: $(ECO_CHANGES)
 # The top's check of its levels needs a passing tile run on the same GDS, so
 # the tile is signed off first. The top runs in a make of its own, which sees
 # the tile's new views and synthesizes the top against them.
+# The fixed top's inputs are built beside the top's run, and its run beside
+# the released top's own checks. The two top runs never overlap: one takes
+# up to 31 GB. The side makes build nothing that the main one builds, and
+# their output follows when they end.
 # SIGNOFF_FLAGS=--release gives the whole runs the release bars as well.
 SIGNOFF_FLAGS ?=
 KF_TILE_VIEW_FILES = $(addprefix $(KF_TILE_VIEWS)/,kf_tile.lef kf_tile_slow.lib kf_tile_typical.lib kf_tile_fast.lib)
+TOP_SIGNOFF_INPUTS = $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds \
+	$(KF_TILE_VIEW_FILES)
+ECO_INPUTS = $(KF_TOP_ECO_NETLIST) $(ECO_CASES)/README.rst $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	@status=0; \
 	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) $(TOP_SIGNOFF_INPUTS) || status=1; \
+	$(MAKE) $(ECO_INPUTS) > $(BUILD)/eco_inputs.log 2>&1 & inputs=$$!; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	wait $$inputs || status=1; \
+	cat $(BUILD)/eco_inputs.log; \
+	$(MAKE) signoff-eco > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) -k own-checks || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff_eco.log; \
 	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 
 signoff-tile: $(KF_TILE_NETLIST) $(BUILD)/kf_tile/final.def $(BUILD)/kf_tile/final.gds
 	$(SIGNOFF) run signoff/kf_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-signoff-top: bump-sources-check $(KF_TOP_NETLIST) $(BUILD)/kf_top/final.def $(BUILD)/kf_top/final.gds $(BUILD)/kf_tile/final.gds $(KF_TILE_VIEW_FILES)
+signoff-top: bump-sources-check $(TOP_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/kf_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # The fix on the released top, with its own configuration: the patched RTL
