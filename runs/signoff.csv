@@ -31,3 +31,20 @@ kf_top,synth_cells,21143
 kf_top,timed_endpoints,46351
 kf_top,width_over_height,3
 kf_top,wire_length_um,435801
+kf_top-eco2,bench_latency_cycles,93
+kf_top-eco2,bench_latency_spread_cycles,0
+kf_top-eco2,bench_seeds_per_crossing,8
+kf_top-eco2,cell_area_um2,4996.23
+kf_top-eco2,core_area_um2,159246
+kf_top-eco2,die_area_um2,163259
+kf_top-eco2,excepted_endpoints,883
+kf_top-eco2,exceptions,9
+kf_top-eco2,hold_slack_ns,0.013444
+kf_top-eco2,max_delays_ns,15.998
+kf_top-eco2,period_ns,0.998
+kf_top-eco2,power_mw,159.664
+kf_top-eco2,setup_slack_ns,0.071048
+kf_top-eco2,synth_cells,21084
+kf_top-eco2,timed_endpoints,46353
+kf_top-eco2,width_over_height,3
+kf_top-eco2,wire_length_um,438185
