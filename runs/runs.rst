@@ -939,6 +939,39 @@ clocks.
      - 5224
      - 4.7%
      - TR29 with the ring clock's hold uncertainty taken 2% larger by the repairs; 2681 hold buffers; flat hold at FF +10.0 ps, model view +13.4 ps, timed in OpenSTA on the router's extraction (record: Flat timing reference); the release 1.3 block, whose DEF the clean run of 340abe2 built again byte for byte: TS8, SIGNOFF PASS, +115.0 / +13.4 ps, flat timing +23.8 / +10.0 ps, proved equal to the RTL
+   * - TQ1
+     - kf_top
+     - metal-only fix, routed
+     - -8.5
+     - not read
+     - +13.8
+     - not read
+     - 0
+     - 5224
+     - 4.7%
+     - TR30 with the hit quality check's first change list of 49 spares; 111 nets routed again in 80 s, no other wire or cell changed; the enable register's output also drove the answer's gate 44 um away, and the enable reached stream 5's request word late (record: Hit quality check)
+   * - TQ2
+     - kf_top
+     - metal-only fix, GDS
+     - +60.3
+     - 0
+     - +13.8
+     - not read
+     - 0
+     - 5224
+     - 4.7%
+     - TQ1 with the enable register's output kept in its island (50 spares, 154 connections); 112 nets routed again in 46 s, no other wire or cell changed; the release 1.4 fixed top: TSQ1 +71.0 / +13.4 ps, 29 of 30 checks (levels failed, no tile run on its build), frozen and goals passed
+   * - TQ3
+     - kf_top
+     - metal-only fix, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - 30,753
+     - 5224
+     - 4.7%
+     - TQ2 with the fix's nets held to M2 to M5: the router took the released M6 and M7 wires as violations and began to route the whole top again; stopped in its second pass
 
 Layouts T4 to T11, TR13 to TR26 and TR10b are sorted by cause in the record
 Hold padding by cause. The netlists of T6 to T9 and TR17 to TR24 were not
@@ -954,6 +987,10 @@ TR26's with the 56.4 um2 of its new cells.
 
 T12, TR27, T13 and TR28 to TR30 carry the spare cells of release 1.3,
 which the area counts. Their hold buffers are counted on the final layouts.
+
+The fix layouts TQ1 to TQ3 start from TR30 as make rebuilds it and are
+timed by the metal-only stage on its own extraction at SS and FF; their
+cells are TR30's, spares included.
 
 The flow checks were seen to fail once on each kind of bad input
 (record: Flow checks on bad inputs).
