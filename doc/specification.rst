@@ -932,6 +932,29 @@ chain pins are reached. The tile keeps its released outline (71.28 x
 1.2 left below the 58% utilization: the tile went from 56.6% of its rows
 (T11) to 57.8% (T13), of which the spares take 1.1 points.
 
+What the first fix showed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of release 1.4 (section Hit quality check; record: Hit quality
+check) took 50 spare cells from 14 of the top's 60 islands:
+
+* Reach. Six take terms at the notch's inner edge needed six islands,
+  since an island holds one AOI21. They stand 5 to 33 um from their take
+  gates (islands 4, 5, 22, 23, 33 and 34), and the zero-quality decodes 9 to
+  29 um from their quality registers. Node 0's decode and answer took
+  islands 14, 17, 0 and 1, within 45 um of its word register.
+* Hold. No delay cell was needed. The used flop, fed from node 0's word
+  register and its own output, kept +61.5 ps at FF, and every new path at
+  least +31.8 ps (the flop's scan link).
+* Repeaters. The islands' strong buffers carried the enable 124 um and
+  232 um, and three decodes 87 to 175 um, on M6 and M7. The spare SDFHx1
+  cannot drive a long net itself: with one gate 44 um away on its output,
+  its clock-to-output took 154 ps and the first trial missed setup by
+  8.5 ps (TQ1). The enable's path, across the die in one cycle, kept
+  +71.0 ps at SS in sign-off.
+* Masks. The routes took M1 to M7 and V1 to V6; only V7, M8, V8 and M9
+  kept their masks (section Metal-only fix).
+
 Connections
 ~~~~~~~~~~~
 
