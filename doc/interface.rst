@@ -235,7 +235,8 @@ order. Each node applies this rule to every word:
 
 A word whose node field is above 8 comes back with done 0. A write is applied in
 the cycle after the node answers it. A write to a read-only or unmapped address,
-or a read of an unmapped address, completes with status 1 and changes nothing.
+or a read of an unmapped address, completes with status 1 and changes nothing,
+and its answer carries the data field as the request sent it.
 
 The bridge takes a request at every rising edge of ``ring_clk`` with
 ``ring_in_valid`` high. The answer is in the ``ring_out`` register four

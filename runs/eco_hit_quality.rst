@@ -438,4 +438,12 @@ Not checked or open
 * The working sign-off run TSQ1 had no tile run of its own on its build,
   so it failed its levels check and its power left out the tiles; its
   record row adds the eight tiles at the tile run's 13.534 mW.
-
+* The patched model answers a read of an unmapped address with data 0,
+  where the RTL, as in release 1.3, returns the request's data (the
+  interface now says so). The cases send data 0 on such reads, so the
+  model was not corrected before the release run.
+* Around a reset the bench accepts more than the interface states: either
+  answer for a request sampled within 2 ns before ``rst_n`` rises (the RTL
+  answered one sampled 0.16 to 0.24 ns before the rise), and any of the
+  three outcomes when ``rst_n`` falls within 7 ns after the edge that
+  sampled the request.
