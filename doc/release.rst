@@ -12,6 +12,7 @@ Release 1.0 predates ``SIGNOFF_FLAGS``, so its release bars come from
 =======  =======  ===============================================================
 release  commit   command
 =======  =======  ===============================================================
+1.4      29d3563  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.3      340abe2  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.2      1e83d81  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.1      d27aa4a  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
@@ -23,6 +24,96 @@ locked copy, which holds the block testbench with the minimum track quality
 since that change entered the RTL. The three commits hold the earlier
 testbench, so the top's lock check now fails at each of them (seen at
 1e83d81), and the top's verdict with it.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the hit quality check (interface, Hit quality check) to
+release 1.3's top as a fix with metal changes alone. The tile T13 and the
+top TR30 are release 1.3's, which make rebuilds byte for byte; the fixed
+top TQ2 rewires 50 of TR30's spare cells on its routed database, with no
+cell added, removed, moved or resized.
+
+What changed since 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+* rtl/, tb/, model/ and tests/cases stay release 1.3's. The change stands
+  in eco/ as a patch on the RTL (eco/rtl.patch) and on the model, case
+  generator, block testbench and cases (eco/test.patch), which make applies
+  to a copy under build/eco/src, and as the change list eco/changes.txt,
+  written from the released netlist by scripts/eco_changes.py.
+* The metal-only stage (``flow/top/eco_hit_quality.tcl``) applies the
+  change list to the released top's routed database, routes the 112 changed
+  nets with every other wire held, and repairs, sizes, legalizes and fills
+  nothing. It fails on any cell or other wire that changed.
+* The fixed top has a sign-off configuration of its own, ``kf_top-eco2``,
+  on the patched copy's netlist, bench, coverage, mutants and power
+  workload, with a frozen table that keeps base layers, placement, ports,
+  pins, pin order, outline, clock tree and the masks of V7, M8, V8 and M9,
+  and goals of no cell added, removed, moved or resized and at most the 112
+  nets of the change list rerouted.
+* ``make equiv-top-eco`` proves the fixed netlist equal to the patched RTL,
+  and ``make equiv-top-eco-released`` sees the same proof fail against the
+  released RTL. ``make own-checks-eco`` runs the own checks on the fixed
+  top, the floorplan check holding the used spares to the change list, and
+  ``make floorplan-check-eco-bad`` shows it failing on a list that does not
+  match.
+* The plan was reviewed before the stage was built (design review, Hit
+  quality check review).
+* The layout stages call the router's wiring check through the tools'
+  hook, and runs/signoff.csv holds the figures of the released layouts'
+  sign-off runs and of the fixed top.
+
+Sign-off
+~~~~~~~~
+
+The clean run of commit 29d3563 (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and
+an empty home folder, 12,686 s, exit status 0) built T13 and TR30,
+the top's DEF and GDS byte for byte as release 1.3's, built the fixed top
+TQ2 and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kf_top-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check passed on the released and on the fixed top: flat timing, model against flat, clock figures, the tile's pins, final floorplans (the fixed top's used spares held to the change list) and the scan shift check through all 96 / 97 chains.
+On the same build ``make handoff`` passed with the fixed top's views (1,483
+s), ``make handoff-readback`` passed (18 runs, 0.5 ps from sign-off), ``make equiv-top-eco`` gave EQUIVALENT, ``make
+equiv-top-eco-released`` NOT-EQUIVALENT as it must, and ``make
+equiv-tile-final`` and ``make equiv-top-final`` proved release 1.3's
+netlists again (record: Release runs, section Release 1.4).
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a checkout of commit 29d3563 with an empty build folder:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release   # tile, top, fixed top, own checks
+   make handoff THREADS=4                           # the hand-off views, the fixed top's included
+   make handoff-readback
+   make equiv-top-eco equiv-top-eco-released
+   make floorplan-check-eco-bad sim-x-eco
+
+Release 1.3 is rebuilt from commit 340abe2 with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` (section Release 1.3); the same command at
+29d3563 builds its tile and top again byte for byte.
+
+Known limits
+~~~~~~~~~~~~
+
+* The enable's path across the die is now the top's worst setup path at
+  SS (+71.0 ps against +115.0 ps), and a metal-only fix repairs nothing.
+* The fix changed the masks of M1 to M7 and V1 to V6; only V7 to M9 are
+  frozen, since the router would not hold the fix's nets below M6.
+* CI does not run the fixed top's bench; ``make signoff`` does, with
+  coverage and mutants.
+* Release 1.3's known limits hold for release 1.4 too, except that the
+  spares have now been used by a fix.
 
 Release 1.3
 -----------
