@@ -109,7 +109,7 @@ registers and the request words' load enables, in ps:
 
 These are the stage's figures on its own extraction of TQ2. Sign-off read
 the same path as the design's worst setup path in the functional mode at
-SS, at +71.0 ps (TSQ1, working run on TQ2), from the register's clock at 416.3 ps
+SS, at +71.0 ps (TSQ2, clean run of 29d3563), from the register's clock at 416.3 ps
 through both buffers (667.4 ps) and stream 5's take term (790.5 ps) to
 ``request_word[11]`` of stream 5 at 1,251.1 ps. Shift-mode setup is timed
 against the shift clock's period.
@@ -358,7 +358,7 @@ Before and after
 
    * - figure
      - release 1.3 (TS8, clean run of 340abe2)
-     - fixed top (TSQ1, working run on TQ2)
+     - fixed top (TSQ2, clean run of 29d3563)
    * - setup, func SS / FF (ps)
      - +115.0 / +309.2
      - +71.0 / +309.1
@@ -376,7 +376,7 @@ Before and after
      - +23.8 / +10.2
    * - power at the sign-off workload (mW)
      - 159.65
-     - 51.39 without the tiles; 159.66 with the eight tiles of the tile's run
+     - 159.66
    * - static IR drop, worst rail
      - 1.76% (12.4 mV)
      - 1.76% (12.4 mV)

@@ -1,6 +1,72 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 is judged by one clean ``make signoff`` with the release bars
+on the tile, the top and the fixed top: the first two are release 1.3's
+layouts built again, the third the metal-only fix of the hit quality check
+on the top (record: Hit quality check).
+
+Clean run of 29d3563 (S12, TS9 and TSQ2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 29d3563 was cloned afresh, with an empty build folder and an empty
+home folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran for
+12,686 s and ended with exit status 0. The fixed top's layout,
+synthesis and cases were built while the top was signed off, and the fixed
+top was signed off while the top's own checks ran.
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kf_top-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   FLAT_TIMING PASS, MODEL_FLAT PASS, CLOCK_TREE PASS, PINS PASS, FLOORPLAN kf_tile PASS,
+   FLOORPLAN kf_top PASS, SCAN kf_tile PASS (96 chains), SCAN kf_top PASS (97 chains), on the
+   released top (build/figures/) and on the fixed top (build/figures-eco2/)
+
+The tile's GDS and the top's DEF and GDS equal release 1.3's of the clean
+run of 340abe2 byte for byte (top DEF MD5 55d2b36c..., GDS MD5
+6fe67a5a...), and the fixed top's DEF equals TQ2's of the working build
+(MD5 694ca874...). The record items of the tile and the top passed against
+runs/signoff.csv, and the fixed top's against the row of the working run
+TSQ1, whose power adds the eight tiles of the tile's run. The check lists
+are in runs/signoff/ (``kf_tile_29d3563.txt``, ``kf_top_29d3563.txt``,
+``kf_top-eco2_29d3563.txt``).
+
+On the same build, after the run:
+
+* ``make handoff`` passed in 1,483 s on four threads, with the fixed top's
+  views in build/handoff/kf_top-eco2, and ``make handoff-readback`` passed:
+  18 runs, the worst difference 0.5 ps against 1.0 ps allowed (the fixed
+  top +71.0 ps setup at SS and +13.4 ps hold at FF, as sign-off).
+* ``make equiv-top-eco``: ``Verdict: EQUIVALENT (exit 0)`` in 38 s. ``make
+  equiv-top-eco-released``: ``Verdict: NOT-EQUIVALENT (exit 1)`` in 53 s,
+  which the target requires. ``make equiv-tile-final`` and ``make
+  equiv-top-final`` gave EQUIVALENT on release 1.3's netlists.
+* ``make floorplan-check-eco-bad`` passed: with every pin named on its net
+  before the fix, the floorplan check failed ``spare_changes`` on all 154
+  pins. ``make sim-x-eco`` passed (no unknown control output in 880 cycles
+  after reset).
+
+=========================================  ==================  ==================
+figure                                     TS8 (TR30)          TSQ2 (TQ2)
+=========================================  ==================  ==================
+top setup (SS) / hold (FF), sign-off       +115.0 / +13.4 ps   +71.0 / +13.4 ps
+flat timing, func SS setup / FF hold       +23.8 / +10.0 ps    +23.8 / +10.2 ps
+model against flat, worst difference       1.9 ps              1.9 ps
+block root to flop / skew (SS)             444.4 / 43.9 ps     444.4 / 43.9 ps
+top placed cells                           29,639              29,639
+top wire length                            435,801 um          438,185 um
+block power at the sign-off workload       159.65 mW           159.66 mW
+=========================================  ==================  ==================
+
+The release run took 12,686 s against 8,643 s for release 1.3: the fixed
+top's sign-off (65 minutes) ran beside the released top's own checks, and
+its own checks (about 31 minutes) ran last.
+
 Release 1.3
 -----------
 
