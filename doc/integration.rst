@@ -396,7 +396,9 @@ The chip's clock must arrive at ``clk`` and ``ring_clk`` with its own skew
 counted in its budgets; the block adds the figures above. ``ring_clk`` and
 ``clk`` have no phase relation: every path between them goes through the ring
 bridge's synchronizers or its Gray-coded queue and is bounded by one compute
-period of data delay, with no hold check.
+period of data delay, with no hold check, except the response queue's words,
+which are read at least two ``ring_clk`` edges after they are written and are
+bounded by half a ``ring_clk`` period (10 ns, 5 ns in shift).
 
 Port timing budgets
 -------------------

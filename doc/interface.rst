@@ -145,11 +145,11 @@ Word formats
    * - 26:15
      - chi-square, unsigned, two fraction bits
    * - 14:10
-     - station 3 hit reference {found, side (0 own, 1 neighbour), index (3 bits)}
+     - station 3 hit reference {found, side (0 own, 1 neighbour), index (3 bits)}, all 0 when the station has no hit
    * - 9:5
-     - station 2 hit reference
+     - station 2 hit reference {found, side, index}, all 0 when the station has no hit
    * - 4:0
-     - station 1 hit reference
+     - station 1 hit reference {found, side, index}, all 0 when the station has no hit
 
 .. list-table:: Ring word (48 bits)
    :header-rows: 1
@@ -300,6 +300,29 @@ Top registers (node 0)
 
 Counters are 32 bits and wrap.
 
+A counter read during traffic meets the events that it counts. Let m be the
+cycle in which node 0 answers a read or passes it on to a tile, and c cycle 0
+of a seed frame. Measured at the pins with ideal clocks, a read answered or
+passed on in cycle m counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counters
+     - events counted
+   * - hits, seeds and ``bx_start`` mismatches (0x010 to 0x022)
+     - those at the ports up to cycle m - 4
+   * - tracks sent (0x024)
+     - tracks on ``trk`` up to cycle m - 2
+   * - duplicates (0x023)
+     - a seed frame's duplicates from m = c + 94
+   * - tile k, seeds (0x080)
+     - its seed of the frame from m = c + 18 - k
+   * - tile k, in-window hits (0x081)
+     - the frame's hits from m = c + 25 - k, all of them by m = c + 66 - k
+   * - tile k, tracks (0x082)
+     - its track of the frame from m = c + 73 - k
+
 Minimum track quality
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -441,7 +464,7 @@ Station s runs from 0 to 2 for stations 1 to 3, and bin from 0 to 3.
      - 32, read only
      - 0
    * - 0x081
-     - hits found in a window, all stations
+     - hits inside their station's window, every one, at all three stations of each valid seed
      - 32, read only
      - 0
    * - 0x082
@@ -476,11 +499,11 @@ Resets
    * - ``rst_n``
      - 80 ns
      - crossing counter (the next ``bx_start`` restarts it), hit counts, seed valid bits, every pipeline, merge, tables (reset values), A, the minimum track quality, the hit quality check enable, counters
-     - hits, seeds and ``bx_start`` are ignored; the bridge answers every ring request itself, as below
+     - hits, seeds and ``bx_start`` are ignored; ``trk_valid`` is 0 from the fourth ``clk`` cycle that begins after ``rst_n`` falls, and until then a burst already leaving goes on (one cycle either way in the layout); the bridge answers every ring request itself, as below
    * - ``ring_rst_n``
      - 80 ns
      - the bridge: its requests in flight, its response queue and the ring output register
-     - ``ring_in`` is ignored and ``ring_out_valid`` is 0; requests already inside the compute-domain ring complete, and their responses are dropped
+     - ``ring_in`` is ignored, and ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls (an answer can still be loaded at the first two); requests already inside the compute-domain ring complete, and their responses are dropped
 
 The compute side of the bridge keeps running through ``rst_n`` and answers for
 the compute domain, in request order:
@@ -496,6 +519,21 @@ An answer is never later than in normal operation, so every request made before
 ``rst_n`` falls is answered before the reset ends, and none is run twice. A
 request sampled after ``rst_n`` rises goes to the compute domain.
 
+Counted at the ring pins with ideal clocks, in ``clk`` periods between the
+``ring_clk`` edge that takes a request and the ``rst_n`` edge:
+
+* a request taken two periods or more before ``rst_n`` falls enters the compute
+  domain. It is lost there when ``rst_n`` falls 24 periods or less after that
+  edge, and answered normally when it falls 25 periods or more after it
+* a request taken from one period before the fall until two periods before the
+  rise comes back as its own word with done and status 1
+* a request taken one period or less before the rise, or later, goes to the
+  compute domain
+* between these bounds either outcome can occur
+
+In the layout the reset pin's path (at most one ``clk`` period) and the clock
+trees move each bound by up to one ``clk`` period either way.
+
 The bridge judges ``ring_rst_n`` on the compute side, from its own synchronizer.
 A word on ``ring_in`` is taken when ``ring_rst_n`` is high from 5 ns before to
 2 ns after the ``ring_clk`` edge that samples it, and a word sampled while
@@ -503,7 +541,10 @@ A word on ``ring_in`` is taken when ``ring_rst_n`` is high from 5 ns before to
 ``ring_clk`` cycle after ``ring_rst_n`` rises is therefore accepted. No response
 to a request made before a ring reset appears after it. After ``rst_n`` rises,
 the first ``bx_start`` is accepted in the first cycle after the compute reset has
-passed its synchronizer.
+passed its synchronizer. Counted at the pins with ideal clocks, hits, seeds and
+``bx_start`` in the first ``clk`` cycle that begins after ``rst_n`` rises are
+ignored, and from the second cycle on they are taken. In the layout this moves
+by up to one cycle either way.
 
 Fitter tile pins
 ----------------
