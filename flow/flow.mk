@@ -5,6 +5,9 @@ TILE_NETLIST ?= $(BUILD)/kf_tile/synth/kf_tile.v
 TOP_NETLIST  ?= $(BUILD)/kf_top/synth/kf_top.v
 TILE_SDC     ?= constraints/kf_tile
 TOP_SDC      ?= constraints/kf_top
+# The ring clock's duty-cycle bound, read after each mode's file wherever the
+# routed top is timed, and not by the released top's layout stages
+TOP_DUTY_SDC ?= constraints/kf_top_ring_duty.sdc
 TILE_LAYOUT  ?= $(BUILD)/kf_tile
 TOP_LAYOUT   ?= $(BUILD)/kf_top
 TILE_VIEWS    = $(TILE_LAYOUT)/views

@@ -141,7 +141,7 @@ view_corner = $(if $(filter SS,$(1)),slow,fast)
 FLAT_INPUTS = $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) \
 	$(foreach corner,SS FF,$(subst CORNER,$(corner),$(FINAL_TILE_SPEF) $(FINAL_TOP_SPEF))) \
 	$(KF_TILE_VIEWS)/kf_tile_slow.lib $(KF_TILE_VIEWS)/kf_tile_fast.lib \
-	constraints/kf_top.sdc constraints/kf_top_func.sdc constraints/kf_top_shift.sdc \
+	constraints/kf_top.sdc constraints/kf_top_func.sdc constraints/kf_top_shift.sdc $(TOP_DUTY_SDC) \
 	$(SIGNOFF_SCRIPTS)/load_design.tcl
 
 # run folder, script, view, timer
@@ -149,7 +149,7 @@ define own_timing
 	@mkdir -p $(1)
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) REPORT_DIR=$(1) VIEW=$(3) \
 	MODE=$(firstword $(subst _, ,$(notdir $(1)))) CORNER=$(lastword $(subst _, ,$(notdir $(1)))) \
-	SDC=constraints/kf_top_$(firstword $(subst _, ,$(notdir $(1)))).sdc \
+	SDC="constraints/kf_top_$(firstword $(subst _, ,$(notdir $(1)))).sdc $(TOP_DUTY_SDC)" \
 	TOP_NETLIST=$(FINAL_TOP_NETLIST) TILE_NETLIST=$(FINAL_TILE_NETLIST) \
 	TOP_SPEF=$(subst CORNER,$(lastword $(subst _, ,$(notdir $(1)))),$(FINAL_TOP_SPEF)) \
 	TILE_SPEF=$(subst CORNER,$(lastword $(subst _, ,$(notdir $(1)))),$(FINAL_TILE_SPEF)) \

@@ -24,6 +24,9 @@ read_spef $results/final.spef
 
 set ::clock_tree_built 1
 read_sdc $::env([string toupper $mode]_SDC)
+foreach file $::env(HANDOFF_EXTRA_SDC) {
+    read_sdc $file
+}
 write_sdc -no_timestamp -digits 3 $::env(HANDOFF_SDC)
 
 # DRIVING CELLS

@@ -63,11 +63,12 @@ $(HANDOFF_TOP)/kf_top.spef: $(TOP_LAYOUT)/final.spef
 # named another register than sign-off at SS in TR25, so the files are written
 # in OpenROAD, as sign-off times the level, from the routed DEF, since OpenROAD
 # does not read the router's database.
-# level, layout folder, constraints prefix, mode_corner, output
+# level, layout folder, constraints prefix, mode_corner, output, files read after the mode's
 define handoff_constraints
 	@mkdir -p $(dir $(5))
 	$(call run_logged,$(2),handoff_$(4),$(call layout_env,$(1),$(2),,$(3)) \
 		HANDOFF_MODE=$(word 1,$(subst _, ,$(4))) HANDOFF_CORNER=$(word 2,$(subst _, ,$(4))) HANDOFF_SDC=$(5) \
+		HANDOFF_EXTRA_SDC="$(6)" \
 		$(OPENROAD) -no_init -exit flow/handoff/constraints.tcl)
 	@test -s $(5)
 endef
@@ -77,8 +78,8 @@ $(HANDOFF_TILE)/kf_tile_%.sdc: $(TILE_LAYOUT)/final.def $(TILE_LAYOUT)/final.spe
 	$(call handoff_constraints,kf_tile,$(TILE_LAYOUT),$(TILE_SDC),$*,$@)
 
 $(HANDOFF_TOP)/kf_top_%.sdc: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
-		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) flow/common/setup.tcl flow/handoff/constraints.tcl
-	$(call handoff_constraints,kf_top,$(TOP_LAYOUT),$(TOP_SDC),$*,$@)
+		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) $(TOP_DUTY_SDC) flow/common/setup.tcl flow/handoff/constraints.tcl
+	$(call handoff_constraints,kf_top,$(TOP_LAYOUT),$(TOP_SDC),$*,$@,$(TOP_DUTY_SDC))
 
 # THE FIXED TOP
 # Release 1.4's top, the metal-only fix of the released one, beside it in a
@@ -102,8 +103,8 @@ $(HANDOFF_ECO)/kf_tile.v: $(TILE_LAYOUT)/11_fill.v
 	$(call handoff_copy,$@,$<)
 
 $(HANDOFF_ECO)/kf_top-eco2_%.sdc: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef $(TILE_VIEW_FILES) \
-		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) flow/common/setup.tcl flow/handoff/constraints.tcl
-	$(call handoff_constraints,kf_top,$(ECO_LAYOUT),$(TOP_SDC),$*,$@)
+		$(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) $(TOP_DUTY_SDC) flow/common/setup.tcl flow/handoff/constraints.tcl
+	$(call handoff_constraints,kf_top,$(ECO_LAYOUT),$(TOP_SDC),$*,$@,$(TOP_DUTY_SDC))
 
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)_$(mode)_$(corner).sdc))
 

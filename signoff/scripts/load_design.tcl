@@ -74,13 +74,16 @@ proc unannotated_drivers {} {
 }
 
 # CONSTRAINTS
-# The mode's SDC is read as sign-off reads it, with the clock tree built.
-proc read_mode_constraints {sdc} {
+# The mode's SDC files are read as sign-off reads them, in order, with the
+# clock tree built.
+proc read_mode_constraints {files} {
     set_operating_conditions -analysis_type on_chip_variation
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) $::mode
     set ::env(SIGNOFF_CORNER) $::corner
-    source [need_file $sdc]
+    foreach sdc $files {
+        source [need_file $sdc]
+    }
     foreach clock [all_clocks] {
         if {![get_property $clock is_virtual]} {
             set_propagated_clock $clock
