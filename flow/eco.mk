@@ -64,7 +64,7 @@ eco_env = ECO_START=$(TOP_LAYOUT)/final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_CHAIN
 
 $(ECO_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/scan_chains.txt $(ECO_CHANGES) $(ECO_STAGE) \
 		flow/common/held_route.tcl
-	$(call run_logged,$(ECO_LAYOUT),eco,$(call layout_env,kf_top,$(ECO_LAYOUT),,$(TOP_SDC)) $(eco_env) \
+	$(call run_logged,$(ECO_LAYOUT),eco,$(call layout_env,kf_top,$(ECO_LAYOUT),,$(TOP_SDC),$(TOP_LAYOUT_VIEWS)) $(eco_env) \
 		$(pnr_run) -no_init -exit $(ECO_STAGE))
 
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/eco_changes.txt: $(ECO_LAYOUT)/final.odb

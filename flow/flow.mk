@@ -12,12 +12,20 @@ TILE_LAYOUT  ?= $(BUILD)/kf_tile
 TOP_LAYOUT   ?= $(BUILD)/kf_top
 TILE_VIEWS    = $(TILE_LAYOUT)/views
 
+# The top's layout TR30 was made with tile views written with scan_en held at
+# 0. Views that carry the checks on scan_en move its timing-driven placement,
+# so its stages, and the metal-only fix on it, keep views written that way,
+# and make rebuilds the released layout. Sign-off, the hand-off and the own
+# checks time it with the delivered views.
+TOP_LAYOUT_VIEWS = $(TILE_LAYOUT)/views-held
+
 LAYOUT_COMMON = $(PNR_TIMER_SETUP) flow/common/setup.tcl flow/common/netlist.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/common/spares.tcl
 VIEW_CORNERS  = slow typical fast
 
-# design, results, netlist, constraints
+# design, results, netlist, constraints, and the tile's views where not the delivered ones
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	DESIGN=$(1) RESULTS=$(2) NETLIST=$(3) FUNC_SDC=$(4)_func.sdc SHIFT_SDC=$(4)_shift.sdc BLOCK_VIEWS=$(TILE_VIEWS) TILE_CHAINS=$(TILE_LAYOUT)/scan_chains.txt
+	DESIGN=$(1) RESULTS=$(2) NETLIST=$(3) FUNC_SDC=$(4)_func.sdc SHIFT_SDC=$(4)_shift.sdc BLOCK_VIEWS=$(or $(5),$(TILE_VIEWS)) \
+	TILE_CHAINS=$(TILE_LAYOUT)/scan_chains.txt
 
 # Layout sessions source the router's timer settings.
 pnr_run = TIMER_SETUP=$(PNR_TIMER_SETUP) $(PNR_TOOL)
@@ -35,7 +43,7 @@ define run_logged
 endef
 
 tile_stage = $(call run_logged,$(TILE_LAYOUT),$(1),$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) $(pnr_run) -no_init -exit $(2))
-top_stage  = $(call run_logged,$(TOP_LAYOUT),$(1),$(call layout_env,kf_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC)) $(pnr_run) -no_init -exit $(2))
+top_stage  = $(call run_logged,$(TOP_LAYOUT),$(1),$(call layout_env,kf_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC),$(TOP_LAYOUT_VIEWS)) $(pnr_run) -no_init -exit $(2))
 
 # TILE
 $(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST) $(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) flow/tile/floorplan.tcl flow/tile/settings.tcl $(LAYOUT_COMMON)
@@ -102,7 +110,17 @@ $(TILE_LAYOUT)/final.spef: $(TILE_LAYOUT)/final.def flow/common/extract.tcl
 # corner takes another's delays.
 $(TILE_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef flow/tile/views.tcl
 	@mkdir -p $(@D)
-	$(call run_logged,$(TILE_LAYOUT),views_$*,$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) VIEW_CORNER=$* $(pnr_run) -no_init -exit flow/tile/views.tcl)
+	$(call run_logged,$(TILE_LAYOUT),views_$*,$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC)) \
+		VIEW_SCAN_EN=free VIEW_CORNER=$* $(pnr_run) -no_init -exit flow/tile/views.tcl)
+
+$(TOP_LAYOUT_VIEWS)/kf_tile_%.lib: $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.spef flow/tile/views.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,$(TILE_LAYOUT),views_held_$*,$(call layout_env,kf_tile,$(TILE_LAYOUT),$(TILE_NETLIST),$(TILE_SDC),$(TOP_LAYOUT_VIEWS)) \
+		VIEW_SCAN_EN=held VIEW_CORNER=$* $(pnr_run) -no_init -exit flow/tile/views.tcl)
+
+$(TOP_LAYOUT_VIEWS)/kf_tile.lef: $(TILE_VIEWS)/kf_tile.lef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The abstract is written before the timing model in the same session, so
 # it takes the model's time stamp; otherwise every later make would find it
@@ -114,12 +132,13 @@ $(TILE_VIEWS)/kf_tile.lef: $(TILE_VIEWS)/kf_tile_slow.lib
 $(TILE_VIEWS)/kf_tile_typical.lib $(TILE_VIEWS)/kf_tile_fast.lib: $(TILE_VIEWS)/kf_tile_slow.lib
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/kf_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/kf_tile_$(corner).lib)
+TOP_LAYOUT_VIEW_FILES = $(TOP_LAYOUT_VIEWS)/kf_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_LAYOUT_VIEWS)/kf_tile_$(corner).lib)
 
 # TOP
 # The power stage and sign-off's supply sources both read the bump plan.
 BUMP_PLAN = flow/top/bump_plan.tcl
 
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) $(TILE_VIEW_FILES) flow/top/floorplan.tcl flow/top/settings.tcl flow/top/query.tcl $(LAYOUT_COMMON)
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) $(TOP_LAYOUT_VIEW_FILES) flow/top/floorplan.tcl flow/top/settings.tcl flow/top/query.tcl $(LAYOUT_COMMON)
 	$(call top_stage,1_floorplan,flow/top/floorplan.tcl)
 
 $(TOP_LAYOUT)/2_power.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/top/power.tcl $(BUMP_PLAN)
@@ -200,10 +219,10 @@ doc-images: $(TILE_LAYOUT)/final.png $(TOP_LAYOUT)/final.png
 # placement, the stage that the equivalence proof takes.
 CHECK_SCRIPTS = flow/common/check_constraints.tcl flow/common/flow_checks.tcl
 
-# results, design, netlist, constraints, stage
+# results, design, netlist, constraints, stage, views
 define run_checks
-$(call run_logged,$(1),constraints_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(pnr_run) $(PNR_STRICT) -no_init -exit flow/common/check_constraints.tcl)
-$(call run_logged,$(1),flow_checks_$(5),$(call layout_env,$(2),$(1),$(3),$(4)) CHECK_STAGE=$(5) $(pnr_run) -no_init -exit flow/common/flow_checks.tcl)
+$(call run_logged,$(1),constraints_$(5),$(call layout_env,$(2),$(1),$(3),$(4),$(6)) CHECK_STAGE=$(5) $(pnr_run) $(PNR_STRICT) -no_init -exit flow/common/check_constraints.tcl)
+$(call run_logged,$(1),flow_checks_$(5),$(call layout_env,$(2),$(1),$(3),$(4),$(6)) CHECK_STAGE=$(5) $(pnr_run) -no_init -exit flow/common/flow_checks.tcl)
 endef
 
 $(TILE_LAYOUT)/%.checks: $(TILE_LAYOUT)/%.odb $(addprefix $(TILE_SDC),.sdc _func.sdc _shift.sdc) $(CHECK_SCRIPTS)
@@ -211,7 +230,7 @@ $(TILE_LAYOUT)/%.checks: $(TILE_LAYOUT)/%.odb $(addprefix $(TILE_SDC),.sdc _func
 	@touch $@
 
 $(TOP_LAYOUT)/%.checks: $(TOP_LAYOUT)/%.odb $(addprefix $(TOP_SDC),.sdc _func.sdc _shift.sdc) $(CHECK_SCRIPTS)
-	$(call run_checks,$(TOP_LAYOUT),kf_top,$(TOP_NETLIST),$(TOP_SDC),$*)
+	$(call run_checks,$(TOP_LAYOUT),kf_top,$(TOP_NETLIST),$(TOP_SDC),$*,$(TOP_LAYOUT_VIEWS))
 	@touch $@
 
 check_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BLOCK_VIEWS=$(TILE_VIEWS) CHECK_DIR=$(TILE_LAYOUT)

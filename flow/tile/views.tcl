@@ -37,7 +37,11 @@ proc add_cuts {via box} {
 
 # The abstract is written before the timing model, so that a fault here
 # leaves no view that make would take as current.
-if {$corner eq "slow"} {
+if {$::env(VIEW_SCAN_EN) ni {free held}} {
+    error "VIEW_SCAN_EN is $::env(VIEW_SCAN_EN), not free or held"
+}
+set scan_en_free [expr {$::env(VIEW_SCAN_EN) eq "free"}]
+if {$corner eq "slow" && $scan_en_free} {
     set lef $views/kf_tile.lef
     write_abstract_lef -bloat_occupied_layers $lef.raw
 
@@ -114,11 +118,17 @@ if {$corner eq "slow"} {
 }
 
 # TIMING MODEL
-# The views are written in the functional mode, without the input drivers,
-# which the model would count into every arc.
+# The views are written from the functional constraints, without the input
+# drivers, which the model would count into every arc. With scan_en held at 0
+# the model would carry no check on it, so the delivered views leave it free
+# and serve the shift mode too. The top's layout stages take views with
+# scan_en held, with which the released top was laid out.
 set ::abstract_views 1
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+if {$scan_en_free} {
+    unset_case_analysis [get_ports scan_en]
+}
 source $platform_dir/setRC.tcl
 
 # PARASITICS
