@@ -83,10 +83,23 @@ proc worst {pins side} {
 
 # The port budgets count from the mean clock arrival over the registers that
 # each view sees, so paths from and to ports differ between the views by
-# design. Once the figures above are taken, those paths are cut, and every
-# pin is judged by its paths between registers.
-set_false_path -from [all_inputs -no_clocks]
-set_false_path -to [all_outputs]
+# design. Once the figures above are taken, every port delay is counted from
+# its clock's edge at the source instead, the same in both views, so that the
+# pins reached from ports (scan_en, the chain inputs) are compared too.
+set port_constraints $report_dir/${view}_ports.sdc
+write_sdc -no_timestamp $port_constraints
+set channel [open $port_constraints]
+set port_delays [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(input|output)_delay }]
+close $channel
+if {[llength $port_delays] == 0} {
+    puts "ERROR: no port delay in $port_constraints"
+    exit 1
+}
+unset_input_delay [all_inputs -no_clocks]
+unset_output_delay [all_outputs]
+foreach command $port_delays {
+    eval [regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $command {}]
+}
 
 # The open timer's early pin slacks leave out the credit for the clock path
 # that launch and capture share, so both views are compared without it. A
