@@ -26,9 +26,9 @@ kf_top,hold_slack_ns,0.013444
 kf_top,max_delays_ns,15.998
 kf_top,period_ns,0.998
 kf_top,power_mw,159.651
-kf_top,setup_slack_ns,0.115
+kf_top,setup_slack_ns,0.10455
 kf_top,synth_cells,21143
-kf_top,timed_endpoints,46351
+kf_top,timed_endpoints,46359
 kf_top,width_over_height,3
 kf_top,wire_length_um,435801
 kf_top-eco2,bench_latency_cycles,93
@@ -45,6 +45,6 @@ kf_top-eco2,period_ns,0.998
 kf_top-eco2,power_mw,159.664
 kf_top-eco2,setup_slack_ns,0.071048
 kf_top-eco2,synth_cells,21084
-kf_top-eco2,timed_endpoints,46353
+kf_top-eco2,timed_endpoints,46361
 kf_top-eco2,width_over_height,3
 kf_top-eco2,wire_length_um,438185
