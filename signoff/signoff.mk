@@ -15,7 +15,9 @@ signoff-ci:
 early-tile: $(KF_TILE_EARLY)
 	$(SIGNOFF) run signoff/kf_tile.toml --early $(KF_TILE_EARLY) -j $(SIGNOFF_JOBS)
 
-early-top: $(KF_TOP_EARLY)
+# The top's layout reads the held tile views; its early run times the
+# delivered ones.
+early-top: $(KF_TOP_EARLY) $(TILE_VIEW_FILES)
 	$(SIGNOFF) run signoff/kf_top.toml --early $(KF_TOP_EARLY) -j $(SIGNOFF_JOBS)
 
 # SUPPLY SOURCES
