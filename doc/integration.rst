@@ -6,11 +6,14 @@ These notes are for the chip team that places the Kalman track finder block
 registers are in the interface document (Kalman track finder: interface), and
 the function in the specification.
 
-Figures name the run that made them. The hand-off views of release 1.3
-come from the layouts T13 (the tile) and TR30 (the block), described in the
-run table and signed off in the clean run of commit 340abe2 (S11 and TS8,
-record: Release runs). They hold the minimum track quality and the spare
-cells (Spare cells, below), and keep release 1.2's outlines and pins. The
+Figures name the run that made them. The hand-off views of release 1.5
+come from the layouts T13 (the tile) and TR30 (the block) of release 1.3,
+described in the run table, and from TQ2, release 1.4's block with the hit
+quality check. Release 1.5 keeps those layouts, delivers the tile's views
+with the checks on ``scan_en`` and bounds the duty cycle of ``ring_clk``
+(Clocks); its clean run of commit 72931fa signed them off again (S13, TS10
+and TSQ3, record: Release runs). They hold the minimum track quality and the
+spare cells (Spare cells, below), and keep release 1.2's outlines and pins. The
 figures below that name T11 and TR26 come from release 1.1's layouts and
 the runs S8 and TS5 of its clean run; the 1.3 figures that changed are in
 the README and the record Spare cells and the 1.3 base.
@@ -47,8 +50,10 @@ repository.
    * - tile Liberty, SS, TT and FF
      - ``kf_tile/kf_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the router's timing model of the routed tile with OpenROAD's
-       extraction, in the functional mode, one session a corner, from the
-       constraints without input drivers; the clock pin's insertion delay is
+       extraction, one session a corner, from the functional constraints
+       without input drivers and with ``scan_en`` free, so that the views
+       carry its setup and hold checks and serve the shift mode too; the
+       clock pin's insertion delay is
        inside every arc (clock to output 421 ps at SS for ``hout_frame`` at
        the smallest load and slew)
      - T11
@@ -104,11 +109,15 @@ alone, at SS, TT and FF in both modes with the corner's SDC, and sets every
 slack beside the one in the report of the level's sign-off run
 (``build/signoff/LEVEL/report.json``, or the folder that
 ``HANDOFF_SIGNOFF`` names), which must have judged the same routed DEF. It
-fails where a slack is more than 1 ps away from sign-off's. Against sign-off's
-slacks in the runs S8 and TS5 of release 1.1, on the clean run's own build
-(``HANDOFF_READBACK PASS: 12 runs, worst difference 0.1 ps``):
+fails where a slack is more than 1 ps away from sign-off's. The block's runs
+read the delivered tile views, so in shift they time the tiles' ``scan_en``
+pins, and the block's SDC files carry the ring clock's duty-cycle bound.
+Against sign-off's
+slacks in the release 1.5 runs S13 and TS10, on the clean run's own build
+(``HANDOFF_READBACK PASS: 18 runs, worst difference 0.5 ps``, the fixed
+top's six runs among them):
 
-.. list-table:: Worst setup / hold slack in ps, hand-off views against sign-off (T11 and TR26)
+.. list-table:: Worst setup / hold slack in ps, hand-off views against sign-off (T13 and TR30)
    :header-rows: 1
 
    * - level
@@ -119,63 +128,63 @@ slacks in the runs S8 and TS5 of release 1.1, on the clean run's own build
    * - ``kf_tile``
      - func
      - SS
-     - +23.1 / +35.3
-     - +23.1 / +35.3
+     - +12.2 / +36.1
+     - +12.2 / +36.1
    * - ``kf_tile``
      - func
      - TT
-     - +193.1 / +21.5
-     - +193.1 / +21.5
+     - +192.9 / +23.1
+     - +192.9 / +23.1
    * - ``kf_tile``
      - func
      - FF
-     - +234.9 / +8.9
-     - +234.9 / +8.9
+     - +239.0 / +12.9
+     - +239.0 / +12.9
    * - ``kf_tile``
      - shift
      - SS
-     - +106.2 / +35.3
-     - +106.2 / +35.3
+     - +113.3 / +36.1
+     - +113.3 / +36.1
    * - ``kf_tile``
      - shift
      - TT
-     - +193.1 / +21.5
-     - +193.1 / +21.5
+     - +192.9 / +23.1
+     - +192.9 / +23.1
    * - ``kf_tile``
      - shift
      - FF
-     - +234.9 / +8.9
-     - +234.9 / +8.9
+     - +239.0 / +12.9
+     - +239.0 / +12.9
    * - ``kf_top``
      - func
      - SS
-     - +120.5 / +42.6
-     - +120.5 / +42.6
+     - +115.0 / +38.1
+     - +115.0 / +38.1
    * - ``kf_top``
      - func
      - TT
-     - +260.5 / +25.7
-     - +260.5 / +25.7
+     - +263.0 / +21.3
+     - +263.4 / +21.3
    * - ``kf_top``
      - func
      - FF
-     - +307.1 / +10.1
-     - +307.1 / +10.1
+     - +309.1 / +13.4
+     - +309.2 / +13.4
    * - ``kf_top``
      - shift
      - SS
-     - +601.7 / +42.6
-     - +601.7 / +42.6
+     - +104.5 / +38.1
+     - +104.5 / +38.1
    * - ``kf_top``
      - shift
      - TT
-     - +633.3 / +25.7
-     - +633.3 / +25.7
+     - +135.0 / +21.3
+     - +135.0 / +21.3
    * - ``kf_top``
      - shift
      - FF
-     - +650.0 / +10.8
-     - +650.0 / +10.8
+     - +151.1 / +13.4
+     - +151.1 / +13.4
 
 The views use OpenROAD's extraction, as sign-off does. Sign-off refers the
 port budgets to the register nearest the mean clock arrival at the one corner
@@ -248,15 +257,17 @@ The project's own check (``make model-flat``) times the block twice in
 OpenSTA: flat, with both netlists and every tile's parasitics, and with the
 tile's Liberty view. It compares the worst setup and hold slack through every
 signal pin of every tile (1,000 a tile, 8,000 in all; an input judged on the
-tile's side, an output on the loads outside it) at SS and FF in both modes:
-15,086 slacks in each run, the rest being untimed in both views or reached
-from ports only, such as ``scan_en`` and the chain inputs that tile 0 ties
-off. Port paths are cut
-in both views, since port budgets count from the mean clock arrival over
-registers that each view sees differently, and the shared-path credit is off
-in both, since the open timer's early pin slacks leave it out.
+tile's side, an output on the loads outside it) at SS and FF in both modes.
+Port budgets count from the mean clock arrival over the registers that each
+view sees, so before the comparison every port delay is counted from its
+clock's edge at the source instead, the same in both views. The pins reached
+from ports are compared with the rest: ``scan_en`` in the shift mode, and the
+chain inputs that the top's scan ports drive. The shared-path credit is off in
+both views, since the open timer's early pin slacks leave it out. The slacks
+not compared are untimed in both views, such as the chain inputs that tile 0
+ties off and ``scan_en`` in the functional mode.
 
-.. list-table:: Model against flat on the release runs S8 and TS5 (limit 10 ps)
+.. list-table:: Model against flat on the release 1.5 run TS10 (limit 10 ps)
    :header-rows: 1
 
    * - mode and corner
@@ -265,33 +276,38 @@ in both, since the open timer's early pin slacks leave it out.
      - worst setup pins
      - worst hold pins
    * - func SS
-     - 15,086
-     - 2.9 ps
-     - ``u_tile7/tout_data[21]`` (model 673.9, flat 676.8 ps),
-       ``u_tile7/tout_data[62]``, ``u_tile5/hin_data[90]``
-     - ``u_tile7/tin_data[21]`` (model 279.3, flat 276.8 ps),
-       ``u_tile6/tout_data[21]``, ``u_tile6/tin_data[21]``, 2.5 ps
+     - 15,278
+     - 1.9 ps
+     - ``u_tile1/hout_data[153]`` (model 386.7, flat 388.6 ps),
+       ``u_tile2/hin_data[153]``, ``u_tile4/hout_data[153]``
+     - ``u_tile6/hout_data[104]`` (model 311.3, flat 309.9 ps),
+       ``u_tile7/hin_data[104]``, ``u_tile0/hout_data[104]``, 1.4 ps
    * - func FF
-     - 15,086
-     - 1.3 ps
-     - ``u_tile6/hin_data[90]`` (model 699.8, flat 701.1 ps),
-       ``u_tile5/hout_data[90]``, ``u_tile5/hin_data[90]``
-     - ``u_tile7/tout_data[62]`` (model 41.5, flat 40.5 ps),
-       ``u_tile7/hin_data[90]``, ``u_tile6/hout_data[90]``, 1.0 ps
+     - 15,278
+     - 1.1 ps
+     - ``u_tile7/ring_out_data[25]`` (model 671.8, flat 672.9 ps),
+       ``u_tile0/hout_data[153]``, ``u_tile0/hout_data[104]``
+     - ``u_tile4/hout_data[104]`` (model 147.3, flat 146.6 ps),
+       ``u_tile5/hin_data[104]``, ``u_tile6/hout_data[104]``, 0.7 ps
    * - shift SS
-     - 15,086
-     - 2.9 ps
+     - 15,294
+     - 1.9 ps
      - as func SS, 9,002 ps later at the 10 ns shift period
      - as func SS
    * - shift FF
-     - 15,086
-     - 1.3 ps
+     - 15,294
+     - 1.1 ps
      - as func FF, at the shift period
      - as func FF
 
-No slack is timed in one view only, and none differs by more than 10 ps.
+No slack is timed in one view only, and none differs by more than 10 ps. The
+16 more slacks in shift are the eight ``scan_en`` pins, within 0.3 ps of flat
+timing (hold 16.8 ps at ``u_tile1`` at FF, counted from the clock's edge at
+the source). With tile views written with ``scan_en`` held at 0, as before
+release 1.5, the check fails both shift runs with those 16 slacks timed in
+the flat view only (record: Ring clock phases and scan_en views).
 Flat timing of the whole block, paths inside the tiles included, gives setup
-+33.0 ps at SS and hold +10.1 ps (func) and +10.8 ps (shift) at FF.
++23.8 ps at SS and hold +10.0 ps at FF in both modes on TS10.
 
 Outline
 -------
@@ -351,10 +367,18 @@ Clocks
      - 20 ns
      - 10 ns
      - 3% of the period both ways (600 ps in func)
-     - west edge, asynchronous to ``clk``
+     - west edge, asynchronous to ``clk``; each phase at least 45% of the
+       period
 
 Both modes derate every delay by 5% (early 0.95, late 1.05), and the SRAM
 cells by 10%, since their views are typical only.
+
+Each phase of ``ring_clk``, high and low, must last at least 45% of its
+period: 9 ns in the functional mode and 4.5 ns in shift. The ring bridge loads
+its request word and its output register's read address on the falling edge,
+and the constraints time every path between the two edges at that bound, with
+the lost 5% as extra setup uncertainty (``constraints/kf_top_ring_duty.sdc``,
+read after each mode's file). ``clk`` has no path between its edges.
 
 The clock trees are built inside the block. Their figures, from the own check
 on the release runs S8 and TS5 (root at the port, all registers, the tiles'
@@ -427,16 +451,17 @@ corner (section Hand-off views).
      - the same
    * - ``ring_in*`` and ``ring_out*``
      - ``ring_clk``
-     - 40% of the period each way (8 ns), hold 0
-     - 40% (4 ns)
+     - 40% of the period each way (8 ns), hold 0, with each phase of
+       ``ring_clk`` at least 9 ns
+     - 40% (4 ns), each phase at least 4.5 ns
    * - ``scan_in[95:0]``, ``scan_out[95:0]``
      - ``clk``
      - 40% of the period (399 ps), hold 0
      - 40% (4 ns)
    * - ``scan_in[96]``, ``scan_out[96]``
      - ``ring_clk``
-     - 40% of the period (8 ns)
-     - 40% (4 ns)
+     - 40% of the period (8 ns), with each phase at least 9 ns
+     - 40% (4 ns), each phase at least 4.5 ns
    * - ``scan_en``
      - ``clk``
      - held at 0

@@ -565,10 +565,11 @@ met with chains of up to 16 delay cells, whose delay the router's timer reads
 about 1.5% longer than sign-off does (layout TR29: 9.1 ps on the chain from
 ``ring_in_valid``, which left 1.6 ps of the flow's 10 ps margin), so the top's
 repairs take that uncertainty 2% larger. The request
-word is loaded on every falling edge, half a period away from the edge that
-launches it at the port, and the output register's read address is chosen on the
-falling edge before each rising edge. Neither register therefore has an enable
-loop or a full-cycle path that needs hold padding. The ports behave as with
+word is loaded on every falling edge, one phase of ``ring_clk`` away from the
+edge that launches it at the port, and the output register's read address is
+chosen on the falling edge before each rising edge. Neither register therefore
+has an enable loop or a full-cycle path that needs hold padding. While each
+phase lasts at least 45% of the period (Clocking), the ports behave as with
 rising-edge registers, except for ``ring_out_data`` while ``ring_out_valid`` is
 0, which after a ring reset shows a stale queue entry. The bridge's compute side
 is reset by the ring reset alone, synchronized into ``clk``, and keeps running
@@ -666,6 +667,18 @@ maximum delay take the most negative shift from the reference over the corners,
 an input's maximum and an output's minimum the most positive. Sign-off reads the
 budgets as this section gives them, and flat timing judges them against the flat
 block's own reference.
+
+Each phase of ``ring_clk`` must last at least 45% of its period, 9 ns in the
+functional mode and 4.5 ns in shift. The ring bridge loads its request word and
+its output register's read address on the falling edge, and the ring chain
+starts with those registers, so every path between the two edges gets half a
+period less the lost 5%. The constraints take that 5% as extra setup
+uncertainty on those paths (1 ns, 0.5 ns in shift). On the released layout
+TR30 the tightest of them, from ``scan_in[96]`` to the chain's first register
+in shift, keeps 104.5 ps at SS in sign-off (TS10), and the request word's
+paths from ``ring_in_data`` keep 323.0 ps in the functional mode. With a 40%
+bound they would miss by 394.8 and 677.0 ps (record: Ring clock phases and
+scan_en views). ``clk`` has no path between its edges.
 
 Tile boundary budgets: outputs reach the pin within 400 ps of the tile's mean
 clock arrival, and inputs get the rest of the period less setup and uncertainty.
