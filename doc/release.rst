@@ -12,6 +12,7 @@ Release 1.0 predates ``SIGNOFF_FLAGS``, so its release bars come from
 =======  =======  ===============================================================
 release  commit   command
 =======  =======  ===============================================================
+1.5      72931fa  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.4      29d3563  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.3      340abe2  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 1.2      1e83d81  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
@@ -24,6 +25,76 @@ locked copy, which holds the block testbench with the minimum track quality
 since that change entered the RTL. The three commits hold the earlier
 testbench, so the top's lock check now fails at each of them (seen at
 1e83d81), and the top's verdict with it.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's layouts T13, TR30 and TQ2, which make
+rebuilds byte for byte, and signs them off again against a bounded duty
+cycle of ``ring_clk`` and with tile views that check ``scan_en``.
+
+What changed since 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Each phase of ``ring_clk`` must last at least 45% of its period (9 ns,
+  4.5 ns in shift). ``constraints/kf_top_ring_duty.sdc`` times every path
+  between the clock's two edges with the lost 5% as extra setup
+  uncertainty, and sign-off, the hand-off SDC files and the own checks read
+  it after each mode's constraints.
+* The delivered tile views are written with ``scan_en`` free, so each
+  corner's model carries setup and hold on it and serves the shift mode
+  too. The top's layout stages and the metal-only fix read views written
+  with ``scan_en`` held (build/kf_tile/views-held), with which TR30 was
+  laid out.
+* The model against flat check counts every port delay from its clock's
+  edge at the source in both views, and compares the tile pins reached
+  from ports, ``scan_en`` among them.
+* The interface document states the counters' timing against a read, the
+  request windows next to ``rst_n`` edges, when ``trk_valid`` drops and
+  inputs are taken around ``rst_n``, ``ring_out_valid`` in a ring reset,
+  and two register fields; the integration notes give the response queue's
+  crossing bound.
+
+Sign-off
+~~~~~~~~
+
+The clean run of commit 72931fa (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and
+an empty home folder, 8,480 s, exit status 0) built T13, TR30 and TQ2 byte
+for byte as release 1.4's and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kf_top-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check passed on the released and on the fixed top. On the same
+build ``make handoff`` and ``make handoff-readback`` passed (18 runs, 0.5 ps
+from sign-off), and the equivalence proofs of the final netlists gave
+EQUIVALENT, and NOT-EQUIVALENT for the fixed top against the released RTL,
+as they must (record: Release runs, section Release 1.5).
+
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a checkout of commit 72931fa with an empty build folder:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release   # tile, top, fixed top, own checks
+   make handoff THREADS=4                           # the hand-off views
+   make handoff-readback
+
+Known limits
+~~~~~~~~~~~~
+
+* The top's layout stages do not read the delivered views or the bound. A
+  new layout of the top would need both, and the hit quality change list
+  written again for its netlist.
+* The top's worst setup path at SS is now the ring chain's input in shift
+  (+104.5 ps); the fixed top's stays its enable path (+71.0 ps).
+* Release 1.4's known limits hold for release 1.5 too.
 
 Release 1.4
 -----------

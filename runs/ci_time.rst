@@ -212,3 +212,27 @@ in 1,124 s:
 The 75 s against 667ba81 come with 87 fewer processor seconds in
 ``bench-top``, whose proofs vary from run to run; the margin under the aim
 is still only about 6%.
+
+CI on commit 72931fa (release 1.5), from a fresh clone with an empty home
+folder, held to processors 0 to 7 while the clean ``make signoff`` of the
+same commit laid out and signed off the tile on the others, passed all 11
+steps in 1,025 s:
+
+.. code-block:: text
+
+   PASS   64 s  layout-ci  (cpu 38 s)
+   PASS   60 s  equiv-tile  (cpu 41 s)
+   PASS  319 s  early-tile  (cpu 291 s)
+   PASS  511 s  bench-tile  (cpu 687 s)
+   PASS  562 s  top-place  (cpu 449 s)
+   PASS   19 s  floorplan-check  (cpu 17 s)
+   PASS  108 s  early-top  (cpu 267 s)
+   PASS 1024 s  bench-top  (cpu 3059 s)
+   ci: 1025 s in all
+   ci: 11 passed, 0 failed
+
+On commit 0de6580 before it, the same run failed ``early-top`` in 10 s
+(sdc, constrained and exceptions: no file
+``build/kf_tile/views/kf_tile_typical.lib``), because the top's layout had
+stopped building the delivered views; commit 72931fa makes the step build
+them.

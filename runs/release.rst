@@ -1,6 +1,70 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 is judged by one clean ``make signoff`` with the release bars
+on release 1.4's layouts, with the ring clock's duty-cycle bound and the tile
+views that carry the checks on ``scan_en`` (record: Ring clock phases and
+scan_en views).
+
+Clean run of 72931fa (S13, TS10 and TSQ3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 72931fa was cloned afresh, with an empty build folder and an empty
+home folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran for
+8,480 s and ended with exit status 0. CI ran beside it on eight other
+processors for its first 17 minutes and passed (11 steps, 1,025 s).
+
+.. code-block:: text
+
+   SIGNOFF PASS kf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kf_top-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   FLAT_TIMING PASS, MODEL_FLAT PASS, CLOCK_TREE PASS, PINS PASS, FLOORPLAN kf_tile PASS,
+   FLOORPLAN kf_top PASS, SCAN kf_tile PASS (96 chains), SCAN kf_top PASS (97 chains), on the
+   released top (build/figures/) and on the fixed top (build/figures-eco2/)
+
+The tile's GDS, the top's DEF and GDS and the fixed top's DEF equal release
+1.4's byte for byte (MD5 a9a4b811..., 55d2b36c..., 6fe67a5a... and
+694ca874...). The record items passed against runs/signoff.csv, whose top
+rows hold the timing figures of the working runs TSD1 and TSD2. The top's
+setup at SS is now +104.5 ps in shift, from ``scan_in[96]`` to the ring
+chain's first register, against +115.0 ps in the functional mode before; its
+hold, the fixed top's setup and hold and every other figure are release
+1.4's, and each top has eight more timed endpoints, the tiles' ``scan_en``
+pins. The check lists are in runs/signoff/ (``kf_tile_72931fa.txt``,
+``kf_top_72931fa.txt``, ``kf_top-eco2_72931fa.txt``).
+
+The model against flat check compared 15,278 slacks in each functional run
+and 15,294 in each shift run, worst 1.9 ps, none timed in one view only.
+Flat timing gave +23.8 ps of setup at SS and +10.0 ps of hold at FF in both
+modes on the released top.
+
+On the same build, after the run, ``make handoff`` (356 s with three jobs of
+four threads) wrote the views with the delivered tile views and the bound in
+the block's SDC files, and ``make handoff-readback`` passed:
+
+.. code-block:: text
+
+   kf_top      shift  SS        +104.5   +104.5     +38.1    +38.1
+   kf_top-eco2 func   SS         +71.0    +71.0     +38.1    +38.1
+   HANDOFF_READBACK PASS: 18 runs, worst difference 0.5 ps against 1.0 ps allowed
+
+``make equiv-tile-final``, ``make equiv-top-final`` and ``make
+equiv-top-eco`` gave EQUIVALENT, and ``make equiv-top-eco-released``
+NOT-EQUIVALENT as it must.
+
+A first clean run of commit 0de6580 was stopped after its tile sign-off,
+when CI on the same commit failed its early-top step: the top's placed
+database no longer built the delivered typical and fast views that the
+early run reads. Commit 72931fa adds them to that step's prerequisites and
+changes nothing that ``make signoff`` builds. Its tile run had also marked
+the lock check not applicable, since that clone stood where the locked files
+could not be found; in the second run the lock check passed at all three
+levels.
+
 Release 1.4
 -----------
 

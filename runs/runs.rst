@@ -938,7 +938,7 @@ clocks.
      - 0
      - 5224
      - 4.7%
-     - TR29 with the ring clock's hold uncertainty taken 2% larger by the repairs; 2681 hold buffers; flat hold at FF +10.0 ps, model view +13.4 ps, timed in OpenSTA on the router's extraction (record: Flat timing reference); the release 1.3 block, whose DEF the clean run of 340abe2 built again byte for byte: TS8, SIGNOFF PASS, +115.0 / +13.4 ps, flat timing +23.8 / +10.0 ps, proved equal to the RTL
+     - TR29 with the ring clock's hold uncertainty taken 2% larger by the repairs; 2681 hold buffers; flat hold at FF +10.0 ps, model view +13.4 ps, timed in OpenSTA on the router's extraction (record: Flat timing reference); the release 1.3 block, whose DEF the clean run of 340abe2 built again byte for byte: TS8, SIGNOFF PASS, +115.0 / +13.4 ps, flat timing +23.8 / +10.0 ps, proved equal to the RTL; with the delivered tile views and the ring clock's duty-cycle bound, TS10 of the clean run of 72931fa, SIGNOFF PASS, +104.5 / +13.4 ps
    * - TQ1
      - kf_top
      - metal-only fix, routed
@@ -960,7 +960,7 @@ clocks.
      - 0
      - 5224
      - 4.7%
-     - TQ1 with the enable register's output kept in its island (50 spares, 154 connections); 112 nets routed again in 46 s, no other wire or cell changed; the release 1.4 fixed top: TSQ1 +71.0 / +13.4 ps, 29 of 30 checks (levels failed, no tile run on its build), frozen and goals passed
+     - TQ1 with the enable register's output kept in its island (50 spares, 154 connections); 112 nets routed again in 46 s, no other wire or cell changed; the release 1.4 fixed top: TSQ1 +71.0 / +13.4 ps, 29 of 30 checks (levels failed, no tile run on its build), frozen and goals passed; with the delivered tile views and the duty-cycle bound, TSQ3 of the clean run of 72931fa, SIGNOFF PASS, +71.0 / +13.4 ps
    * - TQ3
      - kf_top
      - metal-only fix, stopped
